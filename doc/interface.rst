@@ -1,0 +1,424 @@
+Tavua-SSA interface specification
+=================================
+
+Tavua-SSA terminates eight SATA 6 Gb/s links as the device and carries their frames to a drive emulator that runs a thousand times slower. This page gives what is seen at the block's ports and registers, fully enough to verify from. The floorplan, clocking and unit structure are in the plan (Tavua-SSA plan).
+
+Ports
+-----
+
+Port p runs from 0 to 7, and port 0 is northmost on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``, ``phy_clk``, ``emu_clk``, ``apb_clk``
+     - in
+     - 1
+     - 
+     - Functional clocks, 1000, 300, 200 and 100 MHz, asynchronous to each other
+   * - ``core_rst_n``, ``phy_rst_n``, ``emu_rst_n``, ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - Active-low reset of each domain, asserted asynchronously, released through a two-flop synchronizer
+   * - ``phy_rx_data[16p+15:16p]``
+     - in
+     - 16
+     - phy_clk
+     - Received symbol pair of port p, byte 0 in bits 7:0
+   * - ``phy_rx_isk[2p+1:2p]``
+     - in
+     - 2
+     - phy_clk
+     - Bit 0 marks byte 0 as a K character, bit 1 byte 1
+   * - ``phy_rx_oob[3p+2:3p]``
+     - in
+     - 3
+     - phy_clk
+     - Bit 0 COMRESET detected (one-cycle pulse), bit 1 COMWAKE detected (pulse), bit 2 receiver locked (level)
+   * - ``phy_tx_data[16p+15:16p]``, ``phy_tx_isk[2p+1:2p]``
+     - out
+     - 16, 2
+     - phy_clk
+     - Transmitted symbol pair, same layout as receive
+   * - ``phy_tx_oob[2p+1:2p]``
+     - out
+     - 2
+     - phy_clk
+     - Bit 0 requests a COMINIT burst, bit 1 a COMWAKE burst (one-cycle pulses)
+   * - ``pass_in[287:0]``
+     - in
+     - 288
+     - core_clk
+     - Pass-through bus from the host controller
+   * - ``pass_out[287:0]``
+     - out
+     - 288
+     - core_clk
+     - ``pass_in`` delayed by exactly two core_clk cycles
+   * - ``emu_in_data[63:0]``, ``emu_in_valid``
+     - in
+     - 64, 1
+     - emu_clk
+     - Message words from the emulator
+   * - ``emu_in_ready``
+     - out
+     - 1
+     - emu_clk
+     - The block takes ``emu_in_data`` in a cycle with valid and ready high
+   * - ``emu_out_data[63:0]``, ``emu_out_valid``
+     - out
+     - 64, 1
+     - emu_clk
+     - Message words to the emulator
+   * - ``emu_out_ready``
+     - in
+     - 1
+     - emu_clk
+     - The emulator takes ``emu_out_data`` in a cycle with valid and ready high
+   * - ``emu_out_link_reset``
+     - out
+     - 1
+     - emu_clk
+     - Emulator link reset request (level)
+   * - ``emu_in_link_ack``
+     - in
+     - 1
+     - emu_clk
+     - Emulator link reset acknowledge (level)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     - 
+     - apb_clk
+     - APB requester signals (AMBA APB, 32-bit data)
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 
+     - apb_clk
+     - APB completer signals
+   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``
+     - in
+     - 
+     - scan_clk
+     - Test controls. Held at 0 in functional operation
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - scan_clk
+     - Scan chain outputs. Low in functional mode
+
+Every output leaves a flop. No output is unknown once its domain's reset has been released.
+
+PHY symbols and primitives
+--------------------------
+
+A dword travels as two consecutive symbol pairs, bytes 0 and 1 first. A primitive has a K character in byte 0 of its first pair and none elsewhere. Data dwords carry no K character. The block aligns its receive dwords to the pair that carries a K character, so a host may start on either phy_clk phase. The transmitter starts every dword on a phy_clk edge of its own choosing and keeps the pairing from then on.
+
+The primitives used, as 32-bit values with byte 0 in bits 7:0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Primitive
+     - Value
+     - Primitive
+     - Value
+   * - ALIGN
+     - 0x7B4A4ABC
+     - R_IP
+     - 0x5555B57C
+   * - SYNC
+     - 0xB5B5957C
+     - R_OK
+     - 0x3535B57C
+   * - X_RDY
+     - 0x5757B57C
+     - R_ERR
+     - 0x5656B57C
+   * - R_RDY
+     - 0x4A4A957C
+     - WTRM
+     - 0x5858B57C
+   * - SOF
+     - 0x3737B57C
+     - HOLD
+     - 0xD5D5AA7C
+   * - EOF
+     - 0xD5D5B57C
+     - HOLDA
+     - 0x9595AA7C
+   * - CONT
+     - 0x9999AA7C
+     - DMAT
+     - 0x3636B57C
+
+Any other dword with a K character in byte 0 is an unknown primitive. It is ignored and does not end a CONT sequence.
+
+Scrambling, CRC and CONT follow the SATA link layer:
+
+- Frame contents between SOF and EOF (FIS dwords and the CRC dword) are scrambled with the LFSR G(x) = x^16 + x^15 + x^13 + x^4 + 1, reset to 0xFFFF at each SOF and advanced only for data dwords. Primitives inside a frame (HOLD, HOLDA, ALIGN) do not advance it.
+- The CRC is CRC-32 (polynomial 0x04C11DB7), initial value 0x52325032, over the unscrambled FIS dwords, sent as the dword before EOF.
+- A primitive repeated more than twice may be replaced after its second copy by CONT followed by junk data dwords, until the next primitive. The block accepts this at all times. It sends CONT itself after two copies of the same primitive when ``CONTROL.cont_enable`` is set, and fills with scrambled junk from a separate LFSR reset at each CONT.
+- The transmitter sends an ALIGN pair at least every 256 dwords (counted from the end of the last pair). An ALIGN pair is never split, and the received ALIGNs are dropped wherever they appear.
+
+Link bring-up
+-------------
+
+After its phy reset, or after a COMRESET at any time, port p runs the device out-of-band sequence:
+
+1. It requests COMINIT (pulse on ``phy_tx_oob[2p]``), once after reset and once for each COMRESET detected.
+2. On COMWAKE detected it requests COMWAKE (pulse on ``phy_tx_oob[2p+1]``).
+3. While the receiver is locked it sends ALIGN continuously. When it has received three ALIGNs in a row, and the core side of the port has been flushed (see Resets), it sends SYNC and the link is up.
+
+A COMRESET detected while the link is up takes the link down: a frame in progress is ended (see Link layer), the port is flushed and aborted (see Emulator link, PORT_ABORT), and the sequence starts again at step 1. A port whose ``PORT_ENABLE`` bit is clear stays down and answers no OOB signal. Before the link is up the transmitter sends zero data dwords.
+
+Link layer
+----------
+
+The device follows the SATA link layer state machine on both directions, with the host having priority.
+
+- Idle: the device sends SYNC.
+- Receive: on X_RDY the device answers R_RDY if the port's non-data FIS buffer is free and the port is not being flushed, and SYNC otherwise (the host waits). The buffer is taken by every non-data FIS, good or bad, until the core has passed it on. During a frame it sends R_IP, and HOLD while it cannot take data. On EOF it sends R_IP until it has checked the frame, then R_OK or R_ERR until it receives SYNC.
+- R_ERR is sent for a CRC error and for a non-data FIS (first dword's type not 0x46) longer than 8 dwords. Such a frame is dropped (Data FIS payload that was already forwarded is marked bad, see WRITE_END).
+- A frame ended by the host with SYNC before EOF (SYNC escape) is dropped like an R_ERR frame, and the device returns to idle.
+- Transmit: the device sends X_RDY until R_RDY, then SOF, the scrambled FIS and CRC, EOF, and WTRM until it receives R_OK, R_ERR or SYNC. If it receives X_RDY while sending X_RDY, it drops its request, receives the host's frame and then sends its own. A frame answered with R_ERR is not sent again, and is counted in ``TX_ERRORS``.
+- HOLD received during the device's frame is answered with HOLDA, and the frame pauses. The device sends HOLD in its own frame when its transmit data runs dry.
+
+Turnaround: a received primitive that calls for an answer (X_RDY, SOF, HOLD, end of HOLD, WTRM, SYNC) is answered within 8 phy_clk cycles, counted from the edge that captures its second symbol pair at ``phy_rx_*`` to the edge that launches the first symbol pair of the answer at ``phy_tx_*``. An ALIGN pair in flight can delay the answer, and the bound includes that.
+
+Receive flow control: the device holds a credit of free dwords in the port's receive staging region (512 dwords at 8 banks, 128 dwords per bank). Only Data FIS payload dwords take credit, rounded up to whole 4-dword beats at the end of each FIS. The device sends HOLD in a Data FIS while its credit is below 32 dwords and releases it at 64 or more. The host may send up to 20 more dwords after HOLD is seen.
+
+Frame information structures
+----------------------------
+
+The block looks into these FIS and generates the device's own. All others pass between host and emulator whole, up to 8 dwords.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIS (type)
+     - Direction
+     - Handling
+   * - Register H2D (0x27), C = 1, command 0x60 READ FPDMA QUEUED or 0x61 WRITE FPDMA QUEUED
+     - host to device
+     - Accepted at once with a Register D2H FIS (status 0x40, BSY and DRQ clear, I clear). Tag in count bits 7:3. Forwarded to the emulator as HOST_FIS
+   * - Register H2D, C = 1, command 0xEF SET FEATURES, features 0x10 or 0x90, count 0x01 or 0x02
+     - host to device
+     - Sets (0x10) or clears (0x90) the port's non-zero buffer offset (count 0x01) or DMA Setup auto-activate (count 0x02) enable. Forwarded to the emulator, which answers it
+   * - Register H2D, C = 0 (device control), SRST set
+     - host to device
+     - Software reset: the port is aborted as for COMRESET, then the FIS is forwarded
+   * - other Register H2D and any other non-data FIS of 8 dwords or less
+     - host to device
+     - Forwarded to the emulator as HOST_FIS
+   * - Data (0x46)
+     - host to device
+     - Payload staged and forwarded to the emulator as WRITE_DATA and WRITE_END
+   * - DMA Setup (0x41)
+     - device to host
+     - Generated for each chunk (see below)
+   * - DMA Activate (0x39)
+     - device to host
+     - Generated before each write Data FIS while auto-activate is disabled
+   * - Set Device Bits (0xA1)
+     - device to host
+     - Generated for completions, I set, status 0x40 (0x41 and error 0x04 for an error), SActive bits of the completed tags
+   * - Data (0x46)
+     - device to host
+     - Payload from the port's transmit region
+
+Both the non-zero buffer offset and auto-activate enables are clear after a phy or core reset and after COMRESET.
+
+DMA Setup contents: dword 0 is 0x41 with D (bit 13) set for device-to-host, I (bit 14) clear and A (bit 15) set for a write chunk while auto-activate is enabled. Dword 1 holds the tag in bits 4:0, dword 2 and 3 are zero, dword 4 is the buffer offset in bytes, dword 5 the transfer count in bytes, dword 6 zero.
+
+Queued commands
+---------------
+
+The emulator drives each queued command in chunks of up to 8 KB (2048 dwords):
+
+- A read chunk is announced by READ_SETUP (tag, offset, dwords) and its data arrives in DATA messages. The block sends DMA Setup (D = 1, offset and count of the chunk) and then one Data FIS of the chunk's dwords. The Data FIS starts only when the whole chunk is staged, or a full region for a chunk longer than the region, and is paced with HOLD beyond that.
+- A write chunk is announced by WRITE_SETUP (tag, offset, dwords). The block sends DMA Setup (D = 0, A as enabled) only when the port's receive region can take the whole chunk or is empty, and, while auto-activate is disabled, a DMA Activate before each Data FIS. The host's Data FIS payload goes to the emulator in WRITE_DATA messages, and WRITE_END closes each Data FIS.
+- While the non-zero buffer offset is disabled, the block sends one DMA Setup for the whole command, with offset 0 and the command's full count, ahead of its first chunk, and no DMA Setup for later chunks.
+- COMPLETE (tag, status) sets the tag's bit in the port's pending SActive set. The block sends a Set Device Bits FIS carrying every pending bit when the port's transmitter is free, so completions that arrive together are aggregated.
+
+Order per port at the transmitter: the Register D2H of an accepted command first, then a DEV_FIS from the emulator, then the chunk in progress (DMA Setup or DMA Activate, Data FIS), then Set Device Bits. Between ports the order is free.
+
+Emulator link
+-------------
+
+The link carries messages of 64-bit words, each one header word followed by its payload words. A word moves in a cycle where valid and ready are both high.
+
+Header word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - Message type
+   * - 59:57
+     - Port
+   * - 56:52
+     - Tag
+   * - 51:40
+     - Dword count, or beat count for DATA and WRITE_DATA (0 means 4096 where a count of zero is not meaningful)
+   * - 39:32
+     - Status, or flags
+   * - 31:0
+     - Byte offset
+
+Payload words carry dwords in order, the first of each pair in bits 31:0. A beat is 4 dwords and takes two words.
+
+Messages from the block to the emulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Fields and payload
+   * - 0x1
+     - HOST_FIS
+     - Port, dword count (1 to 8), the FIS dwords (padded to an even count with a zero dword)
+   * - 0x2
+     - WRITE_DATA
+     - Port, tag, beat count (1 to 16), the beats
+   * - 0x3
+     - WRITE_END
+     - Port, tag, dword count of the Data FIS payload, status bit 0 set for a bad frame. The last beat of a frame holds padding beyond the dword count
+   * - 0x4
+     - TX_CREDIT
+     - Port, beat count freed in the port's transmit region, status bit 0 returns the FIS credit, bit 1 ends the chunk in progress (READ_DONE or DATA_DONE)
+   * - 0x5
+     - PORT_ABORT
+     - Port. Every command of the port is dead
+
+Messages from the emulator to the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Fields and payload
+   * - 0x8
+     - DEV_FIS
+     - Port, dword count (1 to 8), the FIS dwords (padded to even). Needs the port's FIS credit
+   * - 0x9
+     - DATA
+     - Port, beat count (1 to 16), the beats, staged in the port's transmit region. Needs beat credit
+   * - 0xA
+     - READ_SETUP
+     - Port, tag, dword count, byte offset. Needs the port's chunk credit
+   * - 0xB
+     - WRITE_SETUP
+     - Port, tag, dword count, byte offset. Needs the port's chunk credit
+   * - 0xC
+     - DATA_FIS
+     - Port, dword count: send a Data FIS from the staged data without DMA Setup (PIO data-in). Needs the chunk credit
+   * - 0xD
+     - COMPLETE
+     - Port, tag, status bit 0 set for an error
+   * - 0xE
+     - ABORT_ACK
+     - Port
+
+Credits, all per port, restart at their full value after every emulator link reset and after ABORT_ACK:
+
+- Beat credit: the transmit region's size (128 beats at 8 banks, 16 beats per bank). TX_CREDIT returns beats as the block reads them out.
+- FIS credit: one DEV_FIS. Returned by TX_CREDIT status bit 0 once the FIS has been handed to the link.
+- Chunk credit: one READ_SETUP, WRITE_SETUP or DATA_FIS. Returned by TX_CREDIT status bit 1 when a read or PIO Data FIS has been handed to the link, and by WRITE_END of a write chunk's last Data FIS (or any WRITE_END with the bad status).
+
+Rules the emulator keeps: COMPLETE for a tag comes only after the end of its last chunk. The emulator never sends a port more than its credits allow, so the block takes every message without waiting on a port. A message for a port between PORT_ABORT and ABORT_ACK is dropped, and the port's credits restart with ABORT_ACK. DATA for a chunk carries exactly as many beats as its dwords fill, and the last beat is padded.
+
+PORT_ABORT is sent for COMRESET, for a software reset, and for every port after a phy reset. From then until ABORT_ACK the block forwards no command of that port, drops that port's emulator messages, and answers the host's new commands only after ABORT_ACK. Data of an aborted command never reaches the host.
+
+Emulator link reset: ``emu_out_link_reset`` is high while the emu or core domain is in reset, and after it until the handshake ends. The emulator answers by dropping every partial message and all its commands and raising ``emu_in_link_ack``. The block then lowers ``emu_out_link_reset``, and the emulator lowers the acknowledge. Both ends then start at a header word with full credits. ``emu_in_ready`` and ``emu_out_valid`` are low throughout. A link reset aborts every port as PORT_ABORT does, without the messages.
+
+Registers
+---------
+
+APB accesses take two cycles with ``apb_pready`` high in the access phase, except during apb reset, when ``apb_pready`` is low. An address not in the table, or a write to a read-only register, completes with ``apb_pslverr`` high and changes nothing. Addresses are byte addresses of 32-bit registers, and ``apb_paddr[1:0]`` must be zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ID
+     - RO
+     - 0x55A5_0100
+     - Block identifier and revision
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x0000_0001
+     - Bit 0 cont_enable: the transmitter uses CONT
+   * - 0x008
+     - PORT_ENABLE
+     - RW
+     - 0x0000_00FF
+     - Bit p enables port p
+   * - 0x00C
+     - SCRATCH
+     - RW
+     - 0
+     - Free for software
+   * - 0x010
+     - LINK_UP
+     - RO
+     - 0
+     - Bit p: port p's link is up
+   * - 0x014
+     - FEATURES
+     - RO
+     - 0
+     - Bits 7:0 non-zero buffer offset enabled, bits 15:8 auto-activate enabled, one bit per port
+   * - 0x018
+     - EMU_STATUS
+     - RO
+     - 0
+     - Bit 0 the emulator link is up (out of its reset handshake)
+   * - 0x040 + 4p
+     - RX_ERRORS(p)
+     - RO
+     - 0
+     - Bits 7:0 count frames answered R_ERR or escaped on port p, wrapping
+   * - 0x060 + 4p
+     - TX_ERRORS(p)
+     - RO
+     - 0
+     - Bits 7:0 count frames of port p answered R_ERR, wrapping
+
+Status registers are sampled through synchronizers, so a read shows a value that was true at most about four apb_clk cycles earlier. A change of CONTROL or PORT_ENABLE takes effect within eight cycles of the destination clock.
+
+Resets
+------
+
+Each domain can be reset alone. No port accepts a transfer while the logic behind it is in reset, and an access in the first cycle after a reset ends is served normally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - phy
+     - Every link goes down and runs bring-up again. Every port is flushed and aborted as for COMRESET: staging regions emptied, pair FIFOs cleared, credits restarted, commands dead, PORT_ABORT sent for each port.
+   * - core
+     - The core logic is cleared, every port is flushed and every command is dead. Each link ends a frame in progress (SYNC escape in its own frame, R_ERR in the host's) and stays up, but answers X_RDY only after the core is out of reset and the port flushed. The emulator link runs its reset handshake.
+   * - emu
+     - The emulator FIFOs are cleared and the emulator link runs its reset handshake, which aborts every port.
+   * - apb
+     - Registers return to their reset values, with their effect on the other domains. Traffic goes on.
+
+``pass_out`` is ``pass_in`` delayed by two core_clk cycles at all times. The pass-through has no reset, so a core reset does not disturb it.

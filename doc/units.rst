@@ -1,0 +1,80 @@
+Tavua-SSA unit interfaces
+=========================
+
+The units talk over the signals declared in the top level (``tavua_ssa``). This page gives their meaning. Valid/ready pairs move one item in a cycle where both are high, and valid never waits for ready. Port p of a per-port vector belongs to port p. Signals that cross a clock boundary are marked async and are always registers on the sending side, synchronized on the receiving side by ``sync_2ff``.
+
+Queues between link and core
+----------------------------
+
+Each pair FIFO holds two 32-entry queues of 64-bit words in one ``regfile_64x64`` (entries 0 to 31 for the even port, 32 to 63 for the odd port). The write side serves the even port on even write-clock cycles and the odd port on odd ones. The read side alternates the same way and keeps a two-entry prefetch for each queue, so a reader that pops one word every two cycles never sees the queue run dry while it holds data. Pointers cross Gray-coded. A reset of either side clears both pointer sets: each side holds its ready and valid low until it has seen the other side out of reset through a synchronizer.
+
+Receive queue word (link to ``port_rx``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - Kind: 0 FIS dword, 1 end of frame good, 2 end of frame bad
+   * - 61
+     - First dword of the FIS (kind 0)
+   * - 31:0
+     - The dword, descrambled, CRC removed (kind 0)
+
+Transmit queue word (``port_tx`` to link):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - Kind: 0 FIS dword, 1 last FIS dword, 3 abort (end the frame in progress with SYNC escape and discard it)
+   * - 61
+     - First dword of the FIS
+   * - 31:0
+     - The dword, unscrambled, without CRC
+
+The link reads the first dword of a frame only after R_RDY, so a frame stays at the head while an X_RDY collision is resolved.
+
+Port flush handshake
+--------------------
+
+``link_flush_req`` (phy register, async, reset value 1) is high while the link wants the core side of its port emptied: from phy reset, after a COMRESET, after it saw ``core_up`` low, and after the port was disabled. ``port_rx`` synchronizes it and raises ``port_flush`` (core level) to every core unit. It raises ``port_flush_ack`` (core register, async) once its receive queue has read empty for eight cycles and the other units have had eight cycles to empty the port's state. The link then drops the request, and ``port_rx`` drops the acknowledge and ``port_flush``. The link answers X_RDY only after it has seen the acknowledge fall.
+
+While its request is high the link holds its receive credit at the full region, copies the synchronized ``rx_credit_gray`` continuously, writes nothing to the receive queue and pops its transmit queue empty. While ``port_flush`` is high ``stage_ctrl`` empties the port's two regions without changing its credit return count, ``port_tx`` drops its job, and ``fis_seq`` aborts the port.
+
+``core_up`` (core register, async) is low while the core is in reset. A link that sees it fall ends its frame in progress and raises its flush request.
+
+Receive path
+------------
+
+``port_fis_release`` (core register, async) is a toggle. ``port_rx`` flips it each time it has handed a non-data FIS to ``fis_seq`` or dropped a bad one. The link flips its own copy for each non-data FIS it writes, and answers X_RDY with R_RDY only while the two agree. The type is taken from the first dword in both places (0x46 is a Data FIS).
+
+``port_rx`` drops the Data FIS header dword and packs the payload into 128-bit beats, dword 0 in bits 31:0. At the end of the FIS the last beat is padded with zero dwords. It offers one beat at a time on ``rx_beat_*`` and stalls its queue while a beat waits for its crossbar slot. After the last beat has been accepted it offers ``rx_frame_*`` (payload dwords and the bad flag). A non-data FIS goes into the port's 8-dword buffer and is offered on ``rx_fis_*`` once good. A bad non-data FIS is dropped.
+
+``rx_staged_beats`` gives each receive region's occupancy. ``rx_credit_gray`` (core register, async) is the Gray-coded count, modulo 256, of beats read out of the port's receive region. The link adds four dwords of credit for each beat it counts.
+
+Transmit path
+-------------
+
+``fis_seq`` hands each port one job at a time on ``tx_job_*``: either an inline FIS of 1 to 8 dwords in ``tx_job_fis`` (dword 0 in bits 31:0), or a Data FIS whose payload of ``tx_job_dwords`` dwords (1 to 2048) comes from the port's transmit region (``port_tx`` adds the 0x46 header dword). ``port_tx`` starts a Data FIS only when ``tx_staged_beats`` covers the whole payload or the full region. It pulses ``tx_job_done`` when the job's last dword has entered the transmit queue. ``port_abort`` or ``port_flush`` ends the job at once, with an abort word if a frame was open.
+
+``port_tx`` holds ``tx_beat_req`` while it has room for another beat. The transmit read master answers with ``tx_beat_grant`` and, a fixed number of cycles later and in grant order, ``tx_beat_rvalid`` with the beat on the shared ``tx_beat_rdata``. ``tx_beat_freed`` pulses for each beat read out of a transmit region and feeds the emulator's beat credit.
+
+Staging
+-------
+
+Beat k of region r lies in bank k mod N, row 16 r + k div N, where N is ``STAGE_BANKS`` and region r = 2p for port p's receive region and 2p + 1 for its transmit region. In core cycle t master m owns bank (t + m) mod N. The masters are 0 receive write (from ``port_rx``), 1 receive read (to ``emu_if``), 2 transmit write (from ``emu_if``), 3 transmit read (to ``port_tx``). A master with several ports waiting for the bank it owns serves them round robin. Each bank has registers on its inputs and outputs and each master registers its read data, so a read takes five cycles from grant to ``rvalid``.
+
+``emu_if`` reads receive beats with ``rxr_*`` (one request per cycle, data in grant order on ``rxr_rvalid``) and writes transmit beats with ``txw_*``.
+
+Sequencer and emulator interface
+--------------------------------
+
+``emu_if`` parses emulator messages. DATA goes to the transmit write master. Every other message is offered to ``fis_seq`` on ``evt_*`` with its type code, fields and, for DEV_FIS, up to 8 dwords. Messages of a port whose ``port_drop`` bit is set are dropped, except ABORT_ACK. ``fis_seq`` sends HOST_FIS and PORT_ABORT through ``msg_*``. ``emu_if`` itself builds WRITE_DATA and WRITE_END from the receive regions and ``rx_frame_*``, and TX_CREDIT from ``tx_beat_freed``, ``fis_credit_return`` and ``chunk_credit_return``. ``write_tag`` gives each port's current write chunk tag for WRITE_DATA.
+
+``emu_link_up`` (core level) is high while the emulator link is out of its reset handshake. When it falls, ``fis_seq`` aborts every port without messages.
+
+``fis_seq`` keeps the tag context of 8 ports by 32 tags in three single-port macros: the command (``u_tag_cmd``, 256x128: LBA, count, direction, chunk count), the transfer state (``u_tag_state``, 256x64: state, bytes done, offset) and the counts (``u_tag_count``, 256x32: bytes left). Its pipeline is arbitrate, address the macros, register their outputs, compute, write back. Grants come only in even cycles of a free-running phase bit, so a write-back (cycle 4 after its grant) never meets a read (cycle 1 after a later grant). An event whose port and tag match one in a later stage waits at arbitration. There is no bypass.
