@@ -1,0 +1,257 @@
+Tavua-SSA plan
+==============
+
+Tavua-SSA is an eight-port SATA 6 Gb/s device-side speed adapter. Real hosts run at full line rate on the west edge, while the emulated drive behind the east edge runs a thousand times slower. It is one flat ASAP7 block, ``tavua_ssa``, at a 1.0 GHz core clock, with about 50,000 placed instances and 21 SRAM macros. This page is the specification of the block's structure, floorplan and clocking. What is seen at the ports and registers is in the Tavua-SSA interface specification, and the unit signals are in Tavua-SSA unit interfaces.
+
+Data flow
+---------
+
+Data flows west to east. On receive, each link layer (``sata_link``, phy_clk) aligns, descrambles and checks the host's frames and writes one 64-bit word per dword into its queue of a pair FIFO. ``port_rx`` (core_clk) packs Data FIS payload into 128-bit beats for the staging crossbar and hands every other FIS to the sequencer (``fis_seq``). ``emu_if`` reads the staged beats out to the emulator. The transmit path runs the other way: the emulator's data is staged, ``fis_seq`` decides which FIS each port sends next, and ``port_tx`` feeds the link's transmit queue.
+
+The core moves one beat per cycle each way (16 GB/s) against the ports' 4.8 GB/s, so the crossbar never limits a port. The emulator link is 64 bits at 200 MHz (1.6 GB/s) and does limit sustained traffic, but a frame starts only when it can run to its end at line rate (see Flow control), so the host sees line rate within each frame.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Copies
+     - Macros
+   * - ``sata_link``
+     - phy
+     - 8
+     - 
+   * - ``pair_fifo``
+     - phy and core
+     - 8 (4 receive, 4 transmit)
+     - ``fakeregfile_64x64``
+   * - ``port_rx``, ``port_tx``
+     - core
+     - 8 each
+     - 
+   * - ``stage_ctrl``, ``stage_xbar``
+     - core
+     - 1
+     - ``STAGE_BANKS`` x ``fakeram_256x128``
+   * - ``fis_seq``
+     - core
+     - 1
+     - ``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_256x32``
+   * - ``emu_if``
+     - core and emu
+     - 1
+     - 2 x ``fakeregfile_64x64``
+   * - ``apb_regs``
+     - apb
+     - 1
+     - 
+   * - ``pass_pipe``
+     - core
+     - 1
+     - 
+   * - ``occ``, ``test_clock_mux``, ``reset_sync``, ``clock_gate``, ``sync_2ff``
+     - each
+     - 
+     - 
+
+Every SRAM sits behind a wrapper (``sram_256x128``, ``sram_256x64``, ``sram_256x32``, ``regfile_64x64``), so a memory compiler's views can replace the kit's.
+
+Staging
+-------
+
+The staging memory has ``STAGE_BANKS`` = N single-port banks of 256 x 128 bits (N from 6 to 8). It is cut into 16 regions, one for each port and direction, of 16 N beats each: 2 KB at N = 8 and 1.5 KB at N = 6. Beat k of region r lies in bank k mod N at row 16 r + k div N, so a stream visits every bank in turn.
+
+Four masters share the banks: 0 receive write, 1 receive read (to the emulator), 2 transmit write (from the emulator) and 3 transmit read. In core cycle t master m owns bank (t + m) mod N. Two masters never meet in one bank, and a master streams one beat per cycle once it meets its slot. For N = 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle t mod 8
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Receive write
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Receive read
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 0
+   * - Transmit write
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 0
+     - 1
+   * - Transmit read
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 0
+     - 1
+     - 2
+
+Each bank has registers on its inputs and outputs, and each master registers its read mux, so a read takes five cycles from grant to data.
+
+A single receive write master serves eight ports. When all eight start a Data FIS together, every port's beat 0 lies in bank 0, which the master owns once every N cycles. The last port's beat then waits up to 8 N cycles, 64 ns at N = 8. ``port_rx`` therefore stalls its queue while its beat waits. A port delivers one dword every 6.67 ns, so 64 ns is 10 dwords, which the 32-entry queue holds with 22 to spare.
+
+Flow control
+------------
+
+Each link keeps a credit of free dwords in its receive region. Only Data FIS payload takes credit, rounded up to whole beats at the end of each FIS, and ``stage_ctrl`` returns it as the emulator interface reads beats out, as a Gray-coded count modulo 256.
+
+The link sends HOLD when the credit falls below 32 dwords and releases it at 64. The threshold covers:
+
+- 20 dwords that the host may still send after it sees HOLD,
+- 2 dwords of our own latency from the credit decision to the pins (decode and state, transmit select, dword boundary, output register: 4 phy_clk cycles),
+- 3 dwords of rounding at the end of a FIS, and
+- 7 dwords of margin for the credit return's synchronizer.
+
+The 32-dword hysteresis keeps HOLD from toggling on every returned beat.
+
+``fis_seq`` sends a write DMA Setup only when the receive region can take the whole chunk, or is empty for a chunk longer than the region. So a Data FIS of up to the region less 32 dwords (480 dwords at N = 8) never meets HOLD, and longer ones are paced by it. A read Data FIS starts only when the whole frame is staged, or a full region for a longer frame. The emulator holds a beat credit for each transmit region, a FIS credit for each port's non-data buffer and a chunk credit for each port's chunk in progress, so no message can wait at the head of its single queue for a busy port.
+
+Primitive turnaround
+--------------------
+
+A received primitive is answered within 8 phy_clk cycles, from the edge that captures its second symbol pair to the edge that launches the first symbol pair of the answer. The budget is one cycle for input capture, one for decode and the state machine together, one for transmit select, up to one to reach a dword boundary and one for the output register, which is five. An ALIGN pair is never split, so an answer that becomes pending just after a pair has started waits three more cycles. The pair ends on a dword boundary, so the worst case is seven cycles. The next ALIGN pair is scheduled in a window ending 250 dwords after the last one, and a pending answer goes first.
+
+Sequencer pipeline
+------------------
+
+The tag context (8 ports by 32 tags) lives in three single-port macros, read and written by a five-stage pipeline: arbitrate, address, register outputs, compute, write back. A write-back falls four cycles after its grant. Grants come only in even cycles of a free-running phase bit, so write-backs fall in even cycles and reads in odd ones, after idle cycles and stalls too. A rule of one grant every two cycles alone is not enough: a grant in cycle 3 reads in cycle 4, when the grant of cycle 0 writes back. An event whose port and tag match one in a later stage waits at arbitration, and there is no bypass.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Tree root
+     - Setup uncertainty
+   * - core_clk
+     - 1.000 ns
+     - ``u_occ_core`` next to its pin
+     - 30 ps
+   * - phy_clk
+     - 3.333 ns
+     - ``u_occ_phy`` next to its pin
+     - 100 ps
+   * - emu_clk
+     - 5.000 ns
+     - ``u_tcm_emu``
+     - 150 ps
+   * - apb_clk
+     - 10.000 ns
+     - ``u_tcm_apb``
+     - 300 ps
+   * - scan_clk
+     - 10.000 ns
+     - all four muxes
+     - 300 ps
+
+Hold uncertainty is 10 ps on every clock. All functional clocks are asynchronous to each other and none is divided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - core and phy trees
+     - emu and apb trees
+   * - func
+     - 0
+     - 0
+     - functional clock
+     - functional clock
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+     - scan_clk
+   * - capture
+     - 1
+     - 0
+     - two functional-rate pulses
+     - scan_clk
+
+Each OCC has an ICG on its functional clock and a mux that selects scan_clk while ``scan_en`` is high in test mode. When ``scan_en`` falls, a three-flop synchronizer on the functional clock starts a two-bit shift register that opens the ICG for exactly two cycles. The mux changes only while both of its inputs are quiet, because the ICG is closed and the tester holds scan_clk low around ``scan_en`` edges. The ICG latch keeps each pulse full width. The OCC and reset synchronizer flops are not scanned: scanning the OCC would let shift data open the capture gate, and the reset synchronizers have asynchronous resets, which no ASAP7 scan flop has. In test modes each synchronized reset is replaced by its pin, so ATPG controls it.
+
+Crossings use ``sync_2ff``, Gray-coded pointers and counts, or handshakes. In func and capture they are bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``: 0.5 ns for a multi-bit Gray bus launched on core_clk, so that its bits never spread over a whole source period, and 1.0 ns elsewhere. In shift every domain runs on scan_clk, so functional paths between domains are timed as one clock and their hold must close at both corners. The four trees' latencies from scan_clk are balanced to within 50 ps.
+
+Clock tree targets for core_clk and phy_clk at SS: insertion delay at most 350 ps from the block pin with the OCC included, and skew at most 80 ps. Their trees use SLVT buffers on M5 and M6 with double-width rules, and the SRAM clock pins join the register tree.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asserted asynchronously and released through ``reset_sync``. Every other flop has a synchronous reset. A reset of one domain resets that domain and flushes every FIFO and credit loop it touches. The other side sees it through a synchronizer, and neither side accepts a transfer until it has seen the other side leave reset. The effect of each domain's reset on traffic and tags is given in the interface specification (Resets). ``pass_pipe`` has no reset, so a core reset never disturbs the pass-through.
+
+Floorplan
+---------
+
+The core is 255 x 182 um (1.4 to 1) on the first estimate, from 52% utilization counted as sign-off counts it (cells, taps and macros over the core):
+
+- macros: 9 x 1404.5 um2 (256x128), 702.2 (256x64), 351.1 (256x32), 10 x 234.1 (64x64 register files), 16,034 um2 in all;
+- cells: about 8,000 um2;
+- core: (8,000 + 16,034) / 0.52 = 46,220 um2, so 182 um high and 254 um wide.
+
+The outline is recomputed from the measured area at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Contents
+   * - West
+     - about 75 um
+     - Eight link bands (horizontal stripes matching the pin order, port 0 north, at least 35 um tall for two ports' bands side by side), the pair FIFOs in two columns of four facing their logic, the packers and the two west masters
+   * - Bank field
+     - about 95 um
+     - Two rows of two facing pairs of banks (MY, 12 um register channel, R0). The top row is flush with the north core edge, the bottom row with the south, and a 14 um channel lies between the rows for crossbar distribution and both pass-through stages
+   * - East
+     - about 77 um
+     - The tag macros in a column facing ``fis_seq``, the emulator FIFOs near their pins, ``emu_if``, ``apb_regs`` and the two east masters
+
+Macros carry 2 um halos, sit on the placement grid and are flush with row boundaries. One row of eight banks would be 188 um wide and leave the link layers 22 um, which packs each link band to 89% density, so the banks go in two rows. Every region is budgeted at 60% local density or less before a macro is fixed. Taps in the 12 um register channels are placed by script, because the flow gives rows under 14 um none.
+
+Pins: the PHY pins lie on the west edge in port order with port 0 northmost and phy_clk at the middle. ``pass_in`` is centred over the bank field on the north edge and ``pass_out`` on the south edge, so the bus runs straight over the banks on M5 and M7, whose tracks the banks leave free (they block M1 to M4). Each span is about 90 um and needs no repeaters. core_clk and core_rst_n enter on the south edge just east of the bank field, with ``u_occ_core`` beside the pin. The emulator and APB pins lie on the east edge, the test pins on the south.
+
+Power: M1 rails, M2 followers, M5 and M6 straps, M5 straps across each macro's M4 pins, and M8 and M9 straps as the block's supply pins. Signals and clocks stay on M1 to M7. The static IR drop limit of 3% belongs to this block alone, since it is flat. The macros are counted at the specified powers (3 mW per 256x128, 1.5 mW per other single-port macro, 1 mW per register file, 40 mW in all), and sign-off reads run-time copies of their views without power groups, so the kit's own macro power is not counted twice.
+
+Scan
+----
+
+Full scan in 16 chains of at most 1,200 flops, each chain within one clock domain, stitched by location after global placement. The first estimate of 7,500 core, 4,300 phy, 300 emu and 600 apb flops needs seven, four, one and one chains. The three left over go to the largest domains to shorten the chains. ICGs gate every enabled register bank, with ``scan_en`` on their test-enable pin. No chain ends on a synchronizer's first stage.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from the interface specification by engineers who did not write the RTL. It drives eight host link models at the symbol level, an emulator model and APB, and checks against the reference model. Its workload run keeps all eight ports busy in both directions with Data FIS of 1 KB up to the region less 128 bytes, and prints ``FIGURE line_rate_pct N``: the lowest, over ports and directions, of Data FIS payload dwords per dword time between SOF and EOF, in percent. Header, CRC and ALIGN cost about 1.3% at 1.5 KB and 1.6% at 1 KB, so no frame in the measurement is shorter than 1 KB. The link handshake and the sequencer pipeline were model-checked before their RTL (Tavua-SSA protocol models).
