@@ -161,9 +161,9 @@ Any other dword with a K character in byte 0 is an unknown primitive. It is igno
 
 Scrambling, CRC and CONT follow the SATA link layer:
 
-- Frame contents between SOF and EOF (FIS dwords and the CRC dword) are scrambled with the LFSR G(x) = x^16 + x^15 + x^13 + x^4 + 1, reset to 0xFFFF at each SOF and advanced only for data dwords. Primitives inside a frame (HOLD, HOLDA, ALIGN) do not advance it.
-- The CRC is CRC-32 (polynomial 0x04C11DB7), initial value 0x52325032, over the unscrambled FIS dwords, sent as the dword before EOF.
-- A primitive repeated more than twice may be replaced after its second copy by CONT followed by junk data dwords, until the next primitive. The block accepts this at all times. It sends CONT itself after two copies of the same primitive when ``CONTROL.cont_enable`` is set, and fills with scrambled junk from a separate LFSR reset at each CONT.
+- Frame contents between SOF and EOF (FIS dwords and the CRC dword) are scrambled with the LFSR G(x) = x^16 + x^15 + x^13 + x^4 + 1, reset to 0xFFFF at each SOF and advanced only for data dwords, so the first dword after SOF is XORed with 0xC2D2768D. Primitives inside a frame (HOLD, HOLDA, ALIGN) do not advance it.
+- The CRC is CRC-32 (polynomial 0x04C11DB7, not reflected, bit 31 of each dword first), initial value 0x52325032, over the unscrambled FIS dwords, sent as the dword before EOF.
+- A primitive repeated more than twice may be replaced after its second copy by CONT followed by junk data dwords, until the next primitive. The block accepts this at all times. It sends CONT itself after two copies of the same primitive when ``CONTROL.cont_enable`` is set, and fills with scrambled junk from a separate LFSR reset at each CONT. Data after CONT is junk until the next primitive, so a side that used CONT inside a frame sends one more primitive before it resumes data. The block uses CONT only outside its own frames.
 - The transmitter sends an ALIGN pair at least every 256 dwords (counted from the end of the last pair). An ALIGN pair is never split, and the received ALIGNs are dropped wherever they appear.
 
 Link bring-up
@@ -183,7 +183,7 @@ Link layer
 The device follows the SATA link layer state machine on both directions, with the host having priority.
 
 - Idle: the device sends SYNC.
-- Receive: on X_RDY the device answers R_RDY if the port's non-data FIS buffer is free and the port is not being flushed, and SYNC otherwise (the host waits). The buffer is taken by every non-data FIS, good or bad, until the core has passed it on. During a frame it sends R_IP, and HOLD while it cannot take data. On EOF it sends R_IP until it has checked the frame, then R_OK or R_ERR until it receives SYNC.
+- Receive: on X_RDY the device answers R_RDY if the port's non-data FIS buffer is free, the port is not being flushed and its receive credit is not held below the HOLD release level (see Receive flow control), and SYNC otherwise (the host waits). The buffer is taken by every non-data FIS, good or bad, until the core has passed it on. During a frame it sends R_IP, and HOLD while it cannot take data. On EOF it sends R_IP until it has checked the frame, then R_OK or R_ERR until it receives SYNC.
 - R_ERR is sent for a CRC error and for a non-data FIS (first dword's type not 0x46) longer than 8 dwords. Such a frame is dropped (Data FIS payload that was already forwarded is marked bad, see WRITE_END).
 - A frame ended by the host with SYNC before EOF (SYNC escape) is dropped like an R_ERR frame, and the device returns to idle.
 - Transmit: the device sends X_RDY until R_RDY, then SOF, the scrambled FIS and CRC, EOF, and WTRM until it receives R_OK, R_ERR or SYNC. If it receives X_RDY while sending X_RDY, it drops its request, receives the host's frame and then sends its own. A frame answered with R_ERR is not sent again, and is counted in ``TX_ERRORS``.
