@@ -48,7 +48,9 @@ module tavua_ssa #(
   input  logic         scan_clk,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [15:0]  scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  scan_in,          // wired to the chains by the layout flow
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 
@@ -313,34 +315,64 @@ module tavua_ssa #(
   logic [127:0]      txw_data;
   logic              txw_ready;
 
-  stage_top #(
+  logic [3:0]        bank_request;
+  logic [3:0][2:0]   bank_index;
+  logic [3:0][7:0]   bank_row;
+  logic [2:0]        rx_write_port;
+  logic              rxr_issue;
+  logic              tx_read_issue;
+  logic [2:0]        tx_read_port;
+
+  stage_ctrl #(
     .STAGE_BANKS (STAGE_BANKS)
-  ) u_stage (
+  ) u_stage_ctrl (
     .clk             (core_clk_root),
     .rst_n           (core_rst_sync_n),
-    .scan_en         (scan_en),
     .port_flush      (port_flush),
     .port_abort      (port_abort),
     .rx_beat_valid   (rx_beat_valid),
-    .rx_beat_data    (rx_beat_data),
     .rx_beat_ready   (rx_beat_ready),
     .rx_staged_beats (rx_staged_beats),
     .rx_credit_gray  (rx_credit_gray),
     .rxr_valid       (rxr_valid),
     .rxr_port        (rxr_port),
     .rxr_ready       (rxr_ready),
-    .rxr_rvalid      (rxr_rvalid),
-    .rxr_rdata       (rxr_rdata),
     .txw_valid       (txw_valid),
     .txw_port        (txw_port),
-    .txw_data        (txw_data),
     .txw_ready       (txw_ready),
     .tx_staged_beats (tx_staged_beats),
     .tx_beat_req     (tx_beat_req),
     .tx_beat_grant   (tx_beat_grant),
-    .tx_beat_rvalid  (tx_beat_rvalid),
-    .tx_beat_rdata   (tx_beat_rdata),
-    .tx_beat_freed   (tx_beat_freed)
+    .tx_beat_freed   (tx_beat_freed),
+    .bank_request    (bank_request),
+    .bank_index      (bank_index),
+    .bank_row        (bank_row),
+    .rx_write_port   (rx_write_port),
+    .rxr_issue       (rxr_issue),
+    .tx_read_issue   (tx_read_issue),
+    .tx_read_port    (tx_read_port)
+  );
+
+  stage_xbar #(
+    .STAGE_BANKS (STAGE_BANKS)
+  ) u_stage_xbar (
+    .clk            (core_clk_root),
+    .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
+    .bank_request   (bank_request),
+    .bank_index     (bank_index),
+    .bank_row       (bank_row),
+    .rx_write_port  (rx_write_port),
+    .rxr_issue      (rxr_issue),
+    .tx_read_issue  (tx_read_issue),
+    .tx_read_port   (tx_read_port),
+    .rx_beat_data   (rx_beat_data),
+    .txw_valid      (txw_valid),
+    .txw_data       (txw_data),
+    .rxr_rvalid     (rxr_rvalid),
+    .rxr_rdata      (rxr_rdata),
+    .tx_beat_rvalid (tx_beat_rvalid),
+    .tx_beat_rdata  (tx_beat_rdata)
   );
 
   // FIS SEQUENCER AND EMULATOR LINK

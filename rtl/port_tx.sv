@@ -1,0 +1,321 @@
+// Transmit side of one port: inline FIS and Data FIS jobs unpacked into the transmit queue.
+module port_tx #(
+  parameter int STAGE_BANKS = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         port_flush,
+  input  logic         port_abort,
+  input  logic         job_valid,
+  input  logic         job_data_fis,
+  input  logic [11:0]  job_dwords,
+  input  logic [255:0] job_fis,
+  output logic         job_ready,
+  output logic         job_done,
+  input  logic [7:0]   staged_beats,
+  output logic         beat_req,
+  input  logic         beat_grant,
+  input  logic         beat_rvalid,
+  input  logic [127:0] beat_rdata,
+  output logic         txq_valid,
+  output logic [63:0]  txq_data,
+  input  logic         txq_ready
+);
+
+  localparam int         REGION_BEATS = 16 * STAGE_BANKS;
+  localparam logic [1:0] KIND_DWORD   = 2'd0;
+  localparam logic [1:0] KIND_LAST    = 2'd1;
+  localparam logic [1:0] KIND_ABORT   = 2'd3;
+  localparam logic [31:0] DATA_HEADER = 32'h0000_0046;
+
+  initial begin
+    assert (STAGE_BANKS >= 6 && STAGE_BANKS <= 8)
+      else $error("port_tx: STAGE_BANKS must be 6 to 8");
+  end
+
+  typedef enum logic [2:0] {
+    TX_IDLE,
+    TX_FIS,                              // inline FIS dwords
+    TX_WAIT,                             // Data FIS waits for its payload to be staged
+    TX_HEADER,
+    TX_DATA,
+    TX_DRAIN                             // abort: wait for beats still in flight
+  } tx_state_t;
+
+  tx_state_t state;
+  logic      abort_now;
+  logic      job_take;
+
+  assign abort_now = port_flush || port_abort;
+  assign job_ready = (state == TX_IDLE) && !abort_now;
+  assign job_take  = job_valid && job_ready;
+
+  // JOB REGISTERS
+  logic [11:0] dwords_left;
+  logic [2:0]  fis_index;
+  logic [9:0]  job_beats;
+  logic [7:0]  start_beats;              // staged beats needed before the frame starts
+  logic        fis_clk;
+  logic [7:0][31:0] fis_word;
+
+  assign job_beats = 10'((job_dwords + 12'd3) >> 2);
+
+  clock_gate u_fis_gate (
+    .clk         (clk),
+    .enable      (job_take && !job_data_fis),
+    .test_enable (scan_en),
+    .gclk        (fis_clk)
+  );
+
+  always_ff @(posedge fis_clk) begin
+    fis_word <= job_fis;
+  end
+
+  // OUTPUT WORD
+  logic [1:0]  out_kind;
+  logic        out_first;
+  logic [31:0] out_dword;
+  logic        out_accept;
+  logic        out_free;
+  logic        frame_open;               // first dword queued, last not yet
+  logic        open_next;
+  logic        next_valid;               // a new dword is ready to load
+  logic [1:0]  next_kind;
+  logic        next_first;
+  logic [31:0] next_dword;
+  logic        abort_load;
+
+  assign txq_data   = {out_kind, out_first, 29'd0, out_dword};
+  assign out_accept = txq_valid && txq_ready;
+  assign out_free   = !txq_valid || txq_ready;
+
+  always_comb begin
+    open_next = frame_open;
+    if (out_accept) begin
+      if (out_kind == KIND_LAST || out_kind == KIND_ABORT)
+        open_next = 1'b0;
+      else if (out_first)
+        open_next = 1'b1;
+    end
+  end
+
+  assign abort_load = abort_now && open_next && !(txq_valid && !out_accept && out_kind == KIND_ABORT);
+
+  // BEAT BUFFER
+  // Two beats, counting those granted and still in flight, so a returning beat
+  // always has a place.
+  logic [1:0]        beat_slots;         // beats granted and not yet unpacked
+  logic [2:0]        beats_in_flight;
+  logic [9:0]        requests_left;
+  logic              requests_nonzero;
+  logic              requests_above_one;
+  logic [1:0]        lane;
+  logic              head_valid;
+  logic              tail_valid;
+  logic [127:0]      head_beat;
+  logic [127:0]      tail_beat;
+  logic              head_pop;
+  logic              head_load;
+  logic              tail_load;
+  logic              head_clk;
+  logic              tail_clk;
+  logic              beat_keep;
+  logic [1:0]        slots_after;
+  logic              requests_after;
+
+  assign beat_keep = beat_rvalid && state != TX_DRAIN && !abort_now;
+  assign head_load = (beat_keep && (!head_valid || (head_pop && !tail_valid))) || (head_pop && tail_valid);
+  assign tail_load = beat_keep && head_valid && (tail_valid || !head_pop);
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gclk        (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_beat <= (head_pop && tail_valid) ? tail_beat : beat_rdata;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_beat <= beat_rdata;
+  end
+
+  // NEXT DWORD
+  logic last_dword;
+
+  assign last_dword = dwords_left == 12'd1;
+
+  always_comb begin
+    next_valid = 1'b0;
+    next_kind  = last_dword ? KIND_LAST : KIND_DWORD;
+    next_first = 1'b0;
+    next_dword = head_beat[32*lane +: 32];
+    head_pop   = 1'b0;
+    case (state)
+      TX_FIS: begin
+        next_valid = 1'b1;
+        next_first = fis_index == 3'd0;
+        next_dword = fis_word[fis_index];
+      end
+      TX_HEADER: begin
+        next_valid = 1'b1;
+        next_kind  = KIND_DWORD;
+        next_first = 1'b1;
+        next_dword = DATA_HEADER;
+      end
+      TX_DATA: begin
+        next_valid = head_valid;
+        head_pop   = head_valid && out_free && !abort_now && (lane == 2'd3 || last_dword);
+      end
+      default: ;
+    endcase
+  end
+
+  // Grants arrive in the cycle they are decided, so the request register looks one
+  // grant ahead through the two count flags.
+  assign slots_after    = beat_slots + {1'b0, beat_grant} - {1'b0, head_pop};
+  assign requests_after = beat_grant ? requests_above_one : requests_nonzero;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state              <= TX_IDLE;
+      txq_valid          <= 1'b0;
+      out_kind           <= KIND_DWORD;
+      out_first          <= 1'b0;
+      out_dword          <= '0;
+      frame_open         <= 1'b0;
+      job_done           <= 1'b0;
+      dwords_left        <= '0;
+      fis_index          <= '0;
+      start_beats        <= '0;
+      requests_left      <= '0;
+      requests_nonzero   <= 1'b0;
+      requests_above_one <= 1'b0;
+      beat_req           <= 1'b0;
+      beat_slots         <= '0;
+      beats_in_flight    <= '0;
+      lane               <= '0;
+      head_valid         <= 1'b0;
+      tail_valid         <= 1'b0;
+    end else begin
+      frame_open      <= open_next;
+      job_done        <= out_accept && out_kind == KIND_LAST;
+      beats_in_flight <= beats_in_flight + {2'd0, beat_grant} - {2'd0, beat_rvalid};
+
+      if (beat_grant) begin
+        requests_left      <= requests_left - 10'd1;
+        requests_nonzero   <= requests_above_one;
+        requests_above_one <= requests_left > 10'd2;
+      end
+
+      if (abort_now) begin
+        // End the job at once. An open frame is closed with an abort word in place
+        // of whatever dword was waiting.
+        state      <= TX_DRAIN;
+        beat_req   <= 1'b0;
+        beat_slots <= '0;
+        head_valid <= 1'b0;
+        tail_valid <= 1'b0;
+        lane       <= '0;
+        if (abort_load) begin
+          txq_valid <= 1'b1;
+          out_kind  <= KIND_ABORT;
+          out_first <= 1'b0;
+          out_dword <= '0;
+        end else if (out_accept || (txq_valid && out_kind != KIND_ABORT)) begin
+          txq_valid <= 1'b0;
+        end
+      end else begin
+        beat_slots <= slots_after;
+        head_valid <= head_load || (head_valid && !head_pop);
+        tail_valid <= tail_load || (tail_valid && !head_pop);
+        beat_req   <= (state == TX_HEADER || state == TX_DATA) && requests_after && slots_after != 2'd2;
+
+        if (out_free) begin
+          txq_valid <= next_valid;
+          if (next_valid) begin
+            out_kind  <= next_kind;
+            out_first <= next_first;
+            out_dword <= next_dword;
+          end
+        end
+
+        case (state)
+          TX_IDLE: begin
+            if (job_take) begin
+              dwords_left <= job_dwords;
+              fis_index   <= '0;
+              if (job_data_fis) begin
+                state              <= TX_WAIT;
+                start_beats        <= (job_beats > 10'(REGION_BEATS)) ? 8'(REGION_BEATS) : job_beats[7:0];
+                requests_left      <= job_beats;
+                requests_nonzero   <= job_beats != 10'd0;
+                requests_above_one <= job_beats > 10'd1;
+              end else begin
+                state <= TX_FIS;
+              end
+            end
+          end
+          TX_FIS: begin
+            if (out_free) begin
+              fis_index   <= fis_index + 3'd1;
+              dwords_left <= dwords_left - 12'd1;
+              if (last_dword)
+                state <= TX_IDLE;
+            end
+          end
+          TX_WAIT: begin
+            if (staged_beats >= start_beats)
+              state <= TX_HEADER;
+          end
+          TX_HEADER: begin
+            if (out_free)
+              state <= TX_DATA;
+          end
+          TX_DATA: begin
+            if (out_free && head_valid) begin
+              dwords_left <= dwords_left - 12'd1;
+              lane        <= head_pop ? 2'd0 : lane + 2'd1;
+              if (last_dword)
+                state <= TX_IDLE;
+            end
+          end
+          TX_DRAIN: begin
+            if (beats_in_flight == 3'd0 || (beats_in_flight == 3'd1 && beat_rvalid))
+              state <= TX_IDLE;
+          end
+          default: state <= TX_IDLE;
+        endcase
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (beat_grant)
+        assert (beat_req)
+          else $error("port_tx: beat granted without a request");
+      if (beat_rvalid)
+        assert (beats_in_flight != 3'd0)
+          else $error("port_tx: beat returned without a grant");
+      if (beat_keep)
+        assert (!tail_valid || head_pop)
+          else $error("port_tx: beat buffer overflow");
+      if (job_take && !job_data_fis)
+        assert (job_dwords >= 12'd1 && job_dwords <= 12'd8)
+          else $error("port_tx: inline FIS of %0d dwords", job_dwords);
+    end
+  end
+
+endmodule
