@@ -19,6 +19,7 @@
     "rtl/port_tx.sv",
     "rtl/stage_ctrl.sv",
     "rtl/stage_xbar.sv",
+    "rtl/fifo_read_stage.sv",
     "rtl/fis_seq.sv",
     "rtl/emu_if.sv",
     "rtl/apb_regs.sv",
@@ -26,31 +27,86 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "phy_clk", "period_ns": 3.333, "target_ns": 3.333},
-    {"port": "emu_clk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy_clk",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "emu_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "phy_rst_n", "active": "low", "sync": false},
-    {"port": "emu_rst_n", "active": "low", "sync": false},
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "phy_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "emu_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tavua_ssa_tb",
-    "files": ["tb/tavua_ssa_tb.sv"],
-    "inc": ["tb", "model"],
+    "files": [
+      "tb/tavua_ssa_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "model"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ssa_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_line_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
