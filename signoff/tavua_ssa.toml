@@ -1,0 +1,114 @@
+include = "signoff/tavua_ssa.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/tavua_ssa/synth/synth.v"
+def = "build/tavua_ssa/final/final.def"
+gds = "build/tavua_ssa/final/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# PORTS
+# Every port is driven by BUFx4_ASAP7_75t_R and loaded with 4 fF in every mode.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# In the test modes the interfaces keep their functional budgets, against scan_clk where their flops take it.
+[[timing.port]]
+name = "phy_rx_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.3]
+
+[[timing.port]]
+name = "phy_tx_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "pass_in*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "pass_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "emu_in_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "emu_out_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# The tester drives scan_in and strobes scan_out with 2.5 ns of the 10 ns scan_clk period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+# CROSSINGS
+# The reset pins reach only their reset_sync in func; in the test modes they replace the synchronized
+# reset, so that ATPG controls them.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "phy_rst_n", "emu_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "phy_rst_n", "emu_rst_n", "apb_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test modes the reset pin drives its domain directly and changes only between shift and capture"
