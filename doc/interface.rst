@@ -173,7 +173,7 @@ After its phy reset, or after a COMRESET at any time, port p runs the device out
 
 1. It requests COMINIT (pulse on ``phy_tx_oob[2p]``), once after reset and once for each COMRESET detected.
 2. On COMWAKE detected it requests COMWAKE (pulse on ``phy_tx_oob[2p+1]``).
-3. While the receiver is locked it sends ALIGN continuously. When it has received three ALIGNs in a row, and the core side of the port has been flushed (see Resets), it sends SYNC and the link is up.
+3. While the receiver is locked it sends ALIGN continuously. When it has received three ALIGNs in a row, and the core side of the port has been flushed (see Resets), it sends SYNC and the link is up. The host keeps sending ALIGN until it receives SYNC.
 
 A COMRESET detected while the link is up takes the link down: a frame in progress is ended (see Link layer), the port is flushed and aborted (see Emulator link, PORT_ABORT), and the sequence starts again at step 1. A port whose ``PORT_ENABLE`` bit is clear stays down and answers no OOB signal. Before the link is up the transmitter sends zero data dwords.
 
@@ -224,7 +224,7 @@ The block looks into these FIS and generates the device's own. All others pass b
      - Generated for each chunk (see below)
    * - DMA Activate (0x39)
      - device to host
-     - Generated before each write Data FIS while auto-activate is disabled
+     - Generated before each write Data FIS, except the first one after a DMA Setup with A set
    * - Set Device Bits (0xA1)
      - device to host
      - Generated for completions, I set, status 0x40 (0x41 and error 0x04 for an error), SActive bits of the completed tags
@@ -242,7 +242,7 @@ Queued commands
 The emulator drives each queued command in chunks of up to 8 KB (2048 dwords):
 
 - A read chunk is announced by READ_SETUP (tag, offset, dwords) and its data arrives in DATA messages. The block sends DMA Setup (D = 1, offset and count of the chunk) and then one Data FIS of the chunk's dwords. The Data FIS starts only when the whole chunk is staged, or a full region for a chunk longer than the region, and is paced with HOLD beyond that.
-- A write chunk is announced by WRITE_SETUP (tag, offset, dwords). The block sends DMA Setup (D = 0, A as enabled) only when the port's receive region can take the whole chunk or is empty, and, while auto-activate is disabled, a DMA Activate before each Data FIS. The host's Data FIS payload goes to the emulator in WRITE_DATA messages, and WRITE_END closes each Data FIS.
+- A write chunk is announced by WRITE_SETUP (tag, offset, dwords). The block sends DMA Setup (D = 0, A as enabled) only when the port's receive region can take the whole chunk or is empty, and a DMA Activate before each Data FIS except the first after a DMA Setup with A set. The host's Data FIS payload goes to the emulator in WRITE_DATA messages, and WRITE_END closes each Data FIS.
 - While the non-zero buffer offset is disabled, the block sends one DMA Setup for the whole command, with offset 0 and the command's full count, ahead of its first chunk, and no DMA Setup for later chunks.
 - COMPLETE (tag, status) sets the tag's bit in the port's pending SActive set. The block sends a Set Device Bits FIS carrying every pending bit when the port's transmitter is free, so completions that arrive together are aggregated.
 
