@@ -20,6 +20,21 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# CLOCKS
+# In shift the OCCs' own flops stay on core_clk and phy_clk, which watch scan_en for its fall, so both clocks
+# exist in that mode too.
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "phy_clk"
+modes = ["shift"]
+period_ns = 3.333
+uncertainty_ns = [0.010, 0.100]
+
 # PORTS
 # Every port is driven by BUFx4_ASAP7_75t_R and loaded with 4 fF in every mode.
 [[timing.port]]
@@ -76,6 +91,13 @@ input_ns = [0.0, 2.5]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.5]
+
+# In shift the reset pins replace the synchronized resets and the tester drives them like scan_in. They are
+# asynchronous in func and held released in capture.
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
 
 # MACROS
 [[macro]]
