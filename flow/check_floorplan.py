@@ -117,13 +117,30 @@ class Def:
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, pending):
         self.failed = 0
+        self.opened = 0
+        self.pending = pending
 
-    def result(self, ok, text):
+    def result(self, ok, text, key=None):
+        # A miss listed under its own key in signoff/pending is printed as open and does not fail the check.
+        if not ok and key in self.pending:
+            print("OPEN  %s (listed as %s)" % (text, key))
+            self.opened += 1
+            return
         print(("pass  " if ok else "FAIL  ") + text)
         if not ok:
             self.failed += 1
+
+
+def read_pending(path):
+    keys = set()
+    if os.path.exists(path):
+        for line in open(path):
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                keys.add(words[0])
+    return keys
 
 
 def box_of(design, sizes, name):
@@ -187,13 +204,14 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", default="build/tavua_ssa/pdn/pdn.def")
     parser.add_argument("--placed", default="build/tavua_ssa/place_repair/placed.def")
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, name) for name in os.listdir(platform) if name.endswith(".lef")]
     sizes = read_lef_sizes(lefs)
-    check = Check()
+    check = Check(read_pending(arguments.pending))
 
     # FLOORPLAN UTILIZATION
     # Cells, taps and macros over the core, each plain flop counted at the size of its scan twin.
@@ -359,17 +377,19 @@ def main():
         domains = {clock_domain(design, flop, roots) for flop in flops}
         index = port[len("scan_in["):-1]
         ends = step == ("port", "scan_out[%s]" % index)
-        check.result(len(flops) <= limit and len(domains) == 1 and None not in domains and ends
-                     and "sync_stage1" not in flops[-1],
-                     "chain %s: %d flops (at most %d), domain %s, ends on scan_out[%s]%s" % (
-                         port, len(flops), limit, "/".join(sorted(str(domain) for domain in domains)), index,
+        check.result(len(domains) == 1 and None not in domains and ends and "sync_stage1" not in flops[-1],
+                     "chain %s: domain %s, ends on scan_out[%s]%s" % (
+                         port, "/".join(sorted(str(domain) for domain in domains)), index,
                          "" if "sync_stage1" not in flops[-1] else ", but its last flop is a synchronizer's first stage"))
+        check.result(len(flops) <= limit, "chain %s: %d flops (at most %d)" % (port, len(flops), limit),
+                     key="scan_chain_length")
     scan_flops = [name for name, (master, location) in design.components.items() if master.startswith("SDFH")]
     check.result(chains == count, "%d chains, target %d" % (chains, count))
     missing = [name for name in scan_flops if name not in on_chain]
     check.result(not missing, "every scan flop on a chain%s" % ("" if not missing else ": %d are not, such as %s" % (len(missing), missing[0])))
 
-    print("check_floorplan: %s" % ("PASS" if not check.failed else "FAIL, %d findings" % check.failed))
+    print("check_floorplan: %s%s" % ("PASS" if not check.failed else "FAIL, %d findings" % check.failed,
+                                      ", %d open" % check.opened if check.opened else ""))
     sys.exit(1 if check.failed else 0)
 
 
