@@ -1,0 +1,192 @@
+Tavua-SSA runs
+==============
+
+One row per run of the layout flow, from the stage logs and reports under ``build/tavua_ssa/`` and the run log ``build/tavua_ssa/runs.txt``, all of 2026-12-20. Slacks are at SS in func mode unless the row says otherwise, in ps. Area is standard-cell and macro area as the flow reports it, in um2. A dash means the stage does not measure the figure.
+
+The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 cannot be tied to a tree exactly, because the stage logs keep no RTL hashes and the synthesis log of that time was overwritten. The runs from 06:32 on used a working tree with uncommitted changes in ``apb_regs``, ``emu_if``, ``fis_seq`` and ``sata_link`` (the synthesis stamp holds their hashes), and ``sata_link`` changed again at 06:46.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (folder, time)
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Notes
+   * - ``synth``, before 05:49
+     - 594efd9 or a later working tree, not known
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 83,572 cells, 26,203 registers (log overwritten). See the record "First synthesis at full size"
+   * - ``report/report.rpt``, 05:49
+     - as above
+     - placement
+     - +42.2 (core_clk)
+     - 0
+     - +12.1
+     - 
+     - 
+     - 
+     - ideal clocks. See the record "First placement"
+   * - ``report/shift.rpt``, 05:56
+     - as above
+     - placement, shift mode
+     - met
+     - 0
+     - -34.2
+     - 
+     - 
+     - 
+     - ideal clocks
+   * - ``cts``, 06:14
+     - as above
+     - clock tree
+     - +19.2
+     - 0
+     - +9.1
+     - 
+     - 
+     - 33,104
+     - 8,061 hold buffers in func and shift
+   * - ``route``, time not logged
+     - as above
+     - global route
+     - 
+     - 
+     - 
+     - 831 gcells
+     - 
+     - 
+     - stopped before detailed route. See the record "First route"
+   * - ``route``, time not logged
+     - as above
+     - global route
+     - 
+     - 
+     - 
+     - 155 gcells
+     - 
+     - 
+     - stopped before detailed route
+   * - ``route``, time not logged
+     - as above
+     - global route
+     - 
+     - 
+     - 
+     - 4 gcells
+     - 
+     - 
+     - stopped before detailed route
+   * - ``route``, 06:27
+     - as above
+     - detailed route
+     - +7.0
+     - 0
+     - -9.8
+     - 0
+     - 2
+     - 33,104
+     - stage failed on the two DRC markers
+   * - ``eco``, 06:33
+     - as above
+     - ECO route
+     - +7.0
+     - 0
+     - +8.5
+     - 
+     - 2
+     - 33,278
+     - hold repair padded met ends too
+   * - ``final``, 06:34
+     - as above
+     - finish
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 33,104
+     - 883,193 instances with fillers
+   * - ``eco``, 06:40
+     - as above
+     - ECO route
+     - +7.0
+     - 0
+     - +0.6
+     - 
+     - 17
+     - 33,105
+     - 16 hold buffers
+   * - ``eco``, 06:46
+     - as above
+     - ECO route
+     - +7.0
+     - 0
+     - +0.6
+     - 
+     - 0
+     - 33,105
+     - cells under the markers moved
+   * - ``final``, 06:46
+     - as above
+     - finish, GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 33,105
+     - 883,180 instances with fillers, 113,135 without
+   * - ``views``, 06:48
+     - as above
+     - hand-off views
+     - +6.97 SS, +239.60 FF
+     - 
+     - -7.57 SS, -15.07 FF
+     - 
+     - 
+     - 
+     - extraction with coupling capacitance
+   * - ``synth``, 06:35
+     - 594efd9 with uncommitted changes
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29,165
+     - 83,432 cells, 26,162 registers, area with macros
+   * - ``report/func.rpt``, ``capture.rpt``, 06:34
+     - as the 06:35 synthesis
+     - placement
+     - +44.1 (core_clk)
+     - 0
+     - +10.6
+     - 
+     - 
+     - 
+     - capture the same, phy_clk +830.2
+   * - ``place_repair``, 06:36
+     - 594efd9 with uncommitted changes
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - chains of up to 1,861 flops, proved equal to the RTL at 06:37
+
+The routed, ECO and final rows share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
