@@ -91,7 +91,7 @@ module apb_regs (
   logic [31:0] scratch;
 
   assign setup_phase  = apb_psel & ~apb_penable;
-  assign access_write = apb_psel & apb_penable & apb_pwrite & ~apb_pslverr;
+  assign access_write = apb_psel & apb_penable & apb_pwrite & apb_pready & ~apb_pslverr;
 
   always_comb begin
     address_mapped   = 1'b1;
@@ -130,10 +130,12 @@ module apb_regs (
   // Read data and the error flag are registered in the setup phase, so both
   // leave flops in the access phase and the bus never waits. The reset branch
   // comes last, so that an unknown reset at power-up also holds pready low.
+  // An access whose setup phase fell in reset is still waiting with pready low
+  // when the reset ends, so it is registered then and completes one cycle later.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       apb_pready <= 1'b1;
-      if (setup_phase) begin
+      if (setup_phase || (apb_psel & apb_penable & ~apb_pready)) begin
         apb_pslverr <= ~address_mapped | (apb_pwrite & ~address_writable);
         apb_prdata  <= apb_pwrite ? 32'b0 : read_value;
       end else if (!(apb_psel & apb_penable)) begin

@@ -3,7 +3,9 @@ module emu_if #(
   parameter int STAGE_BANKS = 8
 ) (
   input  logic              core_clk,
-  input  logic              core_rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic              core_rst_n,      // also the emu side's view of a core reset
+  /* verilator lint_on SYNCASYNCNET */
   input  logic              emu_clk,
   input  logic              emu_rst_n,
   input  logic              scan_en,
@@ -106,7 +108,6 @@ module emu_if #(
   // ------------------------------------------------------------------
 
   // CROSSING SIGNALS
-  logic       core_alive;
   logic       core_link_on;
   logic       emu_link_on;
   logic [6:0] in_write_gray;
@@ -121,10 +122,20 @@ module emu_if #(
   logic [6:0] in_read_gray_seen;
   logic [6:0] out_write_gray_seen;
 
-  sync_2ff #(.WIDTH(2)) u_sync_core_state (
+  // The core reset enters through a reset synchronizer, so that ready and valid fall at the
+  // first emu_clk edge of a core reset. There is no test_mode input here, so scan_en stands in
+  // for it and the reset pin drives this side directly during shift.
+  reset_sync u_sync_core_reset (
+    .clk       (emu_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (scan_en),
+    .rst_n_out (core_alive_seen)
+  );
+
+  sync_2ff #(.WIDTH(1)) u_sync_core_state (
     .clk (emu_clk),
-    .d   ({core_alive, core_link_on}),
-    .q   ({core_alive_seen, core_on_seen})
+    .d   (core_link_on),
+    .q   (core_on_seen)
   );
 
   sync_2ff #(.WIDTH(7)) u_sync_in_read (
@@ -315,12 +326,10 @@ module emu_if #(
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_alive         <= 1'b0;
       core_link_on       <= 1'b0;
       in_write_gray_seen <= '0;
       out_read_gray_seen <= '0;
     end else begin
-      core_alive         <= 1'b1;
       core_link_on       <= emu_on_seen;
       in_write_gray_seen <= in_write_gray_sync;
       out_read_gray_seen <= out_read_gray_sync;
@@ -414,9 +423,11 @@ module emu_if #(
     case (parse_state)
       PARSE_HEADER, PARSE_FIS, PARSE_SKIP:
         head_pop = head_valid;
+      // The rest of a DATA message under way when its port is aborted belongs to a dead
+      // command, so it is parsed and dropped instead of landing in the emptied region.
       PARSE_DATA: begin
         head_pop = head_valid && (!parse_high || !txw_valid || txw_ready);
-        txw_load = head_pop && parse_high;
+        txw_load = head_pop && parse_high && !dropped[parse_port];
       end
       default: ;
     endcase
@@ -571,7 +582,6 @@ module emu_if #(
   logic [7:0][10:0] frame_beats_read;
   logic [7:0][10:0] frame_beats;
   logic [7:0]       discard;
-  logic [7:0][3:0]  discard_tail;
   logic [7:0]       in_frame;
 
   always_comb begin
@@ -648,13 +658,14 @@ module emu_if #(
 
       credit_request[p] = !dropped[p] &&
                           (freed_beats[p] != '0 || fis_credit_pending[p] || chunk_credit_pending[p]);
-      end_request[p]    = frame_valid[p] && !frame_ready[p] && !discard[p] && discard_tail[p] == '0 &&
+      end_request[p]    = frame_valid[p] && !frame_ready[p] && !discard[p] &&
                           !burst_here && !dropped[p] && !port_abort[p] && !port_flush[p] &&
                           frame_beats_read[p] >= frame_beats[p];
-      data_request[p]   = !discard[p] && discard_tail[p] == '0 && !dropped[p] && !frame_ready[p] &&
+      data_request[p]   = !discard[p] && !dropped[p] && !frame_ready[p] &&
                           !port_abort[p] && !port_flush[p] && limit != '0;
-      drain_request[p]  = (discard[p] || discard_tail[p] != '0) && rx_staged_beats[p] != '0 &&
-                          !port_abort[p] && !port_flush[p];
+      // A discard drains no further than the end of its frame once the frame's record is in,
+      // because the next frame's beats may already follow it in the region.
+      drain_request[p]  = discard[p] && limit != '0 && !port_abort[p] && !port_flush[p];
     end
   end
 
@@ -696,9 +707,7 @@ module emu_if #(
     burst_start         = start_data || (engine_free && !start_data && pick_drain[3]);
     burst_start_discard = !start_data;
     burst_start_port    = start_data ? pick_data[2:0] : pick_drain[2:0];
-    burst_start_beats   = start_data ? data_beats[pick_data[2:0]] :
-                          (rx_staged_beats[pick_drain[2:0]] > 8'd16) ? 5'd16 :
-                          rx_staged_beats[pick_drain[2:0]][4:0];
+    burst_start_beats   = start_data ? data_beats[pick_data[2:0]] : data_beats[pick_drain[2:0]];
   end
 
   // Header words
@@ -870,29 +879,23 @@ module emu_if #(
     if (!core_rst_n) begin
       frame_beats_read <= '0;
       discard          <= '0;
-      discard_tail     <= '0;
       frame_ready      <= '0;
     end else begin
       frame_ready <= '0;
       for (int p = 0; p < 8; p++) begin
-        if (discard_tail[p] != '0)
-          discard_tail[p] <= discard_tail[p] - 4'd1;
         if (rxr_grant && burst_port == 3'(p))
           frame_beats_read[p] <= frame_beats_read[p] + 11'd1;
 
         if (port_flush[p]) begin
           frame_beats_read[p] <= '0;
           discard[p]          <= 1'b0;
-          discard_tail[p]     <= '0;
         end else if (discard[p]) begin
-          // A discarded frame is closed once its record is offered and the region is
-          // empty; a short tail then catches beats still in the bank pipeline.
-          if (frame_valid[p] && rx_staged_beats[p] == '0 &&
+          // A discarded frame is closed once its record is offered and all its beats are read.
+          if (frame_valid[p] && frame_beats_read[p] >= frame_beats[p] &&
               !(burst_active && burst_port == 3'(p)) && !frame_ready[p]) begin
             frame_ready[p]      <= 1'b1;
             discard[p]          <= 1'b0;
             frame_beats_read[p] <= '0;
-            discard_tail[p]     <= 4'd15;
           end
         end else if ((port_abort[p] || dropped[p] || link_clear) && in_frame[p]) begin
           discard[p] <= 1'b1;

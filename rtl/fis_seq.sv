@@ -151,7 +151,7 @@ module fis_seq #(
   logic [7:0]        port_flush_seen;
   logic [7:0][2:0]   abort_timer;
   logic [7:0]        abort_message;
-  logic [7:0][1:0]   abort_outstanding;
+  logic [7:0]        abort_outstanding;         // PORT_ABORT sent, ABORT_ACK not yet seen
   logic              emu_link_seen;
 
   // HOST FIS DECODE
@@ -750,7 +750,7 @@ module fis_seq #(
         abort_timer[p]       <= '0;
         port_abort[p]        <= 1'b0;
         abort_message[p]     <= 1'b0;
-        abort_outstanding[p] <= '0;
+        abort_outstanding[p] <= 1'b0;
       end else begin
         port_flush_seen[p] <= port_flush[p];
 
@@ -763,23 +763,24 @@ module fis_seq #(
 
         if (link_fall) begin
           abort_message[p]     <= 1'b0;
-          abort_outstanding[p] <= '0;
+          abort_outstanding[p] <= 1'b0;
         end else begin
-          if (abort_start[p] && emu_link_up)
+          // At most one PORT_ABORT per port is open. The emulator holds no command of the
+          // port until it answers, so an abort meanwhile needs no message of its own.
+          if (abort_start[p] && emu_link_up && !port_drop[p])
             abort_message[p] <= 1'b1;
           else if (msg_load_abort && abort_pick == 3'(p))
             abort_message[p] <= 1'b0;
 
-          if (msg_load_abort && abort_pick == 3'(p) && abort_outstanding[p] != 2'd3)
-            abort_outstanding[p] <= abort_outstanding[p] + 2'd1;
-          else if (stage4.valid && stage4.kind == KIND_ABORT_ACK && stage4.port == 3'(p) &&
-                   abort_outstanding[p] != 2'd0)
-            abort_outstanding[p] <= abort_outstanding[p] - 2'd1;
+          if (msg_load_abort && abort_pick == 3'(p))
+            abort_outstanding[p] <= 1'b1;
+          else if (stage4.valid && stage4.kind == KIND_ABORT_ACK && stage4.port == 3'(p))
+            abort_outstanding[p] <= 1'b0;
         end
       end
     end
 
-    assign port_drop[p] = abort_message[p] || abort_outstanding[p] != 2'd0;
+    assign port_drop[p] = abort_message[p] || abort_outstanding[p];
   end
 
   // PER-PORT STATE AND TRANSMIT SCHEDULER

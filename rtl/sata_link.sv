@@ -99,6 +99,13 @@ module sata_link #(
   localparam logic [7:0] ALIGN_WINDOW_OPEN = 8'd240;
   localparam logic [7:0] ALIGN_WINDOW_CLOSE = 8'd250;
 
+  // While X_RDY waits for R_RDY, a pair goes out once 128 dwords have passed since the last
+  // one, so that the next pair falls at least 110 dwords into the frame. A frame of up to 350
+  // dwords then carries one pair and a longer one two, which keeps every Data FIS of 1 KB or
+  // more above 98% of line rate. A pair begun there is only the pair in flight of the
+  // turnaround budget, because X_RDY itself answers nothing.
+  localparam logic [7:0] ALIGN_BEFORE_SOF = 8'd128;
+
   localparam logic [7:0] DATA_FIS_TYPE = 8'h46;
   localparam logic [3:0] FIS_BUFFER_DWORDS = 4'd8;
 
@@ -558,8 +565,19 @@ module sata_link #(
   logic [1:0]  credit_taken;
   logic signed [CREDIT_WIDTH+2:0] credit_sum;
 
-  assign return_binary = gray_to_binary(credit_gray_sync);
-  assign return_delta = return_binary - return_last_q;
+  // The count takes one stage more than core_up, so that a core reset is seen here before its
+  // cleared count is. Returns are ignored while the core is seen down, because the flush request
+  // that restarts the credit follows one cycle later. The stage has no reset, like the
+  // synchronizer before it, because a flush acknowledged during a phy reset ends in the first
+  // cycle after it, and the count copied then must be the live one.
+  logic [7:0]  credit_gray_seen;
+
+  always_ff @(posedge clk) begin
+    credit_gray_seen <= credit_gray_sync;
+  end
+
+  assign return_binary = gray_to_binary(credit_gray_seen);
+  assign return_delta = core_up_sync ? return_binary - return_last_q : 8'h00;
   assign credit_taken = payload_push ? 2'd1 : round_dwords;
   assign credit_sum = $signed({3'b000, credit_q}) + $signed({{(CREDIT_WIDTH - 7){1'b0}}, return_delta, 2'b00})
                       - $signed({{(CREDIT_WIDTH + 1){1'b0}}, credit_taken});
@@ -732,6 +750,8 @@ module sata_link #(
       tx_align = 1'b1;
     end else if (link_is_up(state_q)) begin
       if (align_count_q >= ALIGN_WINDOW_CLOSE) begin
+        tx_align = 1'b1;
+      end else if (state_q == LINK_SEND_RDY && align_count_q >= ALIGN_BEFORE_SOF) begin
         tx_align = 1'b1;
       end else if (align_count_q >= ALIGN_WINDOW_OPEN) begin
         tx_align = !(tx_source == SOURCE_PRIMITIVE && tx_code != tx_last_code_q);
@@ -1053,10 +1073,15 @@ module sata_link #(
   assign flush_set = !core_up_sync || !port_enable_sync || comreset_detected;
   assign flush_done = flush_ack_sync && !ack_wait_q && core_up_sync && port_enable_sync;
 
+  // The acknowledge of a flush that ended just before a phy reset can still be high, so it
+  // must be seen low once. The core side, which is not in reset, acknowledges the new request
+  // while the link is still in reset, and that acknowledge stands.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_req_q <= 1'b1;
-      ack_wait_q <= 1'b1;
+      if (!flush_ack_sync) begin
+        ack_wait_q <= 1'b0;
+      end
     end else begin
       if (flush_set) begin
         flush_req_q <= 1'b1;

@@ -24,6 +24,7 @@ EMU_IF_SOURCES := \
 	rtl/sync_2ff.sv \
 	rtl/regfile_64x64.sv \
 	rtl/fifo_read_stage.sv \
+	rtl/reset_sync.sv \
 	rtl/emu_if.sv \
 	macros/fakeregfile_64x64.v \
 	tests/unit/emu_if_tb.sv
@@ -35,6 +36,7 @@ APB_REGS_SOURCES := \
 
 SEQ_LINT_SOURCES := \
 	rtl/sync_2ff.sv \
+	rtl/reset_sync.sv \
 	rtl/clock_gate.sv \
 	rtl/regfile_64x64.sv \
 	rtl/sram_256x128.sv \
