@@ -175,7 +175,7 @@ After its phy reset, or after a COMRESET at any time, port p runs the device out
 2. On COMWAKE detected it requests COMWAKE (pulse on ``phy_tx_oob[2p+1]``).
 3. While the receiver is locked it sends ALIGN continuously. When it has received three ALIGNs in a row, and the core side of the port has been flushed (see Resets), it sends SYNC and the link is up. The host keeps sending ALIGN until it receives SYNC.
 
-A COMRESET detected while the link is up takes the link down: a frame in progress is ended (see Link layer), the port is flushed and aborted (see Emulator link, PORT_ABORT), and the sequence starts again at step 1. A port whose ``PORT_ENABLE`` bit is clear stays down and answers no OOB signal. Before the link is up the transmitter sends zero data dwords.
+A COMRESET detected while the link is up takes the link down: a frame in progress is ended (see Link layer), the port is flushed and aborted (see Emulator link, PORT_ABORT), and the sequence starts again at step 1. A port whose ``PORT_ENABLE`` bit is clear stays down and answers no OOB signal. Clearing the bit takes the link down, flushes and aborts the port and clears its feature enables, as a COMRESET does. Before the link is up the transmitter sends zero data dwords.
 
 Link layer
 ----------
@@ -337,7 +337,9 @@ Credits, all per port, restart at their full value after every emulator link res
 
 Rules the emulator keeps: COMPLETE for a tag comes only after the end of its last chunk. The emulator never sends a port more than its credits allow, so the block takes every message without waiting on a port. A message for a port between PORT_ABORT and ABORT_ACK is dropped, and the port's credits restart with ABORT_ACK. DATA for a chunk carries exactly as many beats as its dwords fill, and the last beat is padded.
 
-PORT_ABORT is sent for COMRESET, for a software reset, and for every port after a phy reset. From then until ABORT_ACK the block forwards no command of that port, drops that port's emulator messages, and answers the host's new commands only after ABORT_ACK. Data of an aborted command never reaches the host.
+PORT_ABORT is sent for COMRESET, for a software reset, for a port that is disabled, and for every port after a phy reset. From then until ABORT_ACK the block forwards no command of that port, drops that port's emulator messages, and answers the host's new commands only after ABORT_ACK. At most one PORT_ABORT is open for a port: an abort while one is open sends no further message. Data of an aborted command never reaches the host, and a FIS of an aborted command that is still waiting in the port's transmit queue is discarded.
+
+PORT_ABORT is not ordered against the host link coming back up, nor against WRITE_DATA already queued for the emulator. The emulator drops WRITE_DATA and WRITE_END for commands that it no longer holds, which can follow a PORT_ABORT or a link reset.
 
 Emulator link reset: ``emu_out_link_reset`` is high while the emu or core domain is in reset, and after it until the handshake ends. The emulator answers by dropping every partial message and all its commands and raising ``emu_in_link_ack``. The block then lowers ``emu_out_link_reset``, and the emulator lowers the acknowledge. Both ends then start at a header word with full credits. ``emu_in_ready`` and ``emu_out_valid`` are low throughout. A link reset aborts every port as PORT_ABORT does, without the messages.
 
