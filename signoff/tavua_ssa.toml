@@ -100,17 +100,23 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 
 # MACROS
+# The macro views carry their own power, which the limits' macro powers would count twice, so sign-off reads
+# run-time copies without power groups and with timing untouched (flow/views.tcl writes them).
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/views/macros/fakeram_256x128.lib", typical = "build/views/macros/fakeram_256x128.lib", fast = "build/views/macros/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { slow = "build/views/macros/fakeram_256x64.lib", typical = "build/views/macros/fakeram_256x64.lib", fast = "build/views/macros/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { slow = "build/views/macros/fakeram7_256x32.lib", typical = "build/views/macros/fakeram7_256x32.lib", fast = "build/views/macros/fakeram7_256x32.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = { slow = "build/views/macros/fakeregfile_64x64.lib", typical = "build/views/macros/fakeregfile_64x64.lib", fast = "build/views/macros/fakeregfile_64x64.lib" }
 model = ["macros/fakeregfile_64x64.v"]
 
 # SCAN
@@ -134,3 +140,33 @@ scheme = "other"
 from = ["core_rst_n", "phy_rst_n", "emu_rst_n", "apb_rst_n"]
 modes = ["shift", "capture"]
 reason = "in test modes the reset pin drives its domain directly and changes only between shift and capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_pair[*].u_rx_fifo.read_gray", "g_pair[*].u_rx_fifo.write_gray", "g_pair[*].u_tx_fifo.read_gray", "g_pair[*].u_tx_fifo.write_gray", "u_emu_if.in_read_gray", "u_emu_if.in_write_gray", "u_emu_if.out_read_gray", "u_emu_if.out_write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per update; bounded at 0.5 ns from core_clk and 1.0 ns otherwise"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_pair[*].u_rx_fifo.read_ack", "g_pair[*].u_rx_fifo.read_request", "g_pair[*].u_rx_fifo.write_ack", "g_pair[*].u_rx_fifo.write_request", "g_pair[*].u_tx_fifo.read_ack", "g_pair[*].u_tx_fifo.read_request", "g_pair[*].u_tx_fifo.write_ack", "g_pair[*].u_tx_fifo.write_request"]
+reason = "four-phase reset handshake levels between the two sides of each pair FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_link.flush_req_q", "g_port[*].u_port_rx.flush_ack", "g_port[*].u_port_rx.fis_release", "g_port[*].u_link.link_up", "u_emu_if.core_link_on", "u_emu_if.emu_link_on"]
+reason = "levels and toggles of the port flush, FIS release and emulator link handshakes, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_link.rx_error_gray", "g_port[*].u_link.tx_error_gray", "u_stage_ctrl.rx_credit_gray"]
+reason = "Gray-coded counters of errors and returned credit, one bit changes per update"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_cont_enable", "u_apb_regs.cfg_port_enable", "u_fis_seq.feature_aa", "u_fis_seq.feature_nzo"]
+reason = "configuration and status levels that change rarely and are read as levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_up", "u_emu_if.core_alive"]
+reason = "core reset state, held low while the core is in reset and seen by the other domains through synchronizers"

@@ -1,0 +1,37 @@
+# BUILD OF TAVUA-SSA
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+TOP := tavua_ssa
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/backend.mk
+include tb/bench.mk
+include tests/unit/unit.mk
+include tests/unit/sata_link.mk
+include tests/unit/core.mk
+include tests/unit/seq.mk
+include formal/model.mk
+include checks/checks.mk
+
+.PHONY: all ci signoff signoff-ci signoff-early units
+
+all: views gds picture
+
+units: unit unit-link unit-core unit-seq
+
+# CONTINUOUS INTEGRATION
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+signoff-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+ci: signoff-ci place eqcheck signoff-early check-floorplan
+	@echo "ci: 5 passed, 0 failed"
+
+# SIGN-OFF
+signoff: all checks
+	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,160 @@
+source flow/settings.tcl
+
+read_db $build_dir/route/route.odb
+
+# TIMING CORNERS
+define_corners SS FF
+set lib_dir $platform_dir/lib/NLDM
+set corner_libs [dict create]
+foreach corner {SS FF} {
+    foreach vt {RVT LVT SLVT} {
+        dict lappend corner_libs $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        foreach group {AO OA SIMPLE} {
+            dict lappend corner_libs $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+        }
+        dict lappend corner_libs $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    }
+    foreach macro $macro_names {
+        dict lappend corner_libs $corner $lib_dir/$macro.lib
+    }
+    foreach file [dict get $corner_libs $corner] {
+        read_liberty -corner $corner $file
+    }
+}
+
+set ::clock_tree_built 1
+read_sdc -mode func constraints/func.sdc
+# Shift joins as a mode of its own, so that hold between domains on scan_clk is repaired too. Its scenes
+# come before its constraints, because the port budgets look up the clock arrival in them. Capture is left
+# out: in a session with other modes its port budgets on scan_clk find the wrong registers.
+set_mode shift
+foreach corner {SS FF} {
+    define_scene shift_$corner -mode shift -liberty [dict get $corner_libs $corner]
+}
+read_sdc -mode shift constraints/shift.sdc
+set_mode func
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
+file mkdir $build_dir/eco
+
+# PARASITICS
+# A sign-off run's SPEF of this same layout is read per corner when ECO_SPEF_DIR names its folder.
+# Otherwise the routed wires are extracted here. The kit has one set of rules for both corners.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach corner {SS FF} {
+        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+} else {
+    set_extraction_rules_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -for_timing
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set start_setup [sta::worst_slack -max]
+set start_hold [sta::worst_slack -min]
+puts [format "before the ECO: setup %.1f ps, hold %.1f ps" $start_setup $start_hold]
+global_route -start_incremental
+remove_fillers
+
+# ROUTER MARKERS
+# The cells under a marker that the routing stage left move four sites east before the placement below
+# legalizes them, which gives the router other ways into their pins. The markers seen were M1 corner
+# spacing between hold buffers. Mirroring the cells in place was tried and made M1 shorts with their
+# neighbours.
+set nudged 0
+if {[file exists $build_dir/route/drc.rpt]} {
+    set site [expr {round($site_width * $dbu)}]
+    set pattern {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline $pattern [read [open $build_dir/route/drc.rpt]]] {
+        set marker [odb::Rect x [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+            if {![$marker intersects [[$inst getBBox] getBox]]} continue
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + 4 * $site}] $y
+            incr nudged
+        }
+    }
+}
+puts "cells moved off router markers: $nudged"
+
+# REPAIR
+# Only cells on failing paths change, so that the routed neighbourhood stays as it is. Without
+# -hold_missed_only the hold repair also pads ends that already meet, which cost 2,982 buffers for 16
+# failing ends on the first routed database.
+repair_design
+repair_timing -setup -few_cells
+repair_timing -hold -few_cells -hold_missed_only
+detailed_placement
+check_placement
+
+# FILL
+# The rows are filled again as the routing stage filled them, before any wire is laid.
+set fill_cells {}
+foreach flavour $thresholds {
+    foreach size {10 6 4 2 1} {
+        lappend fill_cells DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill_cells
+global_connect
+
+# WIRES OF CHANGED CELLS
+# A net keeps no wire where one of its cells was added, resized or moved, so that the router lays it anew.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "nets laid anew: [dict size $touched]"
+global_route -end_incremental
+
+file delete -force $build_dir/eco/drc.rpt
+detailed_route -output_drc $build_dir/eco/drc.rpt \
+    -bottom_routing_layer M1 \
+    -top_routing_layer M7 \
+    -verbose 1
+
+set drc_count 0
+if {[file exists $build_dir/eco/drc.rpt]} {
+    set drc_count [llength [regexp -all -inline {violation type} [read [open $build_dir/eco/drc.rpt]]]]
+}
+puts "router DRC violations: $drc_count"
+
+write_db $build_dir/eco/eco.odb
+
+# TIMING AFTER THE ECO
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set runs [open $build_dir/runs.txt a]
+puts $runs [format "%-8s wns %8.1f ps  tns %10.1f ps  hold %7.1f ps  overflow -  drc %d  area %.0f um2  %s" eco \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] $drc_count [expr {1e12 * [rsz::design_area]}] \
+    [clock format [clock seconds] -format %Y-%m-%dT%H:%M]]
+close $runs
+
+if {$drc_count > 0} {
+    error "the ECO route leaves $drc_count violations, see drc.rpt"
+}
