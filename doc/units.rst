@@ -59,7 +59,7 @@ Receive path
 Transmit path
 -------------
 
-``fis_seq`` hands each port one job at a time on ``tx_job_*``: either an inline FIS of 1 to 8 dwords in ``tx_job_fis`` (dword 0 in bits 31:0), or a Data FIS whose payload of ``tx_job_dwords`` dwords (1 to 2048) comes from the port's transmit region (``port_tx`` adds the 0x46 header dword). ``port_tx`` starts a Data FIS only when ``tx_staged_beats`` covers the whole payload or the full region. It pulses ``tx_job_done`` when the job's last dword has entered the transmit queue. ``port_abort`` or ``port_flush`` ends the job at once, with an abort word if a frame was open.
+``fis_seq`` hands each port one job at a time on ``tx_job_*``: either an inline FIS of 1 to 8 dwords in ``tx_job_fis`` (dword 0 in bits 31:0), or a Data FIS whose payload of ``tx_job_dwords`` dwords (1 to 2048) comes from the port's transmit region (``port_tx`` adds the 0x46 header dword). ``port_tx`` starts a Data FIS only when ``tx_staged_beats`` covers the whole payload or the full region. It pulses ``tx_job_done`` when the job's last dword has entered the transmit queue. ``port_abort`` or ``port_flush`` ends the job at once. Each new abort puts exactly one abort word into the transmit queue, open frame or not, and then flips ``tx_abort`` (core register, async). On a change of the toggle the link ends its frame in progress with SYNC escape and discards queue words up to and including the next abort word before it starts another frame, so a FIS already complete in the queue is not sent.
 
 ``port_tx`` holds ``tx_beat_req`` while it has room for another beat. The transmit read master answers with ``tx_beat_grant`` and, a fixed number of cycles later and in grant order, ``tx_beat_rvalid`` with the beat on the shared ``tx_beat_rdata``. ``tx_beat_freed`` pulses for each beat read out of a transmit region and feeds the emulator's beat credit.
 

@@ -944,6 +944,10 @@ module fis_seq #(
               endcase
               if (job_next[JOB_D2H])
                 d2h_pending[p] <= 1'b0;
+              // Taken here, not at job_done, so that a Data FIS that ends before the job is
+              // seen done still asks for the next DMA Activate.
+              if (job_next[JOB_ACT])
+                chunk_activate[p] <= 1'b0;
               if (job_next[JOB_SDB]) begin
                 sdb_bits[p]        <= sactive_pending[p];
                 sdb_error[p]       <= error_pending[p];
@@ -982,8 +986,6 @@ module fis_seq #(
             chunk_setup[p]    <= 1'b0;
             chunk_activate[p] <= chunk_kind[p] == CHUNK_WRITE && !chunk_auto[p];
           end
-          if (job_kind[p][JOB_ACT])
-            chunk_activate[p] <= 1'b0;
           if (job_kind[p][JOB_DATA]) begin
             chunk_valid[p]         <= 1'b0;
             chunk_credit_return[p] <= 1'b1;

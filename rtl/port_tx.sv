@@ -20,7 +20,8 @@ module port_tx #(
   input  logic [127:0] beat_rdata,
   output logic         txq_valid,
   output logic [63:0]  txq_data,
-  input  logic         txq_ready
+  input  logic         txq_ready,
+  output logic         tx_abort
 );
 
   localparam int         REGION_BEATS = 16 * STAGE_BANKS;
@@ -78,8 +79,6 @@ module port_tx #(
   logic [31:0] out_dword;
   logic        out_accept;
   logic        out_free;
-  logic        frame_open;               // first dword queued, last not yet
-  logic        open_next;
   logic        next_valid;               // a new dword is ready to load
   logic [1:0]  next_kind;
   logic        next_first;
@@ -90,17 +89,16 @@ module port_tx #(
   assign out_accept = txq_valid && txq_ready;
   assign out_free   = !txq_valid || txq_ready;
 
-  always_comb begin
-    open_next = frame_open;
-    if (out_accept) begin
-      if (out_kind == KIND_LAST || out_kind == KIND_ABORT)
-        open_next = 1'b0;
-      else if (out_first)
-        open_next = 1'b1;
-    end
-  end
+  // Every new abort queues exactly one abort word, with or without an open frame, so that
+  // the link can pair it with the flip of tx_abort.
+  logic abort_seen;                      // abort_now in the last cycle
+  logic abort_due;                       // abort word still to load
+  logic abort_start;
+  logic abort_word_sent;
 
-  assign abort_load = abort_now && open_next && !(txq_valid && !out_accept && out_kind == KIND_ABORT);
+  assign abort_start     = abort_now && !abort_seen;
+  assign abort_load      = (abort_start || abort_due) && !(txq_valid && !out_accept && out_kind == KIND_ABORT);
+  assign abort_word_sent = out_accept && out_kind == KIND_ABORT;
 
   // BEAT BUFFER
   // Two beats, counting those granted and still in flight, so a returning beat
@@ -193,8 +191,10 @@ module port_tx #(
       out_kind           <= KIND_DWORD;
       out_first          <= 1'b0;
       out_dword          <= '0;
-      frame_open         <= 1'b0;
       job_done           <= 1'b0;
+      abort_seen         <= 1'b0;
+      abort_due          <= 1'b0;
+      tx_abort           <= 1'b0;
       dwords_left        <= '0;
       fis_index          <= '0;
       start_beats        <= '0;
@@ -208,7 +208,10 @@ module port_tx #(
       head_valid         <= 1'b0;
       tail_valid         <= 1'b0;
     end else begin
-      frame_open      <= open_next;
+      abort_seen      <= abort_now;
+      abort_due       <= (abort_start || abort_due) && !abort_load;
+      if (abort_word_sent)
+        tx_abort <= !tx_abort;
       job_done        <= out_accept && out_kind == KIND_LAST;
       beats_in_flight <= beats_in_flight + {2'd0, beat_grant} - {2'd0, beat_rvalid};
 
@@ -219,8 +222,8 @@ module port_tx #(
       end
 
       if (abort_now) begin
-        // End the job at once. An open frame is closed with an abort word in place
-        // of whatever dword was waiting.
+        // End the job at once. The abort word takes the place of whatever dword was
+        // waiting.
         state      <= TX_DRAIN;
         beat_req   <= 1'b0;
         beat_slots <= '0;
@@ -241,7 +244,12 @@ module port_tx #(
         tail_valid <= tail_load || (tail_valid && !head_pop);
         beat_req   <= (state == TX_HEADER || state == TX_DATA) && requests_after && slots_after != 2'd2;
 
-        if (out_free) begin
+        if (abort_load) begin
+          txq_valid <= 1'b1;
+          out_kind  <= KIND_ABORT;
+          out_first <= 1'b0;
+          out_dword <= '0;
+        end else if (out_free) begin
           txq_valid <= next_valid;
           if (next_valid) begin
             out_kind  <= next_kind;
@@ -291,7 +299,7 @@ module port_tx #(
             end
           end
           TX_DRAIN: begin
-            if (beats_in_flight == 3'd0 || (beats_in_flight == 3'd1 && beat_rvalid))
+            if ((beats_in_flight == 3'd0 || (beats_in_flight == 3'd1 && beat_rvalid)) && !abort_due)
               state <= TX_IDLE;
           end
           default: state <= TX_IDLE;

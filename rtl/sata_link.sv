@@ -17,6 +17,7 @@ module sata_link #(
   input  logic        txq_valid,
   input  logic [63:0] txq_data,
   output logic        txq_ready,
+  input  logic        tx_abort,
   output logic        flush_req,
   input  logic        flush_ack,
   input  logic        core_up,
@@ -176,6 +177,7 @@ module sata_link #(
   logic       port_enable_sync;
   logic       cont_enable_sync;
   logic [7:0] credit_gray_sync;
+  logic       tx_abort_sync;
 
   sync_2ff u_sync_flush_ack (
     .clk (clk),
@@ -205,6 +207,12 @@ module sata_link #(
     .clk (clk),
     .d   (cfg_cont_enable),
     .q   (cont_enable_sync)
+  );
+
+  sync_2ff u_sync_tx_abort (
+    .clk (clk),
+    .d   (tx_abort),
+    .q   (tx_abort_sync)
   );
 
   sync_2ff #(
@@ -656,6 +664,34 @@ module sata_link #(
     end
   end
 
+  // TRANSMIT ABORT
+  // The core flips tx_abort after it has queued the abort word, and the word can reach the
+  // head before or after the flip is seen here. The count pairs each flip with one word, so
+  // words are discarded only up to the abort word that belongs to the flip.
+  logic       abort_seen_q;                 // own copy of the abort toggle
+  logic [1:0] abort_owed_q;                 // flips seen less abort words popped, two's complement
+  logic       abort_flip;
+  logic       abort_word_pop;
+  logic       tx_discard;
+
+  assign abort_flip = tx_abort_sync != abort_seen_q;
+  assign abort_word_pop = head_pop && head_abort;
+  assign tx_discard = abort_owed_q == 2'b01;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush_req_q) begin
+      abort_seen_q <= tx_abort_sync;
+      abort_owed_q <= 2'b00;
+    end else begin
+      abort_seen_q <= tx_abort_sync;
+      if (abort_flip && !abort_word_pop && abort_owed_q != 2'b01) begin
+        abort_owed_q <= abort_owed_q + 2'b01;
+      end else if (abort_word_pop && !abort_flip && abort_owed_q != 2'b10) begin
+        abort_owed_q <= abort_owed_q - 2'b01;
+      end
+    end
+  end
+
   // TRANSMIT SELECT
   // A primitive is answered at the pins 4 or 5 cycles after the edge that captures its second
   // pair (capture, alignment, decode and state, select, output), and after 7 when the answer
@@ -672,7 +708,7 @@ module sata_link #(
   logic        idle_sync_sent_q;
   logic        tx_align;
   logic        tx_commit;
-  logic        tx_abort;
+  logic        abort_escape;
   logic        tx_cont_allowed;
   logic        tx_send_cont;
   logic        tx_send_junk;
@@ -686,7 +722,7 @@ module sata_link #(
 
   assign tx_select = !tx_phase_q;
   assign our_hold = hold_q && rx_is_data_q && pending_valid_q;
-  assign tx_abort = state_q == LINK_SEND_DATA && !host_hold && head_abort;
+  assign abort_escape = state_q == LINK_SEND_DATA && !host_hold && head_abort;
 
   always_comb begin
     tx_source = SOURCE_PRIMITIVE;
@@ -743,6 +779,13 @@ module sata_link #(
     endcase
   end
 
+  // A change of what is sent is the answer to a received primitive. Resuming data after
+  // HOLDA (end of HOLD) is one, as well as a new primitive.
+  logic tx_answer;
+
+  assign tx_answer = tx_source == SOURCE_PRIMITIVE ? tx_code != tx_last_code_q
+                                                   : tx_last_code_q != PRIM_DATA;
+
   // ALIGN pair, never split
   always_comb begin
     tx_align = 1'b0;
@@ -754,7 +797,7 @@ module sata_link #(
       end else if (state_q == LINK_SEND_RDY && align_count_q >= ALIGN_BEFORE_SOF) begin
         tx_align = 1'b1;
       end else if (align_count_q >= ALIGN_WINDOW_OPEN) begin
-        tx_align = !(tx_source == SOURCE_PRIMITIVE && tx_code != tx_last_code_q);
+        tx_align = !tx_answer;
       end
     end
   end
@@ -826,9 +869,10 @@ module sata_link #(
     end
   end
 
-  assign head_pop = (tx_commit && (tx_source == SOURCE_DATA || tx_abort))
-                    || (state_q == LINK_IDLE && head_valid_q && !head_start);
-  assign tx_start = state_q == LINK_IDLE && idle_sync_sent_q && head_start && !flush_req_q;
+  assign head_pop = (tx_commit && (tx_source == SOURCE_DATA || abort_escape))
+                    || (state_q == LINK_IDLE && head_valid_q && !head_start)
+                    || (tx_discard && head_valid_q);
+  assign tx_start = state_q == LINK_IDLE && idle_sync_sent_q && head_start && !flush_req_q && !tx_discard;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -914,7 +958,7 @@ module sata_link #(
           state_next = LINK_SEND_DATA;
         end
         LINK_SEND_DATA: begin
-          if (tx_abort) begin
+          if (abort_escape) begin
             state_next = LINK_SEND_ESCAPE;
           end else if (tx_source == SOURCE_DATA && head_kind_q == KIND_LAST) begin
             state_next = LINK_SEND_CRC;
@@ -984,8 +1028,8 @@ module sata_link #(
       endcase
     end
 
-    // a flush ends our own frame with SYNC escape
-    if (flush_req_q) begin
+    // a flush or a transmit abort ends our own frame with SYNC escape
+    if (flush_req_q || tx_discard) begin
       case (state_next)
         LINK_SEND_RDY: begin
           state_next = LINK_IDLE;

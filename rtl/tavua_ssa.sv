@@ -154,6 +154,7 @@ module tavua_ssa #(
   logic [7:0]        port_txq_valid;
   logic [7:0][63:0]  port_txq_data;
   logic [7:0]        port_txq_ready;
+  logic [7:0]        port_tx_abort;
   logic [7:0]        port_flush_ack;
   logic [7:0]        port_flush;
   logic [7:0]        port_fis_release;
@@ -210,6 +211,7 @@ module tavua_ssa #(
       .txq_valid          (link_txq_valid[p]),
       .txq_data           (link_txq_data[p]),
       .txq_ready          (link_txq_ready[p]),
+      .tx_abort           (port_tx_abort[p]),
       .flush_req          (link_flush_req[p]),
       .flush_ack          (port_flush_ack[p]),
       .core_up            (core_up),
@@ -269,7 +271,8 @@ module tavua_ssa #(
       .beat_rdata   (tx_beat_rdata),
       .txq_valid    (port_txq_valid[p]),
       .txq_data     (port_txq_data[p]),
-      .txq_ready    (port_txq_ready[p])
+      .txq_ready    (port_txq_ready[p]),
+      .tx_abort     (port_tx_abort[p])
     );
   end
 

@@ -153,8 +153,8 @@ reason = "four-phase reset handshake levels between the two sides of each pair F
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_port[*].u_link.flush_req_q", "g_port[*].u_port_rx.flush_ack", "g_port[*].u_port_rx.fis_release", "g_port[*].u_link.link_up", "u_emu_if.core_link_on", "u_emu_if.emu_link_on"]
-reason = "levels and toggles of the port flush, FIS release and emulator link handshakes, each held until the other side answers"
+from = ["g_port[*].u_link.flush_req_q", "g_port[*].u_port_rx.flush_ack", "g_port[*].u_port_rx.fis_release", "g_port[*].u_port_tx.tx_abort", "g_port[*].u_link.link_up", "u_emu_if.core_link_on", "u_emu_if.emu_link_on"]
+reason = "levels and toggles of the port flush, FIS release, transmit abort and emulator link handshakes, each held until the other side answers"
 
 [[crossing]]
 scheme = "synchroniser"

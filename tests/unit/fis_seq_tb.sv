@@ -422,11 +422,14 @@ module fis_seq_tb;
       expect_no_job(port, 10);
       if (write_tag[port] != 5'(tag))
         fail($sformatf("port %0d: write_tag %0d, expected %0d", port, write_tag[port], tag));
-      // The host splits the chunk into two frames, so the second one needs its own DMA Activate.
-      if (chunk == 3) begin
+      // The host splits these chunks into several frames, and every frame after the first
+      // needs its own DMA Activate, also after a DMA Setup with A set.
+      if (chunk == 0 || chunk == 3) begin
         host_frame(port, 1024, 1'b0);
         expect_activate(port);
-        host_frame(port, 1024, 1'b0);
+        host_frame(port, 512, 1'b0);
+        expect_activate(port);
+        host_frame(port, 512, 1'b0);
       end else begin
         host_frame(port, 2048, 1'b0);
       end
@@ -525,6 +528,11 @@ module fis_seq_tb;
     enable_feature(3, 1'b0, 8'h02);
     if (feature_aa[3] !== 1'b0)
       fail("port 3: auto-activate not cleared");
+
+    $display("test: 64 KB write with non-zero offset only");
+    enable_feature(3, 1'b1, 8'h01);
+    write_64k(3, 10);
+    enable_feature(3, 1'b0, 8'h01);
   endtask
 
   task automatic test_room();

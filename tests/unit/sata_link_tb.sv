@@ -41,6 +41,7 @@ module sata_link_tb;
   logic        txq_valid = 1'b0;
   logic [63:0] txq_data = '0;
   logic        txq_ready;
+  logic        tx_abort = 1'b0;
   logic        flush_req;
   logic        flush_ack = 1'b0;
   logic        core_up = 1'b1;
@@ -70,6 +71,7 @@ module sata_link_tb;
     .txq_valid          (txq_valid),
     .txq_data           (txq_data),
     .txq_ready          (txq_ready),
+    .tx_abort           (tx_abort),
     .flush_req          (flush_req),
     .flush_ack          (flush_ack),
     .core_up            (core_up),
@@ -803,6 +805,157 @@ module sata_link_tb;
     end
   endtask
 
+  // HOLD RELEASE SWEEP
+  int hold_sweep_worst = 0;
+
+  // Holds one long device frame again and again, and lines each release up with a cycle
+  // around the start of an ALIGN pair.
+  task automatic hold_release_sweep(input int trials);
+    logic [31:0] frame [$];
+    int turnaround;
+    int offset;
+
+    make_data_fis(frame, 24 + 4 * trials, 11);
+    foreach (frame[i]) tx_words.push_back(tx_word(i, frame.size(), frame[i]));
+    host_set_fill(SYNC);
+    wait_device(X_RDY, 600, turnaround);
+    host_set_fill(R_RDY);
+    expect_device(SOF, "R_RDY");
+    host_set_fill(R_IP);
+    dev_frame_done = 1'b0;
+    for (int trial = 0; trial < trials; trial++) begin
+      while (dev_frame.size() < 8 + 4 * trial && !dev_frame_done) begin
+        @(negedge clk);
+      end
+      host_set_fill(HOLD);
+      expect_device(HOLDA, "HOLD in the sweep");
+      while (dev_align_run == 0) begin
+        @(negedge clk);
+      end
+      while (dev_align_run != 0) begin
+        @(negedge clk);
+      end
+      offset = 240 - 6 + trial / 2 - host_queue.size();
+      if (trial % 2 == 1) begin
+        host_slip = 1'b1;
+      end
+      wait_dwords(offset);
+      host_set_fill(R_IP);
+      wait_device(DATA_CLASS, 200, turnaround);
+      check_turnaround("end of HOLD in the sweep", turnaround);
+      if (turnaround > hold_sweep_worst) begin
+        hold_sweep_worst = turnaround;
+      end
+    end
+    while (!dev_frame_done && cycle < 400000) begin
+      @(negedge clk);
+    end
+    if (dev_last_frame.size() != frame.size() + 1) begin
+      fail($sformatf("swept frame of %0d dwords, expected %0d", dev_last_frame.size(), frame.size() + 1));
+    end else if (dev_last_frame[frame.size()] != frame_crc(frame)) begin
+      fail("swept frame CRC is wrong");
+    end
+    wait_device(WTRM, 200, turnaround);
+    host_set_fill(R_OK);
+    expect_device(SYNC, "R_OK");
+    host_set_fill(SYNC);
+  endtask
+
+  // TRANSMIT ABORT
+  // The core queues an abort word and then flips tx_abort. Words before the abort word are
+  // discarded, the frame in progress ends with SYNC escape, and the frame after it goes out.
+  task automatic queue_abort(input int flip_delay);
+    tx_words.push_back({2'd3, 62'h0});
+    fork
+      begin
+        wait_dwords(flip_delay);
+        tx_abort = !tx_abort;
+      end
+    join_none
+  endtask
+
+  task automatic check_queue_empty(input string what);
+    wait_dwords(20);
+    if (tx_words.size() != 0) begin
+      fail($sformatf("%s: %0d transmit queue words left", what, tx_words.size()));
+    end
+  endtask
+
+  task automatic transmit_abort_tests();
+    logic [31:0] frame [$];
+    logic [31:0] setup [$];
+    logic [31:0] answer;
+    int turnaround;
+
+    // complete FIS waiting for R_RDY
+    setup = '{32'h0000_2041, 32'h0000_0003, 32'h0, 32'h0, 32'h0, 32'h0000_0800, 32'h0};
+    foreach (setup[i]) tx_words.push_back(tx_word(i, setup.size(), setup[i]));
+    host_set_fill(SYNC);
+    wait_device(X_RDY, 600, turnaround);
+    queue_abort(2);
+    wait_dwords(30);
+    if (dev_class != SYNC) fail($sformatf("device sends %s after an abort in X_RDY", name_of(dev_class)));
+    check_queue_empty("abort in X_RDY");
+    host_set_fill(R_RDY);
+    wait_dwords(40);
+    if (dev_class != SYNC) fail("device started an aborted FIS");
+    host_set_fill(SYNC);
+    wait_dwords(10);
+
+    // Data FIS held by the host, then a DMA Activate, both aborted
+    make_data_fis(frame, 60, 12);
+    foreach (frame[i]) tx_words.push_back(tx_word(i, frame.size(), frame[i]));
+    tx_words.push_back(tx_word(0, 1, 32'h0000_0039));
+    host_set_fill(SYNC);
+    wait_device(X_RDY, 600, turnaround);
+    host_set_fill(R_RDY);
+    expect_device(SOF, "R_RDY");
+    host_set_fill(R_IP);
+    while (dev_frame.size() < 6) begin
+      @(negedge clk);
+    end
+    host_set_fill(HOLD);
+    expect_device(HOLDA, "HOLD before the abort");
+    dev_frame_done = 1'b0;
+    queue_abort(4);
+    wait_device(SYNC, 100, turnaround);
+    host_set_fill(SYNC);
+    wait_dwords(20);
+    if (dev_frame_done) fail("aborted Data FIS ended with EOF");
+    if (dev_class != SYNC) fail($sformatf("device sends %s after an aborted frame", name_of(dev_class)));
+    check_queue_empty("abort in a held frame");
+
+    // the abort word is popped before its flip is seen, which falls in the next frame
+    queue_abort(60);
+    wait_dwords(10);
+    if (tx_words.size() != 0) fail("lone abort word not popped");
+    make_data_fis(frame, 100, 14);
+    device_frame(frame, 1'b0, -1, -1, R_OK);
+
+    // Set Device Bits waits behind the host's software reset frame, and the abort that the
+    // reset causes arrives while the device sends X_RDY.
+    setup = '{32'h0040_40A1, 32'h0000_0002};
+    foreach (setup[i]) tx_words.push_back(tx_word(i, setup.size(), setup[i]));
+    host_set_fill(SYNC);
+    wait_device(X_RDY, 600, turnaround);
+    make_register_fis(frame, 8'h00);
+    frame[0] = 32'h0000_0027;
+    frame[3] = 32'h0400_0000;
+    host_frame(frame, 1'b0, -1, -1, answer);
+    if (answer != R_OK) fail($sformatf("software reset FIS answered %s", name_of(answer)));
+    host_set_fill(SYNC);
+    wait_device(X_RDY, 200, turnaround);
+    queue_abort(0);
+    wait_dwords(30);
+    if (dev_class != SYNC) fail($sformatf("device sends %s after a software reset", name_of(dev_class)));
+    check_queue_empty("software reset");
+    rx_words.delete();
+
+    // a frame after the abort goes out whole
+    make_data_fis(frame, 20, 13);
+    device_frame(frame, 1'b0, -1, -1, R_OK);
+  endtask
+
   // SEQUENCE
   logic [31:0] fis [$];
   logic [31:0] answer;
@@ -951,6 +1104,7 @@ module sata_link_tb;
     host_set_fill(R_RDY);
     wait_device(SOF, 200, turnaround);
     host_set_fill(R_IP);
+    tx_abort = !tx_abort;
     wait_device(SYNC, 200, turnaround);
     host_set_fill(SYNC);
     wait_dwords(10);
@@ -961,6 +1115,10 @@ module sata_link_tb;
     cfg_cont_enable = 1'b0;
     host_align_interval = 0;
     turnaround_sweep();
+    hold_release_sweep(24);
+    $display("hold release sweep done at cycle %0d", cycle);
+    transmit_abort_tests();
+    $display("transmit abort done at cycle %0d", cycle);
 
     // core reset in a host frame: R_ERR, nothing written, X_RDY answered after the flush
     host_align_interval = 97;
@@ -1030,8 +1188,8 @@ module sata_link_tb;
         $display("turnaround %0d cycles: %0d answers", value, turnaround_histogram[value]);
       end
     end
-    $display("turnaround worst %0d cycles over %0d answers, %0d in the ALIGN sweep", turnaround_max,
-             turnaround_count, sweep_worst);
+    $display("turnaround worst %0d cycles over %0d answers, %0d in the ALIGN sweep, %0d at the end of HOLD",
+             turnaround_max, turnaround_count, sweep_worst, hold_sweep_worst);
     $display("largest gap between ALIGN pairs %0d dwords", dev_max_gap);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -65,6 +65,7 @@ module stage_tb #(
   logic [7:0]        port_txq_valid;
   logic [7:0][63:0]  port_txq_data;
   logic [7:0]        port_txq_ready;
+  logic [7:0]        port_tx_abort;
   logic              rxr_valid;
   logic [2:0]        rxr_port;
   logic              rxr_ready;
@@ -146,7 +147,8 @@ module stage_tb #(
       .beat_rdata   (tx_beat_rdata),
       .txq_valid    (port_txq_valid[p]),
       .txq_data     (port_txq_data[p]),
-      .txq_ready    (port_txq_ready[p])
+      .txq_ready    (port_txq_ready[p]),
+      .tx_abort     (port_tx_abort[p])
     );
   end
 
@@ -493,8 +495,37 @@ module stage_tb #(
     bit           abort_word_seen = 1'b0;
     bit           frame_open = 1'b0;
     bit           open_at_abort = 1'b0;
+    int           abort_edges = 0;       // rises of port_abort or port_flush in this abort
+    int           abort_words = 0;
+    int           abort_flips = 0;
+    logic         abort_level = 1'b0;
+    logic         abort_toggle = 1'b0;
 
     assign tx_job_valid[p] = job_valid;
+
+    // Every rise of the abort queues exactly one abort word, and tx_abort flips once for
+    // each word, never ahead of it.
+    always @(posedge core_clk) begin
+      abort_level  <= core_rst_n && (port_abort[p] || port_flush[p]);
+      abort_toggle <= port_tx_abort[p];
+      if (!core_rst_n) begin
+        abort_edges = 0;
+        abort_words = 0;
+        abort_flips = 0;
+      end else begin
+        if ((port_abort[p] || port_flush[p]) && !abort_level)
+          abort_edges++;
+        if (port_txq_valid[p] && port_txq_ready[p] && port_txq_data[p][63:62] == 2'd3)
+          abort_words++;
+        if (port_tx_abort[p] != abort_toggle) begin
+          abort_flips++;
+          if (abort_flips > abort_words) begin
+            $error("port %0d: tx_abort flipped ahead of its abort word", p);
+            tx_errors++;
+          end
+        end
+      end
+    end
 
     task automatic plan_job();
       int           length;
@@ -607,6 +638,14 @@ module stage_tb #(
               $error("port %0d: open frame was not closed by an abort word", p);
               tx_errors++;
             end
+            if (abort_words != abort_edges || abort_flips != abort_words) begin
+              $error("port %0d: %0d aborts gave %0d abort words and %0d tx_abort flips", p,
+                     abort_edges, abort_words, abort_flips);
+              tx_errors++;
+            end
+            abort_edges  = 0;
+            abort_words  = 0;
+            abort_flips  = 0;
             aborting     <= 1'b0;
             frame_open   <= 1'b0;
             expect_words  = {};
