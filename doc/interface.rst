@@ -191,7 +191,7 @@ The device follows the SATA link layer state machine on both directions, with th
 
 Turnaround: a received primitive that calls for an answer (X_RDY, SOF, HOLD, end of HOLD, WTRM, SYNC) is answered within 8 phy_clk cycles, counted from the edge that captures its second symbol pair at ``phy_rx_*`` to the edge that launches the first symbol pair of the answer at ``phy_tx_*``. An ALIGN pair in flight can delay the answer, and the bound includes that.
 
-Receive flow control: the device holds a credit of free dwords in the port's receive staging region (512 dwords at 8 banks, 128 dwords per bank). Only Data FIS payload dwords take credit, rounded up to whole 4-dword beats at the end of each FIS. The device sends HOLD in a Data FIS while its credit is below 32 dwords and releases it at 64 or more. The host may send up to 20 more dwords after HOLD is seen.
+Receive flow control: the device holds a credit of free dwords in the port's receive staging region (64 dwords per staging bank, 384 dwords at the default of 6 banks). Only Data FIS payload dwords take credit, rounded up to whole 4-dword beats at the end of each FIS. The device sends HOLD in a Data FIS while its credit is below 32 dwords and releases it at 64 or more. The host may send up to 20 more dwords after HOLD is seen.
 
 Frame information structures
 ----------------------------
@@ -331,7 +331,7 @@ Messages from the emulator to the block:
 
 Credits, all per port, restart at their full value after every emulator link reset and after ABORT_ACK:
 
-- Beat credit: the transmit region's size (128 beats at 8 banks, 16 beats per bank). TX_CREDIT returns beats as the block reads them out.
+- Beat credit: the transmit region's size (16 beats per staging bank, 96 beats at the default of 6 banks). TX_CREDIT returns beats as the block reads them out.
 - FIS credit: one DEV_FIS. Returned by TX_CREDIT status bit 0 once the FIS has been handed to the link.
 - Chunk credit: one READ_SETUP, WRITE_SETUP or DATA_FIS. Returned by TX_CREDIT status bit 1 when a read or PIO Data FIS has been handed to the link, and by WRITE_END of a write chunk's last Data FIS (or any WRITE_END with the bad status).
 

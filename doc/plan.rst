@@ -62,9 +62,9 @@ Every SRAM sits behind a wrapper (``sram_256x128``, ``sram_256x64``, ``sram_256x
 Staging
 -------
 
-The staging memory has ``STAGE_BANKS`` = N single-port banks of 256 x 128 bits (N from 6 to 8). It is cut into 16 regions, one for each port and direction, of 16 N beats each: 2 KB at N = 8 and 1.5 KB at N = 6. Beat k of region r lies in bank k mod N at row 16 r + k div N, so a stream visits every bank in turn.
+The staging memory has ``STAGE_BANKS`` = N single-port banks of 256 x 128 bits (N from 6 to 8, 6 by default, see Size). It is cut into 16 regions, one for each port and direction, of 16 N beats each: 1.5 KB at N = 6 and 2 KB at N = 8. Beat k of region r lies in bank k mod N at row 16 r + k div N, so a stream visits every bank in turn.
 
-Four masters share the banks: 0 receive write, 1 receive read (to the emulator), 2 transmit write (from the emulator) and 3 transmit read. In core cycle t master m owns bank (t + m) mod N. Two masters never meet in one bank, and a master streams one beat per cycle once it meets its slot. For N = 8:
+Four masters share the banks: 0 receive write, 1 receive read (to the emulator), 2 transmit write (from the emulator) and 3 transmit read. In core cycle t master m owns bank (t + m) mod N. Two masters never meet in one bank, and a master streams one beat per cycle once it meets its slot. For N = 8 (at N = 6 the same rotation runs over six banks):
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ Four masters share the banks: 0 receive write, 1 receive read (to the emulator),
 
 Each bank has registers on its inputs and outputs, and each master registers its read mux, so a read takes five cycles from grant to data.
 
-A single receive write master serves eight ports. When all eight start a Data FIS together, every port's beat 0 lies in bank 0, which the master owns once every N cycles. The last port's beat then waits up to 8 N cycles, 64 ns at N = 8. ``port_rx`` therefore stalls its queue while its beat waits. A port delivers one dword every 6.67 ns, so 64 ns is 10 dwords, which the 32-entry queue holds with 22 to spare.
+A single receive write master serves eight ports. When all eight start a Data FIS together, every port's beat 0 lies in bank 0, which the master owns once every N cycles. The last port's beat then waits up to 8 N cycles, 48 ns at N = 6 and 64 ns at N = 8. ``port_rx`` therefore stalls its queue while its beat waits. A port delivers one dword every 6.67 ns, so 64 ns is 10 dwords, which the 32-entry queue holds with 22 to spare. The unit bench measured a longest wait of 42 cycles at N = 6 and 58 at N = 8, with at most 5 queue entries in use.
 
 Flow control
 ------------
@@ -133,7 +133,7 @@ The link sends HOLD when the credit falls below 32 dwords and releases it at 64.
 
 The 32-dword hysteresis keeps HOLD from toggling on every returned beat.
 
-``fis_seq`` sends a write DMA Setup only when the receive region can take the whole chunk, or is empty for a chunk longer than the region. So a Data FIS of up to the region less 32 dwords (480 dwords at N = 8) never meets HOLD, and longer ones are paced by it. A read Data FIS starts only when the whole frame is staged, or a full region for a longer frame. The emulator holds a beat credit for each transmit region, a FIS credit for each port's non-data buffer and a chunk credit for each port's chunk in progress, so no message can wait at the head of its single queue for a busy port.
+``fis_seq`` sends a write DMA Setup only when the receive region can take the whole chunk, or is empty for a chunk longer than the region. So a Data FIS of up to the region less 32 dwords (352 dwords at N = 6) never meets HOLD, and longer ones are paced by it. A read Data FIS starts only when the whole frame is staged, or a full region for a longer frame. The emulator holds a beat credit for each transmit region, a FIS credit for each port's non-data buffer and a chunk credit for each port's chunk in progress, so no message can wait at the head of its single queue for a busy port.
 
 Primitive turnaround
 --------------------
@@ -144,6 +144,13 @@ Sequencer pipeline
 ------------------
 
 The tag context (8 ports by 32 tags) lives in three single-port macros, read and written by a five-stage pipeline: arbitrate, address, register outputs, compute, write back. A write-back falls four cycles after its grant. Grants come only in even cycles of a free-running phase bit, so write-backs fall in even cycles and reads in odd ones, after idle cycles and stalls too. A rule of one grant every two cycles alone is not enough: a grant in cycle 3 reads in cycle 4, when the grant of cycle 0 writes back. An event whose port and tag match one in a later stage waits at arbitration, and there is no bypass.
+
+Size
+----
+
+The first synthesis, at N = 8, gave 83,572 cells and 26,203 flip-flops (13,457 um2 of cells), against the plan's estimate of about 50,000 cells and 12,700 flops. Placed, that was 105,071 instances with taps and repair buffers. Most of the difference is in wide registers that the plan's estimate did not count: the 8-dword FIS buffers in ``port_rx`` and ``fis_seq``, the inline FIS and two-beat buffers in ``port_tx``, and the two-entry prefetch of each pair FIFO queue. The crossbar holds 2,565 flops at N = 8, so the bank count moves the size by only a few percent. We set ``STAGE_BANKS`` to 6, the value of the accepted range nearest to 50,000 instances, which leaves 19 macros. The record of the first synthesis (runs/) has the figures by unit.
+
+The flop count also exceeds what 16 scan chains of 1,200 hold (19,200). The chains are stitched at up to 1,861 flops, and this stands as an open item until the wide registers above are cut (see Scan).
 
 Clocks and modes
 ----------------
@@ -249,7 +256,7 @@ Power: M1 rails, M2 followers, M5 and M6 straps, M5 straps across each macro's M
 Scan
 ----
 
-Full scan in 16 chains of at most 1,200 flops, each chain within one clock domain, stitched by location after global placement. The first estimate of 7,500 core, 4,300 phy, 300 emu and 600 apb flops needs seven, four, one and one chains. The three left over go to the largest domains to shorten the chains. ICGs gate every enabled register bank, with ``scan_en`` on their test-enable pin. No chain ends on a synchronizer's first stage.
+Full scan in 16 chains of at most 1,200 flops, each chain within one clock domain, stitched by location after global placement. The first estimate of 7,500 core, 4,300 phy, 300 emu and 600 apb flops needs seven, four, one and one chains, and the three left over go to the largest domains to shorten the chains. The design as built has about 20,400 core, 5,000 phy, 280 emu and 380 apb flops, which needs 25 chains of 1,200. With 16 chains (nine core, five phy, one emu, one apb) the core chains hold up to 1,861 flops, so the chain length is an open item. Bringing the core below 12,000 flops and the phy side below 4,800 needs the FIS buffers shared between ``port_rx``, ``fis_seq`` and ``port_tx`` and the prefetch depth cut where the reader is slow. ICGs gate every enabled register bank, with ``scan_en`` on their test-enable pin. No chain ends on a synchronizer's first stage.
 
 Verification
 ------------

@@ -1,6 +1,6 @@
 // Eight-port SATA device-side speed adapter between the PHY and the drive emulator.
 module tavua_ssa #(
-  parameter int STAGE_BANKS = 8
+  parameter int STAGE_BANKS = 6
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
