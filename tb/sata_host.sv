@@ -49,6 +49,7 @@ module sata_host
   int     max_data_fis_bytes  = 8192;
   int     response_timeout    = 200000;  // cycles for a FIS or a frame handshake
   int     srst_gap            = 64;      // cycles between setting and clearing SRST
+  int     abort_grace         = 96;      // cycles after abort_commands in which FIS of the dropped tags may still arrive
   bit     check_answers       = 1;
   bit     strict              = 1;       // a protocol error ends the run
   bit     trace               = 0;       // prints every dword in both directions
@@ -136,6 +137,7 @@ module sata_host
     prim_t       prim;
     trigger_t    trigger;
     int          answers;      // bit per prim_t
+    bit          fresh;        // first copy of a primitive, which ends the wait for an earlier answer
     bit          own_frame;    // HOLD or HOLDA inside our frame, never replaced by CONT
   } tx_word_t;
 
@@ -168,7 +170,7 @@ module sata_host
   bit          dev_align_late;
   longint      dev_align_period;
   longint      dev_align_last_start;
-  logic [15:0] rx_scrambler;
+  int          rx_mask_index;   // scrambler dwords since SOF
   logic [31:0] rx_frame [$];
   bit          rx_in_frame;
   int          rx_frame_slots;
@@ -184,8 +186,7 @@ module sata_host
   tx_word_t    held_word;
   prim_t       cont_prim;
   int          cont_count;
-  logic [15:0] junk_scrambler;
-  logic [15:0] tx_scrambler;
+  int          junk_index;
   bit          tx_in_frame;
   int          tx_frame_slots;
 
@@ -219,6 +220,9 @@ module sata_host
   bit          dma_auto;
   int          activates;
   bit          write_busy;
+  logic [31:0] abort_tags;               // dropped by the last abort_commands
+  int          abort_dma_tag;
+  longint      abort_cycle;
 
   function automatic int prim_bit(prim_t prim);
     return 1 << int'(prim);
@@ -254,6 +258,10 @@ module sata_host
     tx_running = 0;
     rx_paired = 0;
     rx_second = 0;
+    dev_align_run = 0;
+    dev_cont = 0;
+    dev_prim = P_SYNC;
+    dev_now = P_SYNC;
     answer_pending = 0;
     lstate = L_IDLE;
     if (tx_frame != null)
@@ -427,9 +435,12 @@ module sata_host
     // CONT
     if (prim == P_UNKNOWN)
       return;
+    // CONT stands for the primitive before it, so it can also be the answer that we wait for.
     if (prim == P_CONT) begin
-      if (dev_prim != P_DATA)
+      if (dev_prim != P_DATA) begin
         dev_cont = 1;
+        answer_check(dev_prim, launch);
+      end
       return;
     end
     if (prim == P_DATA) begin
@@ -452,9 +463,7 @@ module sata_host
   // RECEIVED LINK EVENTS
   function automatic void rx_event(prim_t kind, logic [31:0] value, longint launch, bit junk);
     dev_now = kind;
-
-    if (answer_pending && launch > answer_capture && (answer_mask & prim_bit(kind)) != 0)
-      answer_seen(launch - answer_capture, kind);
+    answer_check(kind, launch);
 
     if (!link_up) begin
       if ((oob_state == OOB_SYNC || oob_state == OOB_ALIGN) && kind == P_SYNC) begin
@@ -471,7 +480,7 @@ module sata_host
         if (lstate == L_RX_RDY) begin
           lstate = L_RX_DATA;
           rx_frame.delete();
-          rx_scrambler = SCRAMBLER_SEED;
+          rx_mask_index = 0;
           rx_in_frame = 1;
           rx_frame_slots = 0;
           rx_hold_left = 0;
@@ -479,8 +488,8 @@ module sata_host
           host_fail($sformatf("SOF received in link state %s", lstate.name()));
       P_DATA:
         if (lstate == L_RX_DATA) begin
-          rx_frame.push_back(value ^ scrambler_bits(rx_scrambler));
-          rx_scrambler = scrambler_next(rx_scrambler);
+          rx_frame.push_back(value ^ scrambler_mask(rx_mask_index));
+          rx_mask_index++;
           if (rx_hold_left == 0 && rx_hold_pct > 0 && $urandom_range(99) < rx_hold_pct)
             rx_hold_left = rx_hold_dwords;
         end else if (lstate != L_RX_CHECK)
@@ -544,7 +553,19 @@ module sata_host
   endfunction
 
   // ANSWER CHECK
+  function automatic void answer_check(prim_t kind, longint launch);
+    if (answer_pending && launch > answer_capture && (answer_mask & prim_bit(kind)) != 0)
+      answer_seen(launch - answer_capture, kind);
+  endfunction
+
+  // A new primitive of ours makes the answer to the previous one moot. The device must still have
+  // answered it if its time is up, and every dword launched before this cycle has been decoded.
   function automatic void answer_arm(trigger_t trigger, int mask);
+    if (answer_pending) begin
+      answer_pending = 0;
+      if (cycle - answer_capture > TURNAROUND_LIMIT)
+        host_fail($sformatf("%s not answered within %0d cycles", trigger_name(answer_trigger), TURNAROUND_LIMIT));
+    end
     if (!check_answers || !link_up || trigger == T_NONE)
       return;
     answer_pending = 1;
@@ -580,6 +601,7 @@ module sata_host
   endfunction
 
   // TRANSMIT WORDS
+  // SYNC is a timely answer to any of them, because the device may escape at any point.
   function automatic tx_word_t send_prim(prim_t prim);
     tx_word_t word;
     word.value = prim_value(prim);
@@ -587,8 +609,9 @@ module sata_host
     word.prim = prim;
     word.trigger = T_NONE;
     word.answers = 0;
+    word.fresh = prim != host_now;
     word.own_frame = 0;
-    if (prim != host_now) begin
+    if (word.fresh) begin
       case (prim)
         P_X_RDY: begin
           word.trigger = T_X_RDY;
@@ -596,17 +619,17 @@ module sata_host
         end
         P_SOF: begin
           word.trigger = T_SOF;
-          word.answers = prim_bit(P_R_IP) | prim_bit(P_HOLD);
+          word.answers = prim_bit(P_R_IP) | prim_bit(P_HOLD) | prim_bit(P_SYNC);
         end
         P_HOLD: begin
           word.trigger = T_HOLD;
-          word.answers = prim_bit(P_HOLDA) | prim_bit(P_HOLD);
+          word.answers = prim_bit(P_HOLDA) | prim_bit(P_HOLD) | prim_bit(P_SYNC);
           if (lstate == L_RX_DATA)
             word.answers |= prim_bit(P_EOF) | prim_bit(P_WTRM);
         end
         P_WTRM: begin
           word.trigger = T_WTRM;
-          word.answers = prim_bit(P_R_OK) | prim_bit(P_R_ERR);
+          word.answers = prim_bit(P_R_OK) | prim_bit(P_R_ERR) | prim_bit(P_SYNC);
         end
         P_SYNC: begin
           word.trigger = T_SYNC;
@@ -615,7 +638,7 @@ module sata_host
         default:
           if (host_now == P_HOLD) begin
             word.trigger = T_HOLD_END;
-            word.answers = prim_bit(P_DATA) | prim_bit(P_HOLD) | prim_bit(P_EOF) | prim_bit(P_WTRM);
+            word.answers = prim_bit(P_DATA) | prim_bit(P_HOLD) | prim_bit(P_EOF) | prim_bit(P_WTRM) | prim_bit(P_SYNC);
           end
       endcase
     end
@@ -630,10 +653,11 @@ module sata_host
     word.prim = P_DATA;
     word.trigger = T_NONE;
     word.answers = 0;
+    word.fresh = 0;
     word.own_frame = 0;
     if (host_now == P_HOLD) begin
       word.trigger = T_HOLD_END;
-      word.answers = prim_bit(P_R_IP) | prim_bit(P_HOLD);
+      word.answers = prim_bit(P_R_IP) | prim_bit(P_HOLD) | prim_bit(P_SYNC);
     end
     host_now = P_DATA;
     return word;
@@ -645,6 +669,10 @@ module sata_host
     state_timer++;
     case (lstate)
       L_IDLE: begin
+        // A return to idle sends at least one SYNC first, which releases a device that is still
+        // in its escape or in R_OK and R_ERR.
+        if (host_now != P_SYNC)
+          return send_prim(P_SYNC);
         if (dev_now == P_X_RDY && !(host_priority && tx_queue.size() > 0)) begin
           if (r_rdy_wait < r_rdy_delay) begin
             r_rdy_wait++;
@@ -817,13 +845,10 @@ module sata_host
     crc = frame_crc(tx_frame.fis);
     if (tx_frame.bad_crc)
       crc = ~crc;
-    tx_scrambler = SCRAMBLER_SEED;
     tx_wire.delete();
-    foreach (tx_frame.fis[i]) begin
-      tx_wire.push_back(tx_frame.fis[i] ^ scrambler_bits(tx_scrambler));
-      tx_scrambler = scrambler_next(tx_scrambler);
-    end
-    tx_wire.push_back(crc ^ scrambler_bits(tx_scrambler));
+    foreach (tx_frame.fis[i])
+      tx_wire.push_back(tx_frame.fis[i] ^ scrambler_mask(i));
+    tx_wire.push_back(crc ^ scrambler_mask(tx_frame.fis.size()));
     tx_index = 0;
     hold_seen = 0;
     own_hold_left = 0;
@@ -838,6 +863,7 @@ module sata_host
     word.prim = P_ALIGN;
     word.trigger = T_NONE;
     word.answers = 0;
+    word.fresh = 0;
     word.own_frame = 0;
     return word;
   endfunction
@@ -885,6 +911,16 @@ module sata_host
       word = link_next();
     held_valid = 0;
 
+    // A pair that would fall due inside the next frame goes out just before its SOF, so a frame
+    // of up to about two intervals carries at most one pair.
+    if (!from_held && word.is_prim && word.prim == P_SOF && since_align > 0 &&
+        since_align + tx_wire.size() + 2 > align_interval) begin
+      held_word = word;
+      held_valid = 1;
+      align_second = 1;
+      return align_word();
+    end
+
     // An ALIGN pair in front of a primitive that needs an answer, placed by chance or in step
     // with the device's own pairs. The primitive is kept until the pair has gone out.
     if (word.trigger != T_NONE) begin
@@ -918,12 +954,12 @@ module sata_host
       return word;
     out = word;
     if (cont_count == 3) begin
-      junk_scrambler = SCRAMBLER_SEED;
+      junk_index = 0;
       out.value = PRIM_CONT;
       out.prim = P_CONT;
     end else begin
-      out.value = scrambler_bits(junk_scrambler);
-      junk_scrambler = scrambler_next(junk_scrambler);
+      out.value = scrambler_mask(junk_index);
+      junk_index++;
       out.is_prim = 0;
     end
     return out;
@@ -964,7 +1000,7 @@ module sata_host
       rx_data = tx_word.value[31:16];
       rx_isk = 2'b00;
       tx_second = 0;
-      if (tx_word.trigger != T_NONE)
+      if (tx_word.fresh || tx_word.trigger != T_NONE)
         answer_arm(tx_word.trigger, tx_word.answers);
     end
   endfunction
@@ -1001,6 +1037,7 @@ module sata_host
     rx_cycle();
     tx_cycle();
     answer_timeout();
+    write_frame_queue();
   end
 
   // RECEIVED FIS
@@ -1058,7 +1095,8 @@ module sata_host
     count = int'(fis[5]);
 
     if (!tag_busy[tag]) begin
-      host_fail($sformatf("DMA Setup for tag %0d, which is not outstanding", tag));
+      if (!abort_leftover(tag, "DMA Setup"))
+        host_fail($sformatf("DMA Setup for tag %0d, which is not outstanding", tag));
       return;
     end
     if (!tag_accepted[tag])
@@ -1094,7 +1132,8 @@ module sata_host
     if (fis.size() != 1)
       host_fail($sformatf("DMA Activate FIS of %0d dwords", fis.size()));
     if (!dma_active || !dma_write) begin
-      host_fail("DMA Activate without a write transfer");
+      if (!abort_leftover(abort_dma_tag, "DMA Activate"))
+        host_fail("DMA Activate without a write transfer");
       return;
     end
     activates++;
@@ -1114,7 +1153,8 @@ module sata_host
       return;
     end
     if (!dma_active || dma_write) begin
-      host_fail($sformatf("Data FIS of %0d bytes without a read transfer", bytes));
+      if (!abort_leftover(abort_dma_tag, "Data FIS"))
+        host_fail($sformatf("Data FIS of %0d bytes without a read transfer", bytes));
       return;
     end
     if (bytes > 8192 || bytes > dma_left)
@@ -1155,7 +1195,8 @@ module sata_host
       if (!fis[1][tag])
         continue;
       if (!tag_busy[tag]) begin
-        host_fail($sformatf("Set Device Bits completes tag %0d, which is not outstanding", tag));
+        if (!abort_leftover(tag, "Set Device Bits"))
+          host_fail($sformatf("Set Device Bits completes tag %0d, which is not outstanding", tag));
         continue;
       end
       if (dma_active && dma_tag == tag)
@@ -1192,30 +1233,27 @@ module sata_host
 
   // A write Data FIS goes out once its DMA Activate has arrived, or at once after a DMA Setup
   // with A set. It goes ahead of queued command FIS, because the device waits for it.
-  initial begin
+  function automatic void write_frame_queue();
     host_frame frame;
     int        bytes;
     int        first;
-    forever begin
-      @(negedge clk);
-      if (!link_up || !dma_active || !dma_write || write_busy || !(dma_auto || activates > 0))
-        continue;
-      if (dma_auto)
-        dma_auto = 0;
-      else
-        activates--;
-      bytes = dma_left < max_data_fis_bytes ? dma_left : max_data_fis_bytes;
-      first = (dma_offset + dma_position) / 4;
-      frame = new();
-      frame.fis.push_back(32'h0000_0046);
-      for (int i = 0; i < bytes / 4; i++)
-        frame.fis.push_back(pattern_dword(tag_lba[dma_tag], first + i));
-      frame.write_data = 1;
-      frame.data_bytes = bytes;
-      write_busy = 1;
-      tx_queue.push_front(frame);
-    end
-  end
+    if (!link_up || !dma_active || !dma_write || write_busy || !(dma_auto || activates > 0))
+      return;
+    if (dma_auto)
+      dma_auto = 0;
+    else
+      activates--;
+    bytes = dma_left < max_data_fis_bytes ? dma_left : max_data_fis_bytes;
+    first = (dma_offset + dma_position) / 4;
+    frame = new();
+    frame.fis.push_back(32'h0000_0046);
+    for (int i = 0; i < bytes / 4; i++)
+      frame.fis.push_back(pattern_dword(tag_lba[dma_tag], first + i));
+    frame.write_data = 1;
+    frame.data_bytes = bytes;
+    write_busy = 1;
+    tx_queue.push_front(frame);
+  endfunction
 
   // TRANSPORT RESET
   function automatic void transport_abort(bit clear_features);
@@ -1236,9 +1274,21 @@ module sata_host
   endfunction
 
   // Drops every command, as a core or emulator reset does. Frames that are under way end
-  // with R_ERR or an escape, which is not an error once the commands are dropped.
+  // with R_ERR or an escape, which is not an error once the commands are dropped. The bench
+  // calls this just before the reset, so a FIS of a dropped tag that the device finishes
+  // before the reset reaches its link is ignored for abort_grace cycles.
   function automatic void abort_commands(bit clear_features = 1);
+    abort_tags = outstanding_tags;
+    abort_dma_tag = dma_active ? dma_tag : -1;
+    abort_cycle = cycle;
     transport_abort(clear_features);
+  endfunction
+
+  function automatic bit abort_leftover(int tag, string what);
+    if (tag < 0 || !abort_tags[tag] || cycle - abort_cycle > abort_grace)
+      return 0;
+    $display("%0t sata_host port %0d: %s for tag %0d, dropped %0d cycles ago, ignored", $time, PORT, what, tag, cycle - abort_cycle);
+    return 1;
   endfunction
 
   // Takes the link down without a COMRESET and waits for the device's COMINIT, as the PHY does
@@ -1542,6 +1592,8 @@ module sata_host
     failed_tags = '0;
     tx_frame = null;
     d2h_tag = -1;
+    abort_tags = '0;
+    abort_dma_tag = -1;
   end
 
 endmodule

@@ -109,12 +109,42 @@ package ssa_bench_pkg;
     return state;
   endfunction
 
-  // CRC-32 over one dword, bit 31 first, without reflection or final inversion.
+  // Every frame and every CONT restarts the LFSR from the seed, so the masks are kept by their
+  // index from the seed and computed only the first time an index is reached.
+  logic [31:0] scrambler_masks [$];
+  logic [15:0] scrambler_tail = SCRAMBLER_SEED;
+
+  function automatic logic [31:0] scrambler_mask(int index);
+    while (scrambler_masks.size() <= index) begin
+      scrambler_masks.push_back(scrambler_bits(scrambler_tail));
+      scrambler_tail = scrambler_next(scrambler_tail);
+    end
+    return scrambler_masks[index];
+  endfunction
+
+  // CRC-32 over one dword, bit 31 first, without reflection or final inversion. The table holds
+  // the remainder of each top byte shifted through eight steps.
+  logic [31:0] crc_table [256];
+  bit          crc_table_ready;
+
+  function automatic void crc_table_fill();
+    logic [31:0] value;
+    for (int byte_value = 0; byte_value < 256; byte_value++) begin
+      value = 32'(byte_value) << 24;
+      for (int i = 0; i < 8; i++)
+        value = value[31] ? ({value[30:0], 1'b0} ^ CRC_POLY) : {value[30:0], 1'b0};
+      crc_table[byte_value] = value;
+    end
+    crc_table_ready = 1;
+  endfunction
+
   function automatic logic [31:0] crc_step(logic [31:0] crc, logic [31:0] data);
     logic [31:0] value;
+    if (!crc_table_ready)
+      crc_table_fill();
     value = crc ^ data;
-    for (int i = 0; i < 32; i++)
-      value = value[31] ? ({value[30:0], 1'b0} ^ CRC_POLY) : {value[30:0], 1'b0};
+    for (int i = 0; i < 4; i++)
+      value = {value[23:0], 8'h00} ^ crc_table[value[31:24]];
     return value;
   endfunction
 
