@@ -73,6 +73,11 @@
   "bench": {
     "top": "tavua_ssa_tb",
     "files": [
+      "tb/ssa_bench_pkg.sv",
+      "model/ssa_model.sv",
+      "tb/apb_master.sv",
+      "tb/emu_model.sv",
+      "tb/sata_host.sv",
       "tb/tavua_ssa_tb.sv"
     ],
     "inc": [
@@ -83,7 +88,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=long_frames",
+      "+test=errors",
+      "+test=many_commands",
+      "+test=seq_events",
+      "+test=hold_one_port",
+      "+test=turnaround",
+      "+test=reset_phy",
+      "+test=reset_core",
+      "+test=reset_emu",
+      "+test=abort_cases",
+      "+test=apb"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,87 @@
+include tools/sim.mk
+
+# TOP-LEVEL TESTBENCH
+BENCH_DIR := build/bench
+BENCH_TOP := tavua_ssa_tb
+BENCH_PERIOD_NS := 1
+BENCH_SEED := 1
+BENCH_JOBS := 2
+
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+BENCH_SOURCES := \
+	tb/ssa_bench_pkg.sv \
+	model/ssa_model.sv \
+	tb/apb_master.sv \
+	tb/emu_model.sv \
+	tb/sata_host.sv \
+	tb/tavua_ssa_tb.sv
+
+BENCH_TESTS := \
+	workload \
+	long_frames \
+	errors \
+	many_commands \
+	seq_events \
+	hold_one_port \
+	turnaround \
+	reset_phy \
+	reset_core \
+	reset_emu \
+	abort_cases \
+	apb
+
+# Kit cells and memories, the memories as run-time copies that overwrite on a write instead of ORing.
+BENCH_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_CELLS := \
+	$(BENCH_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(BENCH_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	$(BENCH_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	$(BENCH_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	$(BENCH_CELL_DIR)/asap7sc7p5t_OA_RVT_TT_201020.v
+BENCH_RAMS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+BENCH_MODELS := $(BENCH_RAMS:%=$(BENCH_DIR)/models/%.v) macros/fakeregfile_64x64.v
+
+$(BENCH_DIR)/models/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
+	@mkdir -p $(@D)
+	sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
+
+BENCH_LIBRARY_ARGS := $(addprefix -v ,$(BENCH_CELLS) $(BENCH_MODELS))
+BENCH_ARGS := --timescale 1ns/1ps -Itb -Imodel $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_LIBRARY_ARGS)
+
+BENCH_BIN := $(BENCH_DIR)/vl/V$(BENCH_TOP)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		--top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/vl $(BENCH_ARGS) > $(BENCH_DIR)/build.log 2>&1 \
+		|| (tail -n 30 $(BENCH_DIR)/build.log; exit 1)
+
+# Each run's log must end in BENCH PASS; the wall time of each run is printed beside it.
+.PHONY: bench bench-poppy
+bench: $(BENCH_BIN)
+	@failed=""; \
+	for test in $(BENCH_TESTS); do \
+		start=$$(date +%s%N); \
+		$(BENCH_BIN) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
+		status=$$?; \
+		wall=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { printf "%.2f", (end - start) / 1e9 }'); \
+		last=$$(tail -n 1 $(BENCH_DIR)/$$test.log); \
+		printf '%-14s %-12s %6.2f s  %s\n' $$test "$$last" $$wall "$$(grep -h '^test .*simulated' $(BENCH_DIR)/$$test.log | sed 's/.*simulated/simulated/')"; \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed="$$failed $$test"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench: failed:$$failed (logs in $(BENCH_DIR))"; exit 1; fi
+
+bench-poppy: $(BENCH_MODELS)
+	@mkdir -p $(BENCH_DIR)/poppy
+	@printf '%s\n' -Itb -Imodel $(BENCH_RTL) $(BENCH_SOURCES) $(addprefix $(SIM_LIB) ,$(BENCH_CELLS) $(BENCH_MODELS)) > $(BENCH_DIR)/poppy/bench.f
+	@failed=""; \
+	for test in $(BENCH_TESTS); do \
+		$(SIM_RUN) $(SIM_TIMESCALE) -f $(BENCH_DIR)/poppy/bench.f $(SIM_TOP) $(BENCH_TOP) $(SIM_SEED) $(BENCH_SEED) \
+			+test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/poppy/$$test.log 2>&1; \
+		status=$$?; \
+		last=$$(tail -n 1 $(BENCH_DIR)/poppy/$$test.log); \
+		printf '%-14s %s\n' $$test "$$last"; \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed="$$failed $$test"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-poppy: failed:$$failed (logs in $(BENCH_DIR)/poppy)"; exit 1; fi

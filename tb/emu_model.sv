@@ -1,0 +1,738 @@
+// Drive emulator on the far end of the emulator link, with its memory, chunking and credits.
+module emu_model
+  import ssa_model_pkg::*;
+  import ssa_bench_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic [63:0] in_data,
+  output logic        in_valid,
+  input  logic        in_ready,
+  input  logic [63:0] out_data,
+  input  logic        out_valid,
+  output logic        out_ready,
+  input  logic        link_reset,
+  output logic        link_ack
+);
+
+  // PACING
+  int  in_gap_pct = 0;              // chance of an idle cycle after each word sent
+  int  out_ready_pct = 100;         // chance that out_ready is high in a cycle
+  bit  out_stall = 0;               // holds out_ready low
+  bit  in_stall = 0;                // starts no new message
+  int  setup_delay = 0;             // cycles from a command to its first chunk
+  int  complete_delay = 0;          // cycles from the end of the last chunk to COMPLETE
+  int  complete_gap = 0;            // cycles between two COMPLETE messages
+  bit  complete_batch = 0;          // holds completions until released together
+  int  abort_ack_delay = 20;
+  int  link_ack_delay = 4;
+  int  chunk_min_dwords = CHUNK_MAX_DWORDS;
+  int  chunk_max_dwords = CHUNK_MAX_DWORDS;
+  bit  interleave_tags = 0;         // rotates between a port's commands chunk by chunk
+  int  max_in_stall = 32;           // longest wait on in_ready outside the link reset
+  bit  fail_commands = 0;           // completes each new command at once with the error status
+
+  // STATISTICS FOR THE BENCH
+  longint cycle = 0;
+  int     commands_seen [PORTS];
+  int     chunks_started [PORTS];
+  int     completes_sent [PORTS];
+  int     aborts_seen [PORTS];
+  int     abort_acks_sent [PORTS];
+  int     link_resets_seen = 0;
+  int     write_frames_good [PORTS];
+  int     write_frames_bad [PORTS];
+  int     write_dwords_good [PORTS];
+  int     read_beats_sent [PORTS];
+  int     write_beats_taken [PORTS];
+  int     dev_fis_sent [PORTS];
+  int     host_fis_seen [PORTS];
+  bit     in_mid_message = 0;
+  bit     out_mid_message = 0;
+
+  // Last non-queued FIS of each port, for the bench to compare.
+  logic [31:0] last_host_fis [PORTS][8];
+  int          last_host_fis_dwords [PORTS];
+
+  // EMULATOR STATE
+  typedef struct {
+    bit     valid;
+    bit     is_write;
+    longint lba;
+    int     dwords;
+    int     assigned;       // dwords handed to chunks
+    int     finished;       // dwords of finished chunks
+    longint ready_cycle;
+  } command_t;
+
+  typedef struct {
+    bit     active;
+    bit     is_write;
+    bit     pio;
+    int     tag;
+    int     first_dword;    // dword index in the command
+    int     dwords;
+    int     beats_left;     // read data still to send
+    int     taken;          // write dwords accepted
+  } chunk_t;
+
+  typedef struct {
+    int     port;
+    int     tag;
+    bit     error;
+    longint due;
+  } completion_t;
+
+  typedef logic [31:0] dword_queue_t [$];
+
+  command_t    commands [PORTS][TAGS];
+  int          command_order [PORTS][$];
+  chunk_t      chunk [PORTS];
+  int          beat_credit [PORTS];
+  bit          fis_credit [PORTS];
+  bit          chunk_credit [PORTS];
+  bit          aborting [PORTS];
+  longint      abort_due [PORTS];
+  bit          feature_nzo [PORTS];
+  bit          saved_nzo [PORTS];
+  bit          srst_seen [PORTS];
+  bit          stale_frame [PORTS];     // a host frame cut by a reset may still close with a bad WRITE_END
+  dword_queue_t dev_fis_queue [PORTS][$];
+  completion_t completion_queue [$];
+  longint      next_complete_cycle = 0;
+  dword_queue_t frame_data [PORTS];
+  logic [31:0] memory [longint];
+  int          last_port = 0;
+
+  // DEV_FIS queued at the end of each link reset handshake, so that it goes out in the first cycle after
+  int          after_link_reset_port = -1;
+  dword_queue_t after_link_reset_fis;
+  bit          link_reset_before = 0;
+
+  // PIO read data queued by the bench, one Data FIS per entry
+  int          pio_dwords [PORTS][$];
+  longint      pio_lba [PORTS][$];
+
+  // CHECKS
+  function automatic void fail(string message);
+    bench_fail($sformatf("emulator: %s", message));
+  endfunction
+
+  // Keyed by port, LBA and dword so that every port owns its own address space.
+  function automatic longint memory_key(int port, longint lba, int dword_index);
+    return (longint'(port) << 60) | ((lba + dword_index / SECTOR_DWORDS) << 7) | longint'(dword_index % SECTOR_DWORDS);
+  endfunction
+
+  function automatic logic [31:0] stored_dword(int port, longint lba, int dword_index);
+    longint key;
+    key = memory_key(port, lba, dword_index);
+    if (memory.exists(key))
+      return memory[key];
+    return pattern_dword(lba, dword_index);
+  endfunction
+
+  function automatic void reset_credits(int port);
+    beat_credit[port] = REGION_BEATS;
+    fis_credit[port] = 1;
+    chunk_credit[port] = 1;
+  endfunction
+
+  function automatic void drop_port(int port);
+    for (int tag = 0; tag < TAGS; tag++)
+      commands[port][tag].valid = 0;
+    command_order[port].delete();
+    chunk[port].active = 0;
+    dev_fis_queue[port].delete();
+    frame_data[port].delete();
+    pio_dwords[port].delete();
+    pio_lba[port].delete();
+    for (int index = completion_queue.size() - 1; index >= 0; index--)
+      if (completion_queue[index].port == port)
+        completion_queue.delete(index);
+  endfunction
+
+  // Drops every command, message and credit, as the link reset handshake asks.
+  function automatic void drop_all();
+    for (int port = 0; port < PORTS; port++) begin
+      drop_port(port);
+      reset_credits(port);
+      stale_frame[port] = 1;
+      aborting[port] = 0;
+      feature_nzo[port] = 0;
+      srst_seen[port] = 0;
+    end
+  endfunction
+
+  function automatic void schedule_complete(int port, int tag, bit error);
+    completion_t item;
+    item.port = port;
+    item.tag = tag;
+    item.error = error;
+    item.due = cycle + complete_delay;
+    completion_queue.push_back(item);
+  endfunction
+
+  function automatic void end_command(int port, int tag, bit error);
+    schedule_complete(port, tag, error);
+    commands[port][tag].valid = 0;
+    foreach (command_order[port][index])
+      if (command_order[port][index] == tag) begin
+        command_order[port].delete(index);
+        break;
+      end
+  endfunction
+
+  function automatic void finish_chunk(int port);
+    int tag;
+    tag = chunk[port].tag;
+    chunk[port].active = 0;
+    chunk_credit[port] = 1;
+    if (!commands[port][tag].valid)
+      return;
+    commands[port][tag].finished += chunk[port].dwords;
+    if (commands[port][tag].finished == commands[port][tag].dwords)
+      end_command(port, tag, 0);
+  endfunction
+
+  // Answer to a non-queued command, a Register D2H FIS with I set.
+  function automatic dword_queue_t register_d2h(logic [7:0] status, logic [31:0] lba_dword, logic [31:0] count_dword);
+    dword_queue_t fis;
+    fis.push_back({8'h00, status, 8'h40, FIS_REG_D2H});
+    fis.push_back(lba_dword);
+    fis.push_back(32'h0);
+    fis.push_back(count_dword);
+    fis.push_back(32'h0);
+    return fis;
+  endfunction
+
+  // RECEIVED MESSAGES
+  logic [63:0]  rx_header;
+  int           rx_words_left;
+  logic [31:0]  rx_dwords [$];
+
+  function automatic void take_host_fis(int port, int count);
+    logic [31:0] fis [8];
+    logic [7:0]  command;
+    int          tag;
+    longint      sectors;
+    foreach (fis[index])
+      fis[index] = index < count ? rx_dwords[index] : 32'h0;
+    for (int index = 0; index < 8; index++)
+      last_host_fis[port][index] = fis[index];
+    last_host_fis_dwords[port] = count;
+    host_fis_seen[port]++;
+
+    if (count < 1 || count > NON_DATA_MAX_DWORDS)
+      fail($sformatf("HOST_FIS of %0d dwords on port %0d", count, port));
+
+    if (fis[0][7:0] != FIS_REG_H2D || count < 5)
+      return;
+    command = fis[0][23:16];
+
+    // device control
+    if (!fis[0][15]) begin
+      if (fis[3][26]) begin
+        srst_seen[port] = 1;
+        feature_nzo[port] = saved_nzo[port];
+      end else if (srst_seen[port]) begin
+        srst_seen[port] = 0;
+        dev_fis_queue[port].push_back(register_d2h(8'h50, 32'h0000_0001, 32'h0000_0001));
+      end
+      return;
+    end
+
+    if (aborting[port])
+      fail($sformatf("command 0x%02h forwarded on port %0d between PORT_ABORT and ABORT_ACK", command, port));
+
+    if (command == CMD_READ_FPDMA || command == CMD_WRITE_FPDMA) begin
+      tag = int'(fis[3][7:3]);
+      sectors = longint'({fis[2][31:24], fis[0][31:24]});
+      if (sectors == 0)
+        sectors = 65536;
+      if (commands[port][tag].valid)
+        fail($sformatf("port %0d tag %0d issued while outstanding", port, tag));
+      commands[port][tag].valid = 1;
+      commands[port][tag].is_write = command == CMD_WRITE_FPDMA;
+      commands[port][tag].lba = longint'({fis[2][23:0], fis[1][23:0]});
+      commands[port][tag].dwords = int'(sectors) * SECTOR_DWORDS;
+      commands[port][tag].assigned = 0;
+      commands[port][tag].finished = 0;
+      commands[port][tag].ready_cycle = cycle + setup_delay;
+      commands_seen[port]++;
+      if (fail_commands) begin
+        commands[port][tag].valid = 0;
+        schedule_complete(port, tag, 1);
+        return;
+      end
+      command_order[port].push_back(tag);
+      return;
+    end
+
+    if (command == CMD_SET_FEATURES) begin
+      if (fis[3][7:0] == FEATURE_NZO && (fis[0][31:24] == FEATURE_ENABLE || fis[0][31:24] == FEATURE_DISABLE))
+        feature_nzo[port] = fis[0][31:24] == FEATURE_ENABLE;
+      dev_fis_queue[port].push_back(register_d2h(8'h40, 32'h0, 32'h0));
+      return;
+    end
+
+    dev_fis_queue[port].push_back(register_d2h(8'h40, 32'h0, 32'h0));
+  endfunction
+
+  function automatic void take_write_data(int port, int tag, int beats);
+    if (aborting[port])
+      return;
+    if (stale_frame[port] && (!chunk[port].active || !chunk[port].is_write || tag != chunk[port].tag)) begin
+      frame_data[port].delete();
+      return;
+    end
+    if (!chunk[port].active || !chunk[port].is_write)
+      fail($sformatf("WRITE_DATA on port %0d with no write chunk", port));
+    else if (tag != chunk[port].tag)
+      fail($sformatf("WRITE_DATA on port %0d for tag %0d, chunk is tag %0d", port, tag, chunk[port].tag));
+    if (beats < 1 || beats > 16)
+      fail($sformatf("WRITE_DATA of %0d beats on port %0d", beats, port));
+    foreach (rx_dwords[index])
+      frame_data[port].push_back(rx_dwords[index]);
+    write_beats_taken[port] += beats;
+  endfunction
+
+  function automatic void take_write_end(int port, int tag, int dwords, bit bad);
+    int     first;
+    longint lba;
+    if (aborting[port]) begin
+      frame_data[port].delete();
+      return;
+    end
+    if (stale_frame[port] && (!chunk[port].active || !chunk[port].is_write || tag != chunk[port].tag)) begin
+      if (!bad)
+        fail($sformatf("WRITE_END on port %0d for tag %0d of a frame cut by a reset, without the bad status", port, tag));
+      stale_frame[port] = 0;
+      frame_data[port].delete();
+      return;
+    end
+    stale_frame[port] = 0;
+    if (!chunk[port].active || !chunk[port].is_write) begin
+      fail($sformatf("WRITE_END on port %0d with no write chunk", port));
+      return;
+    end
+    if (tag != chunk[port].tag)
+      fail($sformatf("WRITE_END on port %0d for tag %0d, chunk is tag %0d", port, tag, chunk[port].tag));
+
+    if (bad) begin
+      write_frames_bad[port]++;
+      if (frame_data[port].size() > 4 * beats_of(dwords))
+        fail($sformatf("bad frame on port %0d carried %0d dwords for %0d", port, frame_data[port].size(), dwords));
+      frame_data[port].delete();
+      chunk[port].active = 0;
+      chunk_credit[port] = 1;
+      end_command(port, tag, 1);
+      return;
+    end
+
+    if (dwords < 1 || chunk[port].taken + dwords > chunk[port].dwords)
+      fail($sformatf("WRITE_END of %0d dwords on port %0d tag %0d, chunk has %0d left",
+                     dwords, port, tag, chunk[port].dwords - chunk[port].taken));
+    if (frame_data[port].size() != 4 * beats_of(dwords))
+      fail($sformatf("write frame on port %0d tag %0d: %0d dwords in beats, WRITE_END says %0d",
+                     port, tag, frame_data[port].size(), dwords));
+
+    first = chunk[port].first_dword + chunk[port].taken;
+    lba = commands[port][tag].lba;
+    for (int index = 0; index < dwords && index < frame_data[port].size(); index++) begin
+      if (frame_data[port][index] !== pattern_dword(lba, first + index)) begin
+        fail($sformatf("write data port %0d tag %0d dword %0d: 0x%08h, expected 0x%08h",
+                       port, tag, first + index, frame_data[port][index], pattern_dword(lba, first + index)));
+        break;
+      end
+      memory[memory_key(port, lba, first + index)] = frame_data[port][index];
+    end
+    frame_data[port].delete();
+    write_frames_good[port]++;
+    write_dwords_good[port] += dwords;
+    chunk[port].taken += dwords;
+    if (chunk[port].taken >= chunk[port].dwords)
+      finish_chunk(port);
+  endfunction
+
+  function automatic void take_tx_credit(int port, int beats, logic [7:0] flags);
+    if (aborting[port])
+      return;
+    beat_credit[port] += beats;
+    if (beat_credit[port] > REGION_BEATS)
+      fail($sformatf("TX_CREDIT on port %0d returns %0d beats, credit now %0d of %0d",
+                     port, beats, beat_credit[port], REGION_BEATS));
+    if (flags[0]) begin
+      if (fis_credit[port])
+        fail($sformatf("FIS credit returned on port %0d with no DEV_FIS outstanding", port));
+      fis_credit[port] = 1;
+    end
+    if (flags[1]) begin
+      if (!chunk[port].active || chunk[port].is_write)
+        fail($sformatf("chunk credit returned on port %0d with no read chunk in progress", port));
+      else if (chunk[port].beats_left != 0)
+        fail($sformatf("read chunk on port %0d ended with %0d beats unsent", port, chunk[port].beats_left));
+      else if (chunk[port].pio) begin
+        chunk[port].active = 0;
+        chunk_credit[port] = 1;
+      end else
+        finish_chunk(port);
+    end
+  endfunction
+
+  function automatic void take_message();
+    logic [3:0]  kind;
+    int          port;
+    int          tag;
+    int          count;
+    logic [7:0]  flags;
+    kind = rx_header[63:60];
+    port = int'(rx_header[59:57]);
+    tag = int'(rx_header[56:52]);
+    count = int'(rx_header[51:40]);
+    flags = rx_header[39:32];
+    case (kind)
+      MSG_HOST_FIS:   take_host_fis(port, count);
+      MSG_WRITE_DATA: take_write_data(port, tag, count);
+      MSG_WRITE_END:  take_write_end(port, tag, count, flags[0]);
+      MSG_TX_CREDIT:  take_tx_credit(port, count, flags);
+      MSG_PORT_ABORT: begin
+        aborting[port] = 1;
+        stale_frame[port] = 1;
+        abort_due[port] = cycle + abort_ack_delay;
+        aborts_seen[port]++;
+        saved_nzo[port] = feature_nzo[port];
+        feature_nzo[port] = 0;
+        drop_port(port);
+      end
+      default: fail($sformatf("unknown message type 0x%h, header 0x%016h", kind, rx_header));
+    endcase
+  endfunction
+
+  // Payload words that follow a header from the block.
+  function automatic int payload_words(logic [63:0] header);
+    int count;
+    count = int'(header[51:40]);
+    case (header[63:60])
+      MSG_HOST_FIS:   return (count + 1) / 2;
+      MSG_WRITE_DATA: return 2 * count;
+      default:        return 0;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n || link_reset) begin
+      rx_words_left <= 0;
+      out_mid_message <= 0;
+      rx_dwords.delete();
+    end else if (out_valid && out_ready) begin
+      if (!out_mid_message) begin
+        rx_header = out_data;
+        rx_dwords.delete();
+        if (payload_words(out_data) == 0)
+          take_message();
+        else begin
+          rx_words_left <= payload_words(out_data);
+          out_mid_message <= 1;
+        end
+      end else begin
+        rx_dwords.push_back(out_data[31:0]);
+        rx_dwords.push_back(out_data[63:32]);
+        if (rx_words_left == 1) begin
+          take_message();
+          out_mid_message <= 0;
+        end
+        rx_words_left <= rx_words_left - 1;
+      end
+    end
+  end
+
+  // Every output changes 0.1 ns after the edge. The block's clocks pass through its clock
+  // cells, and a change at the edge itself would reach its flops in the same cycle.
+  always @(posedge clk) begin
+    if (!rst_n)
+      out_ready <= #(0.1ns) 1'b0;
+    else
+      out_ready <= #(0.1ns) !out_stall && !link_reset && $urandom_range(99) < out_ready_pct;
+  end
+
+  // MESSAGES TO THE BLOCK
+  logic [63:0] tx_words [$];
+  int          gap_left = 0;
+
+  function automatic logic [63:0] header(logic [3:0] kind, int port, int tag, int count, logic [7:0] flags, int offset);
+    return {kind, 3'(port), 5'(tag), 12'(count), flags, 32'(offset)};
+  endfunction
+
+  function automatic void push_dwords(dword_queue_t dwords);
+    for (int index = 0; index < dwords.size(); index += 2)
+      tx_words.push_back({index + 1 < dwords.size() ? dwords[index + 1] : 32'h0, dwords[index]});
+  endfunction
+
+  function automatic void push_data(int port, longint lba, int first_dword, int dwords, int beats);
+    dword_queue_t payload;
+    for (int index = 0; index < 4 * beats; index++)
+      payload.push_back(index < dwords ? stored_dword(port, lba, first_dword + index) : 32'h0);
+    tx_words.push_back(header(MSG_DATA, port, 0, beats, 8'h0, 0));
+    push_dwords(payload);
+  endfunction
+
+  // Picks the next command whose chunk can start, oldest first unless tags interleave.
+  function automatic int next_command(int port);
+    foreach (command_order[port][index]) begin
+      int tag;
+      tag = command_order[port][index];
+      if (commands[port][tag].assigned < commands[port][tag].dwords && commands[port][tag].ready_cycle <= cycle)
+        return tag;
+      if (commands[port][tag].assigned > 0 && !interleave_tags)
+        return -1;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit start_chunk(int port);
+    int tag;
+    int dwords;
+    int left;
+    if (pio_dwords[port].size() > 0) begin
+      chunk[port].active = 1;
+      chunk[port].pio = 1;
+      chunk[port].is_write = 0;
+      chunk[port].tag = 0;
+      chunk[port].first_dword = 0;
+      chunk[port].dwords = pio_dwords[port][0];
+      chunk[port].beats_left = beats_of(pio_dwords[port][0]);
+      chunk_credit[port] = 0;
+      tx_words.push_back(header(MSG_DATA_FIS, port, 0, pio_dwords[port][0], 8'h0, 0));
+      return 1;
+    end
+    tag = next_command(port);
+    if (tag < 0)
+      return 0;
+    left = commands[port][tag].dwords - commands[port][tag].assigned;
+
+    // Write chunks stay at 8 KB while the offset is disabled, so that the host's Data FIS line up with them.
+    if (feature_nzo[port] || !commands[port][tag].is_write)
+      dwords = chunk_min_dwords + $urandom_range(chunk_max_dwords - chunk_min_dwords);
+    else
+      dwords = CHUNK_MAX_DWORDS;
+    if (dwords > left)
+      dwords = left;
+
+    chunk[port].active = 1;
+    chunk[port].pio = 0;
+    chunk[port].is_write = commands[port][tag].is_write;
+    chunk[port].tag = tag;
+    chunk[port].first_dword = commands[port][tag].assigned;
+    chunk[port].dwords = dwords;
+    chunk[port].beats_left = chunk[port].is_write ? 0 : beats_of(dwords);
+    chunk[port].taken = 0;
+    chunk_credit[port] = 0;
+    commands[port][tag].assigned += dwords;
+    chunks_started[port]++;
+    tx_words.push_back(header(chunk[port].is_write ? MSG_WRITE_SETUP : MSG_READ_SETUP,
+                              port, tag, dwords == 4096 ? 0 : dwords, 8'h0, 4 * chunk[port].first_dword));
+
+    // Commands on other tags move behind this one, so the port rotates between them.
+    if (interleave_tags)
+      foreach (command_order[port][index])
+        if (command_order[port][index] == tag) begin
+          command_order[port].delete(index);
+          command_order[port].push_back(tag);
+          break;
+        end
+    return 1;
+  endfunction
+
+  function automatic bit send_read_data(int port);
+    int beats;
+    int dwords_done;
+    int dwords;
+    longint lba;
+    if (!chunk[port].active || chunk[port].is_write || chunk[port].beats_left == 0)
+      return 0;
+    beats = chunk[port].beats_left < 16 ? chunk[port].beats_left : 16;
+    if (beat_credit[port] < beats)
+      return 0;
+    dwords_done = 4 * (beats_of(chunk[port].dwords) - chunk[port].beats_left);
+    dwords = chunk[port].dwords - dwords_done;
+    if (dwords > 4 * beats)
+      dwords = 4 * beats;
+    if (chunk[port].pio)
+      lba = pio_lba[port][0];
+    else
+      lba = commands[port][chunk[port].tag].lba;
+    push_data(port, lba, chunk[port].first_dword + dwords_done, dwords, beats);
+    beat_credit[port] -= beats;
+    chunk[port].beats_left -= beats;
+    read_beats_sent[port] += beats;
+    if (chunk[port].pio && chunk[port].beats_left == 0) begin
+      pio_dwords[port].pop_front();
+      pio_lba[port].pop_front();
+    end
+    return 1;
+  endfunction
+
+  function automatic bit send_completion();
+    completion_t item;
+    if (completion_queue.size() == 0 || complete_batch)
+      return 0;
+    item = completion_queue[0];
+    if (item.due > cycle || next_complete_cycle > cycle)
+      return 0;
+    void'(completion_queue.pop_front());
+    tx_words.push_back(header(MSG_COMPLETE, item.port, item.tag, 0, {7'h0, item.error}, 0));
+    completes_sent[item.port]++;
+    next_complete_cycle = cycle + 1 + complete_gap;
+    return 1;
+  endfunction
+
+  // Loads the next message into tx_words, ports in turn.
+  function automatic void pick_message();
+    for (int step = 1; step <= PORTS; step++) begin
+      int port;
+      port = (last_port + step) % PORTS;
+      if (aborting[port]) begin
+        if (abort_due[port] <= cycle) begin
+          tx_words.push_back(header(MSG_ABORT_ACK, port, 0, 0, 8'h0, 0));
+          aborting[port] = 0;
+          reset_credits(port);
+          abort_acks_sent[port]++;
+          last_port = port;
+          return;
+        end
+        continue;
+      end
+      if (fis_credit[port] && dev_fis_queue[port].size() > 0) begin
+        dword_queue_t fis;
+        fis = dev_fis_queue[port].pop_front();
+        tx_words.push_back(header(MSG_DEV_FIS, port, 0, fis.size(), 8'h0, 0));
+        push_dwords(fis);
+        fis_credit[port] = 0;
+        dev_fis_sent[port]++;
+        last_port = port;
+        return;
+      end
+    end
+    if (send_completion())
+      return;
+    for (int step = 1; step <= PORTS; step++) begin
+      int port;
+      port = (last_port + step) % PORTS;
+      if (aborting[port])
+        continue;
+      if (send_read_data(port) || (chunk_credit[port] && start_chunk(port))) begin
+        last_port = port;
+        return;
+      end
+    end
+  endfunction
+
+  int in_wait = 0;
+
+  always @(posedge clk) begin
+    link_reset_before <= rst_n && link_reset;
+    if (!rst_n || link_reset) begin
+      in_valid <= #(0.1ns) 1'b0;
+      in_mid_message <= 0;
+      tx_words.delete();
+      gap_left = 0;
+      in_wait = 0;
+    end else begin
+      if (in_valid && in_ready) begin
+        void'(tx_words.pop_front());
+        in_wait = 0;
+        if ($urandom_range(99) < in_gap_pct)
+          gap_left = 1 + $urandom_range(3);
+      end else if (in_valid) begin
+        in_wait++;
+        if (in_wait > max_in_stall)
+          fail($sformatf("emu_in_ready low for %0d cycles with a word waiting", in_wait));
+      end
+
+      if (link_reset_before && after_link_reset_port >= 0) begin
+        dev_fis_queue[after_link_reset_port].push_back(after_link_reset_fis);
+        after_link_reset_port = -1;
+      end
+
+      if (tx_words.size() == 0 && !in_stall)
+        pick_message();
+
+      if (gap_left > 0 && !(in_valid && !in_ready)) begin
+        gap_left--;
+        in_valid <= #(0.1ns) 1'b0;
+      end else if (tx_words.size() > 0) begin
+        in_valid <= #(0.1ns) 1'b1;
+        in_data <= #(0.1ns) tx_words[0];
+      end else
+        in_valid <= #(0.1ns) 1'b0;
+      in_mid_message <= tx_words.size() > 1 || (tx_words.size() == 1 && !(in_valid && in_ready));
+    end
+  end
+
+  // LINK RESET HANDSHAKE
+  int ack_count = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      link_ack <= #(0.1ns) 1'b0;
+      ack_count = 0;
+      drop_all();
+    end else if (link_reset) begin
+      if (ack_count == 0) begin
+        link_resets_seen++;
+        drop_all();
+      end
+      if (ack_count == link_ack_delay)
+        link_ack <= #(0.1ns) 1'b1;
+      else
+        ack_count++;
+    end else begin
+      link_ack <= #(0.1ns) 1'b0;
+      ack_count = 0;
+    end
+  end
+
+  // No word moves while the block holds the link in reset.
+  always @(posedge clk) begin
+    if (rst_n && link_reset && link_ack && out_valid)
+      fail("emu_out_valid high during the link reset handshake");
+    if (rst_n && link_reset && link_ack && in_ready)
+      fail("emu_in_ready high during the link reset handshake");
+  end
+
+  // BENCH CONTROLS
+  function automatic void release_completions();
+    complete_batch = 0;
+  endfunction
+
+  function automatic void queue_dev_fis(int port, dword_queue_t fis);
+    dev_fis_queue[port].push_back(fis);
+  endfunction
+
+  function automatic void queue_pio(int port, longint lba, int dwords);
+    pio_dwords[port].push_back(dwords);
+    pio_lba[port].push_back(lba);
+  endfunction
+
+  function automatic int commands_open(int port);
+    return command_order[port].size();
+  endfunction
+
+  function automatic bit idle();
+    if (tx_words.size() != 0 || completion_queue.size() != 0)
+      return 0;
+    for (int port = 0; port < PORTS; port++)
+      if (chunk[port].active || command_order[port].size() != 0 || dev_fis_queue[port].size() != 0 || aborting[port])
+        return 0;
+    return 1;
+  endfunction
+
+  initial begin
+    drop_all();
+    in_valid = 1'b0;
+    in_data = '0;
+    link_ack = 1'b0;
+  end
+
+endmodule

@@ -1,0 +1,1521 @@
+// Self-checking top-level testbench of the speed adapter.
+module tavua_ssa_tb;
+  import ssa_model_pkg::*;
+  import ssa_bench_pkg::*;
+
+  // CLOCKS
+  real  core_period_ns = 1.0;
+  logic core_clk = 1'b0;
+  logic phy_clk = 1'b0;
+  logic emu_clk = 1'b0;
+  logic apb_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #(0.13ns);
+    forever #(core_period_ns * 0.5ns) core_clk = ~core_clk;
+  end
+
+  // 3.333 ns as 1.666 plus 1.667, which needs the 1 ps precision
+  initial begin
+    #(0.41ns);
+    forever begin
+      #(1.666ns) phy_clk = 1'b1;
+      #(1.667ns) phy_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(0.77ns);
+    forever #(2.5ns) emu_clk = ~emu_clk;
+  end
+
+  initial begin
+    #(1.19ns);
+    forever #(5ns) apb_clk = ~apb_clk;
+  end
+
+  // RESETS
+  logic core_rst_n = 1'b0;
+  logic phy_rst_n = 1'b0;
+  logic emu_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  bit   core_up = 0;            // reset has acted and been released; outputs are judged from here
+  bit   phy_up = 0;
+  bit   emu_up = 0;
+  bit   apb_up = 0;
+  logic emu_model_rst_n = 1'b0;
+
+  // DUT
+  logic [127:0] phy_rx_data;
+  logic [15:0]  phy_rx_isk;
+  logic [23:0]  phy_rx_oob;
+  logic [127:0] phy_tx_data;
+  logic [15:0]  phy_tx_isk;
+  logic [15:0]  phy_tx_oob;
+  logic [287:0] pass_in;
+  logic [287:0] pass_out;
+  logic [63:0]  emu_in_data;
+  logic         emu_in_valid;
+  logic         emu_in_ready;
+  logic         emu_in_link_ack;
+  logic [63:0]  emu_out_data;
+  logic         emu_out_valid;
+  logic         emu_out_ready;
+  logic         emu_out_link_reset;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_clk = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  tavua_ssa dut (
+    .core_clk           (core_clk),
+    .phy_clk            (phy_clk),
+    .emu_clk            (emu_clk),
+    .apb_clk            (apb_clk),
+    .core_rst_n         (core_rst_n),
+    .phy_rst_n          (phy_rst_n),
+    .emu_rst_n          (emu_rst_n),
+    .apb_rst_n          (apb_rst_n),
+    .phy_rx_data        (phy_rx_data),
+    .phy_rx_isk         (phy_rx_isk),
+    .phy_rx_oob         (phy_rx_oob),
+    .phy_tx_data        (phy_tx_data),
+    .phy_tx_isk         (phy_tx_isk),
+    .phy_tx_oob         (phy_tx_oob),
+    .pass_in            (pass_in),
+    .pass_out           (pass_out),
+    .emu_in_data        (emu_in_data),
+    .emu_in_valid       (emu_in_valid),
+    .emu_in_ready       (emu_in_ready),
+    .emu_in_link_ack    (emu_in_link_ack),
+    .emu_out_data       (emu_out_data),
+    .emu_out_valid      (emu_out_valid),
+    .emu_out_ready      (emu_out_ready),
+    .emu_out_link_reset (emu_out_link_reset),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_paddr          (apb_paddr),
+    .apb_pwdata         (apb_pwdata),
+    .apb_prdata         (apb_prdata),
+    .apb_pready         (apb_pready),
+    .apb_pslverr        (apb_pslverr),
+    .scan_clk           (scan_clk),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // EMULATOR AND APB
+  emu_model u_emu (
+    .clk        (emu_clk),
+    .rst_n      (emu_model_rst_n),
+    .in_data    (emu_in_data),
+    .in_valid   (emu_in_valid),
+    .in_ready   (emu_in_ready),
+    .out_data   (emu_out_data),
+    .out_valid  (emu_out_valid),
+    .out_ready  (emu_out_ready),
+    .link_reset (emu_out_link_reset),
+    .link_ack   (emu_in_link_ack)
+  );
+
+  apb_master u_apb (
+    .clk     (apb_clk),
+    .rst_n   (apb_rst_n),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  ssa_model model = new();
+
+  // HOSTS
+  for (genvar p = 0; p < PORTS; p++) begin : g_host
+    sata_host #(
+      .PORT (p)
+    ) u_host (
+      .clk     (phy_clk),
+      .rx_data (phy_rx_data[16*p +: 16]),
+      .rx_isk  (phy_rx_isk[2*p +: 2]),
+      .rx_oob  (phy_rx_oob[3*p +: 3]),
+      .tx_data (phy_tx_data[16*p +: 16]),
+      .tx_isk  (phy_tx_isk[2*p +: 2]),
+      .tx_oob  (phy_tx_oob[2*p +: 2])
+    );
+  end
+
+  // PASS-THROUGH
+  // pass_in is random in every cycle, and pass_out must equal it two edges later, through resets too.
+  logic [287:0] pass_sampled_1;
+  logic [287:0] pass_sampled_2;
+  int           pass_edges = 0;
+  longint       pass_checked = 0;
+
+  function automatic logic [287:0] random_beat();
+    logic [287:0] value;
+    for (int index = 0; index < 9; index++)
+      value[32*index +: 32] = $urandom;
+    return value;
+  endfunction
+
+  initial pass_in = random_beat();
+
+  always @(posedge core_clk) begin
+    if (pass_edges >= 2 && core_up) begin
+      if (pass_out !== pass_sampled_2)
+        bench_fail($sformatf("pass_out differs from pass_in two cycles earlier (bits 31:0 0x%08h, expected 0x%08h)",
+                             pass_out[31:0], pass_sampled_2[31:0]));
+      pass_checked++;
+    end
+    pass_sampled_2 <= pass_sampled_1;
+    pass_sampled_1 <= pass_in;
+    pass_in <= #(0.1ns) random_beat();
+    if (pass_edges < 2)
+      pass_edges <= pass_edges + 1;
+  end
+
+  // OUTPUT CHECKS
+  always @(posedge core_clk)
+    if (core_up && pass_edges >= 2 && $isunknown(pass_out))
+      bench_fail("pass_out unknown");
+
+  always @(posedge phy_clk)
+    if (phy_up && ($isunknown(phy_tx_data) || $isunknown(phy_tx_isk) || $isunknown(phy_tx_oob)))
+      bench_fail("PHY transmit outputs unknown after phy reset");
+
+  always @(posedge emu_clk)
+    if (emu_up && ($isunknown(emu_in_ready) || $isunknown(emu_out_valid) || $isunknown(emu_out_link_reset)
+                   || (emu_out_valid === 1'b1 && $isunknown(emu_out_data))))
+      bench_fail("emulator link outputs unknown after emu reset");
+
+  always @(posedge apb_clk)
+    if (apb_up && ($isunknown(apb_pready) || $isunknown(apb_pslverr)))
+      bench_fail("APB outputs unknown after apb reset");
+
+  // The chains are not in use, so every scan output stays low.
+  always @(posedge core_clk)
+    if (core_up && scan_out !== 16'h0)
+      bench_fail($sformatf("scan_out 0x%04h in functional mode", scan_out));
+
+  // RESET RULES
+  // While a domain is in reset its side of the emulator link moves no word, checked from the
+  // second edge after the reset falls, since ready and valid leave flops.
+  int emu_reset_edges = 0;
+  int core_reset_edges = 0;
+
+  always @(posedge emu_clk) begin
+    emu_reset_edges <= emu_rst_n ? 0 : emu_reset_edges + 1;
+    if (emu_up || core_up) begin
+      if ((emu_reset_edges >= 2 || core_reset_edges >= 8) && (emu_in_ready !== 1'b0 || emu_out_valid !== 1'b0))
+        bench_fail("emulator link ready or valid high while the emu or core domain is in reset");
+      if ((emu_reset_edges >= 2 || core_reset_edges >= 8) && emu_out_link_reset !== 1'b1)
+        bench_fail("emu_out_link_reset low while the emu or core domain is in reset");
+    end
+  end
+
+  always @(posedge core_clk)
+    core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
+
+  // PRIMITIVE MONITOR
+  // Counts CONT sent by each port, found as the pair 0xAA7C with K in byte 0 followed by 0x9999.
+  int   cont_sent [PORTS];
+  logic first_half_aa7c [PORTS];
+
+  initial
+    for (int port = 0; port < PORTS; port++) begin
+      cont_sent[port] = 0;
+      first_half_aa7c[port] = 1'b0;
+    end
+
+  always @(posedge phy_clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (first_half_aa7c[port] && phy_tx_isk[2*port +: 2] == 2'b00 && phy_tx_data[16*port +: 16] == 16'h9999)
+        cont_sent[port]++;
+      first_half_aa7c[port] <= phy_tx_isk[2*port +: 2] == 2'b01 && phy_tx_data[16*port +: 16] == 16'hAA7C;
+    end
+  end
+
+  // RESET CONTROL
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    phy_rst_n = 1'b0;
+    emu_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    emu_model_rst_n = 1'b0;
+    repeat (8) @(posedge apb_clk);
+    fork
+      begin @(posedge core_clk); core_rst_n <= #(0.1ns) 1'b1; end
+      begin @(posedge phy_clk); phy_rst_n <= #(0.1ns) 1'b1; end
+      begin @(posedge emu_clk); emu_rst_n <= #(0.1ns) 1'b1; emu_model_rst_n <= #(0.1ns) 1'b1; end
+      begin @(posedge apb_clk); apb_rst_n <= #(0.1ns) 1'b1; end
+    join
+    core_up = 1;
+    phy_up = 1;
+    emu_up = 1;
+    apb_up = 1;
+  endtask
+
+  // Holds one domain in reset for a number of its cycles. The reset falls on a falling edge, clear
+  // of the edges that the checks count, and rises just after a rising edge, so that the caller
+  // can access the port in the first cycle after.
+  task automatic pulse_reset(string domain, int cycles);
+    $display("%t: %s reset for %0d cycles", $realtime, domain, cycles);
+    case (domain)
+      "core": begin
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (cycles) @(posedge core_clk);
+        core_rst_n <= #(0.1ns) 1'b1;
+      end
+      "phy": begin
+        @(negedge phy_clk);
+        phy_rst_n = 1'b0;
+        repeat (cycles) @(posedge phy_clk);
+        phy_rst_n <= #(0.1ns) 1'b1;
+      end
+      "emu": begin
+        @(negedge emu_clk);
+        emu_rst_n = 1'b0;
+        repeat (cycles) @(posedge emu_clk);
+        emu_rst_n <= #(0.1ns) 1'b1;
+      end
+      "apb": begin
+        @(negedge apb_clk);
+        apb_rst_n = 1'b0;
+        repeat (cycles) @(posedge apb_clk);
+        apb_rst_n <= #(0.1ns) 1'b1;
+      end
+      default: bench_fail($sformatf("unknown reset domain %s", domain));
+    endcase
+  endtask
+
+  // WATCHDOG
+  longint watchdog_ns = 100000;
+  string  test_name = "workload";
+
+  initial begin
+    #(1ns);
+    while ($realtime < watchdog_ns * 1.0ns)
+      #(1000ns);
+    dump_state();
+    bench_fail($sformatf("watchdog: test %s still running at %0d ns", test_name, watchdog_ns));
+  end
+
+  // State of every port, printed when the watchdog fires.
+  function automatic void dump_state();
+    for (int port = 0; port < PORTS; port++)
+      $display("port %0d: host link %0d tags 0x%08h agent %s | emulator commands %0d chunk %0d (tag %0d, %0d beats left, %0d taken of %0d) credits %0d/%0d/%0d aborting %0d",
+               port, host_link_up(port), host_outstanding_tags(port), agent_op[port].name(),
+               u_emu.command_order[port].size(), u_emu.chunk[port].active, u_emu.chunk[port].tag,
+               u_emu.chunk[port].beats_left, u_emu.chunk[port].taken, u_emu.chunk[port].dwords,
+               u_emu.beat_credit[port], u_emu.fis_credit[port], u_emu.chunk_credit[port], u_emu.aborting[port]);
+    $display("emulator: %0d completions queued, link reset %0d, in_valid %0d in_ready %0d out_valid %0d out_ready %0d",
+             u_emu.completion_queue.size(), emu_out_link_reset, emu_in_valid, emu_in_ready, emu_out_valid, emu_out_ready);
+  endfunction
+
+  // REGISTER CHECKS
+  // Every defined register's reset value, read-only and read-write behaviour, and pslverr.
+  task automatic test_registers();
+    logic [11:0] undefined [] = '{12'h01C, 12'h020, 12'h03C, 12'h080, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC,
+                                   12'h001, 12'h002, 12'h003, 12'h005, 12'h00E};
+    logic [31:0] patterns [] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0001, 32'h8000_0000};
+    logic [31:0] data;
+
+    repeat (10) @(posedge apb_clk);
+
+    // reset values
+    step("reset values");
+    u_apb.check(ADDR_ID, ID_VALUE);
+    u_apb.check(ADDR_CONTROL, reg_reset(ADDR_CONTROL));
+    u_apb.check(ADDR_PORT_ENABLE, reg_reset(ADDR_PORT_ENABLE));
+    u_apb.check(ADDR_SCRATCH, 32'h0);
+    u_apb.check(ADDR_FEATURES, 32'h0);
+    for (int port = 0; port < PORTS; port++) begin
+      u_apb.check(ADDR_RX_ERRORS + 12'(4 * port), 32'h0);
+      u_apb.check(ADDR_TX_ERRORS + 12'(4 * port), 32'h0);
+    end
+
+    // read-write bits
+    step("read-write bits");
+    foreach (patterns[index]) begin
+      u_apb.write(ADDR_SCRATCH, patterns[index]);
+      u_apb.check(ADDR_SCRATCH, patterns[index]);
+    end
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      u_apb.write(ADDR_SCRATCH, 32'h1 << bit_index);
+      u_apb.check(ADDR_SCRATCH, 32'h1 << bit_index);
+    end
+    u_apb.write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    u_apb.check(ADDR_CONTROL, 32'h0);
+    u_apb.write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    u_apb.check(ADDR_CONTROL, 32'h1);
+    u_apb.write(ADDR_PORT_ENABLE, 32'hFFFF_FF00);
+    u_apb.check(ADDR_PORT_ENABLE, 32'h0);
+    u_apb.write(ADDR_PORT_ENABLE, 32'h0000_00A5);
+    u_apb.check(ADDR_PORT_ENABLE, 32'hA5);
+    u_apb.write(ADDR_PORT_ENABLE, 32'hFFFF_FF5A);
+    u_apb.check(ADDR_PORT_ENABLE, 32'h5A);
+    model.write(ADDR_SCRATCH, 32'h1234_5678);
+    model.write(ADDR_CONTROL, 32'h1);
+    model.write(ADDR_PORT_ENABLE, 32'hFF);
+    u_apb.write(ADDR_SCRATCH, 32'h1234_5678);
+    u_apb.write(ADDR_CONTROL, 32'h1);
+    u_apb.write(ADDR_PORT_ENABLE, 32'hFF);
+
+    // read-only registers refuse writes and keep their value
+    step("read-only registers refuse writes and keep their value");
+    u_apb.write(ADDR_ID, 32'h0, 1);
+    u_apb.write(ADDR_LINK_UP, 32'hFF, 1);
+    u_apb.write(ADDR_FEATURES, 32'hFFFF, 1);
+    u_apb.write(ADDR_EMU_STATUS, 32'h0, 1);
+    for (int port = 0; port < PORTS; port++) begin
+      u_apb.write(ADDR_RX_ERRORS + 12'(4 * port), 32'hFF, 1);
+      u_apb.write(ADDR_TX_ERRORS + 12'(4 * port), 32'hFF, 1);
+    end
+    u_apb.check(ADDR_ID, ID_VALUE);
+    u_apb.check(ADDR_FEATURES, 32'h0);
+    for (int port = 0; port < PORTS; port++) begin
+      u_apb.check(ADDR_RX_ERRORS + 12'(4 * port), 32'h0);
+      u_apb.check(ADDR_TX_ERRORS + 12'(4 * port), 32'h0);
+    end
+
+    // undefined addresses
+    step("undefined addresses");
+    foreach (undefined[index]) begin
+      u_apb.read(undefined[index], data, 1);
+      u_apb.write(undefined[index], 32'hFFFF_FFFF, 1);
+    end
+    u_apb.check(ADDR_SCRATCH, 32'h1234_5678);
+    u_apb.check(ADDR_CONTROL, 32'h1);
+    u_apb.check(ADDR_PORT_ENABLE, 32'hFF);
+  endtask
+
+  // HOST ACCESS
+  // The hosts sit in a generate loop, so a port chosen at run time goes through these.
+`define HOST_FIELD(kind, name) \
+  function automatic kind host_``name(int port); \
+    case (port) \
+      0: return g_host[0].u_host.name; \
+      1: return g_host[1].u_host.name; \
+      2: return g_host[2].u_host.name; \
+      3: return g_host[3].u_host.name; \
+      4: return g_host[4].u_host.name; \
+      5: return g_host[5].u_host.name; \
+      6: return g_host[6].u_host.name; \
+      default: return g_host[7].u_host.name; \
+    endcase \
+  endfunction
+
+  `HOST_FIELD(bit, link_up)
+  `HOST_FIELD(int, link_ups)
+  `HOST_FIELD(int, commands_completed)
+  `HOST_FIELD(int, commands_failed)
+  `HOST_FIELD(logic [31:0], outstanding_tags)
+  `HOST_FIELD(real, min_read_rate_pct)
+  `HOST_FIELD(real, min_write_rate_pct)
+  `HOST_FIELD(int, read_frames_measured)
+  `HOST_FIELD(int, write_frames_measured)
+  `HOST_FIELD(int, worst_turnaround)
+  `HOST_FIELD(int, answers_checked)
+  `HOST_FIELD(int, answers_targeted)
+  `HOST_FIELD(int, read_dwords_checked)
+  `HOST_FIELD(int, write_dwords_sent)
+  `HOST_FIELD(int, escapes_seen)
+
+`define ALL_HOSTS(field, value) \
+  begin \
+    g_host[0].u_host.field = value; \
+    g_host[1].u_host.field = value; \
+    g_host[2].u_host.field = value; \
+    g_host[3].u_host.field = value; \
+    g_host[4].u_host.field = value; \
+    g_host[5].u_host.field = value; \
+    g_host[6].u_host.field = value; \
+    g_host[7].u_host.field = value; \
+  end
+
+  // PORT AGENTS
+  // Each port runs one operation at a time on its own host, started with agent_start.
+  typedef enum int {OP_IDLE, OP_TRAFFIC, OP_FEATURES, OP_COMRESET, OP_WAIT_UP, OP_WAIT_IDLE, OP_ABORT} op_t;
+
+  op_t    agent_op [PORTS];
+  bit     agent_issuing [PORTS];
+  bit     traffic_stop [PORTS];
+  int     traffic_commands [PORTS];
+  int     traffic_depth [PORTS];
+  int     traffic_write_pct [PORTS];
+  int     traffic_min_sectors [PORTS];
+  int     traffic_max_sectors [PORTS];
+  longint traffic_lba [PORTS];
+  int     issued [PORTS];             // queued commands accepted by the device
+  int     traffic_next_tag [PORTS];
+  bit     want_aa [PORTS];
+  bit     want_nzo [PORTS];
+  longint wait_idle_cycles = 400000;
+
+  initial
+    for (int port = 0; port < PORTS; port++) begin
+      agent_op[port] = OP_IDLE;
+      agent_issuing[port] = 0;
+      traffic_stop[port] = 0;
+      traffic_commands[port] = 0;
+      traffic_depth[port] = 4;
+      traffic_write_pct[port] = 50;
+      traffic_min_sectors[port] = 1;
+      traffic_max_sectors[port] = 1;
+      traffic_lba[port] = longint'(port) << 32;
+      issued[port] = 0;
+      traffic_next_tag[port] = 0;
+      want_aa[port] = 1;
+      want_nzo[port] = 1;
+    end
+
+  // Commands take tags in turn, so that every tag of the port is used. At an even mix, reads and
+  // writes alternate, so that a short run still has both on every port.
+  for (genvar p = 0; p < PORTS; p++) begin : g_agent
+    task automatic traffic();
+      int     tag;
+      int     sectors;
+      bit     is_write;
+      bit     accepted;
+      longint lba;
+      for (int index = 0; index < traffic_commands[p] && !traffic_stop[p]; index++) begin
+        tag = -1;
+        while (tag < 0 && !traffic_stop[p]) begin
+          if ($countones(g_host[p].u_host.outstanding_tags) < traffic_depth[p])
+            for (int step = 0; step < TAGS; step++)
+              if (!g_host[p].u_host.outstanding_tags[(traffic_next_tag[p] + step) % TAGS]) begin
+                tag = (traffic_next_tag[p] + step) % TAGS;
+                break;
+              end
+          if (tag < 0)
+            @(negedge phy_clk);
+        end
+        if (traffic_stop[p])
+          break;
+        traffic_next_tag[p] = (tag + 1) % TAGS;
+        sectors = $urandom_range(traffic_max_sectors[p], traffic_min_sectors[p]);
+        if (traffic_write_pct[p] == 50)
+          is_write = (index + p) % 2 == 1;
+        else
+          is_write = $urandom_range(99) < traffic_write_pct[p];
+        lba = traffic_lba[p];
+        traffic_lba[p] += 64;
+        agent_issuing[p] = 1;
+        g_host[p].u_host.ncq_issue(is_write, tag, lba, 512 * sectors, accepted);
+        agent_issuing[p] = 0;
+        if (!accepted && !traffic_stop[p])
+          bench_fail($sformatf("port %0d: tag %0d not accepted", p, tag));
+        if (accepted)
+          issued[p]++;
+      end
+      if (!traffic_stop[p])
+        g_host[p].u_host.wait_idle(int'(wait_idle_cycles));
+    endtask
+
+    initial
+      forever begin
+        bit ok;
+        wait (agent_op[p] != OP_IDLE);
+        case (agent_op[p])
+          OP_TRAFFIC:   traffic();
+          OP_WAIT_UP:   g_host[p].u_host.wait_link_up();
+          OP_WAIT_IDLE: g_host[p].u_host.wait_idle(int'(wait_idle_cycles));
+          OP_COMRESET:  g_host[p].u_host.comreset(1);
+          OP_ABORT:     g_host[p].u_host.abort_commands(1);
+          OP_FEATURES: begin
+            g_host[p].u_host.set_feature(FEATURE_AA, want_aa[p], ok);
+            if (ok)
+              model.set_features(p, want_aa[p] ? FEATURE_ENABLE : FEATURE_DISABLE, FEATURE_AA);
+            g_host[p].u_host.set_feature(FEATURE_NZO, want_nzo[p], ok);
+            if (ok)
+              model.set_features(p, want_nzo[p] ? FEATURE_ENABLE : FEATURE_DISABLE, FEATURE_NZO);
+          end
+          default: ;
+        endcase
+        agent_op[p] = OP_IDLE;
+      end
+  end
+
+  task automatic agent_start(int port, op_t op);
+    wait (agent_op[port] == OP_IDLE);
+    agent_op[port] = op;
+    #(0);
+  endtask
+
+  task automatic agent_wait(int port);
+    #(0);
+    wait (agent_op[port] == OP_IDLE);
+  endtask
+
+  task automatic all_agents(op_t op, logic [7:0] ports = 8'hFF);
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port])
+        agent_start(port, op);
+    for (int port = 0; port < PORTS; port++)
+      agent_wait(port);
+  endtask
+
+  task automatic run_traffic(logic [7:0] ports, int commands, int min_sectors, int max_sectors,
+                             int write_pct = 50, int depth = 4);
+    for (int port = 0; port < PORTS; port++) begin
+      traffic_commands[port] = commands;
+      traffic_min_sectors[port] = min_sectors;
+      traffic_max_sectors[port] = max_sectors;
+      traffic_write_pct[port] = write_pct;
+      traffic_depth[port] = depth;
+      traffic_stop[port] = 0;
+    end
+    all_agents(OP_TRAFFIC, ports);
+  endtask
+
+  // LINK AND REGISTER STATE
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
+    @(posedge apb_clk);
+    u_apb.read(addr, data);
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] expected);
+    @(posedge apb_clk);
+    u_apb.check(addr, expected);
+  endtask
+
+  task automatic wait_emu_link_up();
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      apb_read(ADDR_EMU_STATUS, data);
+      if (data[0])
+        return;
+    end
+    bench_fail("EMU_STATUS did not show the emulator link up");
+  endtask
+
+  // Status registers lag by a few apb_clk cycles, so they are read after a short wait.
+  task automatic check_status(logic [7:0] links = 8'hFF);
+    repeat (8) @(posedge apb_clk);
+    apb_expect(ADDR_LINK_UP, {24'h0, links});
+    apb_expect(ADDR_FEATURES, model.read(ADDR_FEATURES));
+    apb_expect(ADDR_EMU_STATUS, 32'h1);
+  endtask
+
+  task automatic check_error_counts();
+    repeat (8) @(posedge apb_clk);
+    for (int port = 0; port < PORTS; port++) begin
+      apb_expect(ADDR_RX_ERRORS + 12'(4 * port), model.read(ADDR_RX_ERRORS + 12'(4 * port)));
+      apb_expect(ADDR_TX_ERRORS + 12'(4 * port), model.read(ADDR_TX_ERRORS + 12'(4 * port)));
+    end
+  endtask
+
+  task automatic bring_up(bit aa = 1, bit nzo = 1, logic [7:0] ports = 8'hFF);
+    all_agents(OP_WAIT_UP, ports);
+    wait_emu_link_up();
+    for (int port = 0; port < PORTS; port++) begin
+      want_aa[port] = aa;
+      want_nzo[port] = nzo;
+    end
+    all_agents(OP_FEATURES, ports);
+    check_status(ports);
+  endtask
+
+  // Every accepted command completed, each once and without error, and the emulator saw each.
+  task automatic check_traffic_done(logic [7:0] ports = 8'hFF, bit all_failed = 0);
+    int total;
+    total = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (!ports[port])
+        continue;
+      if (host_outstanding_tags(port) != 0)
+        bench_fail($sformatf("port %0d: tags 0x%08h still outstanding", port, host_outstanding_tags(port)));
+      if (host_commands_failed(port) - failed_base[port] != (all_failed ? issued[port] - issued_base[port] : 0))
+        bench_fail($sformatf("port %0d: %0d of %0d commands failed", port, host_commands_failed(port) - failed_base[port],
+                             issued[port] - issued_base[port]));
+      if (host_commands_completed(port) != completed_base[port] + issued[port] - issued_base[port])
+        bench_fail($sformatf("port %0d: %0d completions for %0d commands", port,
+                             host_commands_completed(port) - completed_base[port], issued[port] - issued_base[port]));
+      total += issued[port] - issued_base[port];
+    end
+    $display("%t: %0d commands completed", $realtime, total);
+    mark_traffic();
+  endtask
+
+  int issued_base [PORTS];
+  int completed_base [PORTS];
+  int failed_base [PORTS];
+
+  function automatic void mark_traffic();
+    for (int port = 0; port < PORTS; port++) begin
+      issued_base[port] = issued[port];
+      completed_base[port] = host_commands_completed(port);
+      failed_base[port] = host_commands_failed(port);
+    end
+  endfunction
+
+  task automatic stop_traffic();
+    for (int port = 0; port < PORTS; port++)
+      traffic_stop[port] = 1;
+    for (int port = 0; port < PORTS; port++)
+      wait (!agent_issuing[port]);
+  endtask
+
+  function automatic real line_rate(int port);
+    real rate;
+    rate = host_min_read_rate_pct(port);
+    if (host_min_write_rate_pct(port) < rate)
+      rate = host_min_write_rate_pct(port);
+    return rate;
+  endfunction
+
+  function automatic void reset_rate_measurement();
+    `ALL_HOSTS(min_read_rate_pct, 100.0)
+    `ALL_HOSTS(min_write_rate_pct, 100.0)
+    `ALL_HOSTS(read_frames_measured, 0)
+    `ALL_HOSTS(write_frames_measured, 0)
+  endfunction
+
+  function automatic void step(string what);
+    $display("%t: %s", $realtime, what);
+  endfunction
+
+  // FIS HELPERS
+  typedef logic [31:0] dwords_t [$];
+
+  // A FIS type that the block neither decodes nor generates, so it passes whole.
+  function automatic dwords_t plain_fis(int dwords, logic [7:0] salt);
+    dwords_t fis;
+    fis.push_back({8'h00, salt, 8'h00, FIS_BIST});
+    for (int index = 1; index < dwords; index++)
+      fis.push_back({salt, 8'(index), 16'hC0DE});
+    return fis;
+  endfunction
+
+  // TEST SETTINGS
+  task automatic configure_test();
+    case (test_name)
+      "workload":      watchdog_ns = 200000;
+      "many_commands": watchdog_ns = 400000;
+      "apb": begin
+        watchdog_ns = 100000;
+        `ALL_HOSTS(auto_start, 0)
+        u_emu.link_ack_delay = 200;
+      end
+      default:         watchdog_ns = 200000;
+    endcase
+  endtask
+
+  // WORKLOAD
+  // All eight ports read and write Data FIS of 1 KB to 1920 bytes, and the lowest line rate is the figure.
+  task automatic test_workload();
+    real worst;
+    u_emu.chunk_min_dwords = 256;
+    u_emu.chunk_max_dwords = REGION_DWORDS - 32;
+    bring_up();
+    mark_traffic();
+    reset_rate_measurement();
+    run_traffic(8'hFF, 3, 2, 4, 50, 4);
+    check_traffic_done();
+
+    worst = 100.0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (host_read_frames_measured(port) == 0 || host_write_frames_measured(port) == 0)
+        bench_fail($sformatf("port %0d: %0d read and %0d write frames measured", port,
+                             host_read_frames_measured(port), host_write_frames_measured(port)));
+      $display("port %0d: line rate read %0.2f%%, write %0.2f%% over %0d and %0d frames, %0d HOLD from the device", port,
+               host_min_read_rate_pct(port), host_min_write_rate_pct(port),
+               host_read_frames_measured(port), host_write_frames_measured(port), hold_sent[port]);
+      if (line_rate(port) < worst)
+        worst = line_rate(port);
+    end
+    $display("FIGURE line_rate_pct %0.2f", worst);
+
+    // No frame here is longer than the region less 32 dwords, so the device never needs HOLD.
+    // The figure itself is judged against its goal, because two ALIGN pairs from the host fit
+    // into a 1 KB frame and take it to 97.7%.
+    for (int port = 0; port < PORTS; port++)
+      if (hold_sent[port] != 0)
+        bench_fail($sformatf("port %0d: device sent HOLD %0d times in the workload", port, hold_sent[port]));
+    check_error_counts();
+  endtask
+
+  // APB
+  task automatic test_apb();
+    logic [31:0] data;
+    int          cont_before [PORTS];
+
+    // reset values while every link is down and the emulator has not answered the handshake
+    step("reset values while every link is down and the emulator has not answered the handshake");
+    repeat (4) @(posedge apb_clk);
+    apb_expect(ADDR_LINK_UP, 32'h0);
+    apb_expect(ADDR_EMU_STATUS, 32'h0);
+    test_registers();
+
+    // a disabled port goes down and stays down; its host is told to restart its own side
+    step("a disabled port goes down and stays down; its host is told to restart its own side");
+    `ALL_HOSTS(auto_start, 1)
+    u_emu.link_ack_delay = 4;
+    bring_up();
+    model.write(ADDR_PORT_ENABLE, 32'hF7);
+    @(posedge apb_clk);
+    u_apb.write(ADDR_PORT_ENABLE, 32'hF7);
+    g_host[3].u_host.comreset(0);
+    repeat (300) @(posedge apb_clk);
+    if (host_link_up(3))
+      bench_fail("port 3 came up while disabled");
+    apb_expect(ADDR_LINK_UP, 32'hF7);
+
+    // enabled again, it comes up on the next COMRESET
+    step("enabled again, it comes up on the next COMRESET");
+    model.write(ADDR_PORT_ENABLE, 32'hFF);
+    @(posedge apb_clk);
+    u_apb.write(ADDR_PORT_ENABLE, 32'hFF);
+    repeat (4) @(posedge apb_clk);
+    agent_start(3, OP_COMRESET);
+    agent_wait(3);
+    model.comreset(3);
+    want_aa[3] = 1;
+    want_nzo[3] = 1;
+    agent_start(3, OP_FEATURES);
+    agent_wait(3);
+    check_status();
+
+    // cont_enable: CONT in idle while set, none while clear
+    step("cont_enable: CONT in idle while set, none while clear");
+    repeat (200) @(posedge phy_clk);
+    for (int port = 0; port < PORTS; port++)
+      if (cont_sent[port] == 0)
+        bench_fail($sformatf("port %0d sent no CONT with cont_enable set", port));
+    @(posedge apb_clk);
+    u_apb.write(ADDR_CONTROL, 32'h0);
+    model.write(ADDR_CONTROL, 32'h0);
+    repeat (20) @(posedge phy_clk);
+    cont_before = cont_sent;
+    repeat (400) @(posedge phy_clk);
+    for (int port = 0; port < PORTS; port++)
+      if (cont_sent[port] != cont_before[port])
+        bench_fail($sformatf("port %0d sent CONT with cont_enable clear", port));
+
+    // apb reset in mid-traffic, with an access in the first cycle after it
+    step("apb reset in mid-traffic, with an access in the first cycle after it");
+    mark_traffic();
+    @(posedge apb_clk);
+    u_apb.write(ADDR_SCRATCH, 32'hDEAD_BEEF);
+    for (int port = 0; port < PORTS; port++) begin
+      traffic_commands[port] = 3;
+      traffic_min_sectors[port] = 1;
+      traffic_max_sectors[port] = 2;
+      traffic_write_pct[port] = 50;
+      traffic_depth[port] = 4;
+      traffic_stop[port] = 0;
+      agent_start(port, OP_TRAFFIC);
+    end
+    repeat (100) @(posedge apb_clk);
+    pulse_reset("apb", 6);
+    model.reset_apb();
+    cont_before = cont_sent;
+    u_apb.read(ADDR_ID, data);
+    if (data !== ID_VALUE)
+      bench_fail($sformatf("first read after apb reset returned 0x%08h", data));
+    apb_expect(ADDR_SCRATCH, 32'h0);
+    apb_expect(ADDR_CONTROL, 32'h1);
+    apb_expect(ADDR_PORT_ENABLE, 32'hFF);
+    for (int port = 0; port < PORTS; port++)
+      agent_wait(port);
+    check_traffic_done();
+    for (int port = 0; port < PORTS; port++)
+      if (cont_sent[port] == cont_before[port])
+        bench_fail($sformatf("port %0d sent no CONT after the apb reset set cont_enable", port));
+    check_status();
+  endtask
+
+  // ERRORS
+  // Port 2 takes every link error in turn while ports 0, 1 and 3 carry traffic.
+  task automatic test_errors();
+    dwords_t       fis;
+    dwords_t       got;
+    frame_result_t result;
+    bit            found;
+    int            seen;
+
+    bring_up();
+    mark_traffic();
+    for (int port = 0; port < PORTS; port++) begin
+      traffic_commands[port] = 4;
+      traffic_min_sectors[port] = 1;
+      traffic_max_sectors[port] = 2;
+      traffic_write_pct[port] = 50;
+      traffic_depth[port] = 4;
+      traffic_stop[port] = 0;
+    end
+    agent_start(0, OP_TRAFFIC);
+    agent_start(1, OP_TRAFFIC);
+    agent_start(3, OP_TRAFFIC);
+
+    // longest plain FIS passes whole
+    step("longest plain FIS passes whole");
+    seen = u_emu.host_fis_seen[2];
+    fis = plain_fis(NON_DATA_MAX_DWORDS, 8'h11);
+    g_host[2].u_host.send_fis(fis, result);
+    expect_result(result, FRAME_R_OK, "8-dword FIS");
+    model.host_frame(2, fis[0], fis.size(), 1, 0);
+    wait_host_fis(2, seen + 1, fis);
+
+    // CRC error
+    step("CRC error");
+    seen = u_emu.host_fis_seen[2];
+    fis = plain_fis(3, 8'h22);
+    g_host[2].u_host.send_fis(fis, result, 1);
+    expect_result(result, FRAME_R_ERR, "FIS with a bad CRC");
+    model.host_frame(2, fis[0], fis.size(), 0, 0);
+
+    // SYNC escape
+    step("SYNC escape");
+    fis = plain_fis(6, 8'h33);
+    g_host[2].u_host.send_fis(fis, result, 0, 3);
+    expect_result(result, FRAME_ESCAPED, "escaped FIS");
+    model.host_frame(2, fis[0], fis.size(), 1, 1);
+
+    // non-data FIS over 8 dwords
+    step("non-data FIS over 8 dwords");
+    fis = plain_fis(NON_DATA_MAX_DWORDS + 1, 8'h44);
+    g_host[2].u_host.send_fis(fis, result);
+    expect_result(result, FRAME_R_ERR, "9-dword FIS");
+    model.host_frame(2, fis[0], fis.size(), 1, 0);
+
+    // none of the three reached the emulator
+    step("none of the three reached the emulator");
+    repeat (200) @(posedge emu_clk);
+    if (u_emu.host_fis_seen[2] != seen)
+      bench_fail($sformatf("port 2: %0d dropped frames reached the emulator", u_emu.host_fis_seen[2] - seen));
+
+    // X_RDY collision: the host keeps X_RDY while the device wants to send a DEV_FIS
+    step("X_RDY collision: the host keeps X_RDY while the device wants to send a DEV_FIS");
+    g_host[2].u_host.r_rdy_delay = 1000000;
+    fis = plain_fis(4, 8'h55);
+    u_emu.queue_dev_fis(2, fis);
+    repeat (100) @(posedge phy_clk);
+    seen = u_emu.host_fis_seen[2];
+    got = plain_fis(5, 8'h66);
+    g_host[2].u_host.send_fis(got, result);
+    expect_result(result, FRAME_R_OK, "FIS sent over the device's X_RDY");
+    model.host_frame(2, got[0], got.size(), 1, 0);
+    g_host[2].u_host.r_rdy_delay = 0;
+    wait_host_fis(2, seen + 1, got);
+    expect_device_fis(2, fis);
+
+    // device frame answered R_ERR is counted and not sent again
+    step("device frame answered R_ERR is counted and not sent again");
+    g_host[2].u_host.inject_r_err = 1;
+    u_emu.queue_dev_fis(2, plain_fis(2, 8'h77));
+    wait (g_host[2].u_host.r_err_sent == 1);
+    model.device_frame_rejected(2);
+    fis = plain_fis(3, 8'h88);
+    u_emu.queue_dev_fis(2, fis);
+    expect_device_fis(2, fis);
+
+    check_error_counts();
+
+    // traffic goes on, on the port that took the errors too
+    step("traffic goes on, on the port that took the errors too");
+    agent_start(2, OP_TRAFFIC);
+    for (int port = 0; port < 4; port++)
+      agent_wait(port);
+    check_traffic_done(8'h0F);
+    g_host[2].u_host.next_fis(got, found, 100);
+    if (found)
+      bench_fail($sformatf("port 2: device frame 0x%08h arrived after its R_ERR", got[0]));
+  endtask
+
+  task automatic expect_result(frame_result_t result, frame_result_t expected, string what);
+    if (result != expected)
+      bench_fail($sformatf("%s ended with %s, expected %s", what, result.name(), expected.name()));
+  endtask
+
+  // Waits for the emulator to take a port's HOST_FIS and compares it.
+  task automatic wait_host_fis(int port, int count, dwords_t fis);
+    for (int cycle = 0; cycle < 4000 && u_emu.host_fis_seen[port] < count; cycle++)
+      @(posedge emu_clk);
+    if (u_emu.host_fis_seen[port] != count) begin
+      bench_fail($sformatf("port %0d: FIS 0x%08h did not reach the emulator", port, fis[0]));
+      return;
+    end
+    if (u_emu.last_host_fis_dwords[port] != fis.size())
+      bench_fail($sformatf("port %0d: HOST_FIS of %0d dwords for %0d", port, u_emu.last_host_fis_dwords[port], fis.size()));
+    foreach (fis[index])
+      if (u_emu.last_host_fis[port][index] !== fis[index])
+        bench_fail($sformatf("port %0d: HOST_FIS dword %0d is 0x%08h, expected 0x%08h", port, index,
+                             u_emu.last_host_fis[port][index], fis[index]));
+  endtask
+
+  // Waits for a port's host to receive a DEV_FIS and compares it.
+  task automatic expect_device_fis(int port, dwords_t fis);
+    dwords_t got;
+    bit      found;
+    case (port)
+      0: g_host[0].u_host.next_fis(got, found, 20000);
+      1: g_host[1].u_host.next_fis(got, found, 20000);
+      2: g_host[2].u_host.next_fis(got, found, 20000);
+      3: g_host[3].u_host.next_fis(got, found, 20000);
+      4: g_host[4].u_host.next_fis(got, found, 20000);
+      5: g_host[5].u_host.next_fis(got, found, 20000);
+      6: g_host[6].u_host.next_fis(got, found, 20000);
+      default: g_host[7].u_host.next_fis(got, found, 20000);
+    endcase
+    if (!found) begin
+      bench_fail($sformatf("port %0d: DEV_FIS 0x%08h never reached the host", port, fis[0]));
+      return;
+    end
+    if (got.size() != fis.size())
+      bench_fail($sformatf("port %0d: device FIS 0x%08h of %0d dwords, expected 0x%08h of %0d", port, got[0], got.size(),
+                           fis[0], fis.size()));
+    foreach (fis[index])
+      if (index < got.size() && got[index] !== fis[index])
+        bench_fail($sformatf("port %0d: device FIS dword %0d is 0x%08h, expected 0x%08h", port, index, got[index], fis[index]));
+  endtask
+
+  // LONG FRAMES
+  // 8 KB Data FIS both ways paced with HOLD, then a 512-dword write that must wait for an empty region.
+  int hold_sent [PORTS];
+  logic first_half_aa7c_hold [PORTS];
+
+  initial
+    for (int port = 0; port < PORTS; port++)
+      hold_sent[port] = 0;
+
+  always @(posedge phy_clk)
+    for (int port = 0; port < PORTS; port++)
+      if (first_half_aa7c[port] && phy_tx_isk[2*port +: 2] == 2'b00 && phy_tx_data[16*port +: 16] == 16'hD5D5)
+        hold_sent[port]++;
+
+  task automatic test_long_frames();
+    bit accepted;
+    int holds;
+    int beats;
+
+    u_emu.chunk_min_dwords = CHUNK_MAX_DWORDS;
+    u_emu.chunk_max_dwords = CHUNK_MAX_DWORDS;
+    bring_up();
+    mark_traffic();
+
+    // 8 KB write with the host using all 20 dwords after HOLD
+    step("8 KB write with the host using all 20 dwords after HOLD");
+    g_host[5].u_host.hold_skid_dwords = HOST_SKID_DWORDS;
+    u_emu.out_ready_pct = 30;
+    holds = hold_sent[5];
+    g_host[5].u_host.ncq_write(1, traffic_lba[5], 8192);
+    issued[5]++;
+    if (hold_sent[5] == holds)
+      bench_fail("port 5: 8 KB write Data FIS met no HOLD");
+    if (u_emu.write_dwords_good[5] != 2048)
+      bench_fail($sformatf("port 5: emulator took %0d write dwords of 2048", u_emu.write_dwords_good[5]));
+
+    // 8 KB read with the emulator stopped once the frame is under way, so the device holds its own frame
+    step("8 KB read with the emulator stopped once the frame is under way");
+    u_emu.out_ready_pct = 100;
+    holds = hold_sent[5];
+    beats = u_emu.read_beats_sent[5];
+    g_host[5].u_host.ncq_issue(0, 2, traffic_lba[5] + 16, 8192, accepted);
+    issued[5]++;
+    wait (u_emu.read_beats_sent[5] >= beats + REGION_BEATS + 32);
+    u_emu.in_stall = 1;
+    repeat (1200) @(posedge emu_clk);
+    u_emu.in_stall = 0;
+    g_host[5].u_host.wait_idle(100000);
+    if (hold_sent[5] == holds)
+      bench_fail("port 5: 8 KB read Data FIS met no HOLD from the device");
+
+    // 512-dword write, a full region, behind a slow emulator
+    step("512-dword write behind a slow emulator");
+    u_emu.out_ready_pct = 15;
+    g_host[6].u_host.ncq_write(4, traffic_lba[6], 2048);
+    issued[6]++;
+    u_emu.out_ready_pct = 100;
+    if (u_emu.write_dwords_good[6] != 512)
+      bench_fail($sformatf("port 6: emulator took %0d write dwords of 512", u_emu.write_dwords_good[6]));
+    check_traffic_done(8'h60);
+  endtask
+
+  // MANY COMMANDS
+  // Two hundred queued commands on port 1, then the port must still run at line rate. The
+  // emulator fails them without data, so that the run costs only their command FIS.
+  task automatic test_many_commands();
+    u_emu.chunk_min_dwords = 256;
+    u_emu.chunk_max_dwords = REGION_DWORDS - 32;
+    bring_up();
+    mark_traffic();
+    u_emu.fail_commands = 1;
+    traffic_commands[1] = 210;
+    traffic_min_sectors[1] = 1;
+    traffic_max_sectors[1] = 8;
+    traffic_write_pct[1] = 50;
+    traffic_depth[1] = 32;
+    traffic_stop[1] = 0;
+    agent_start(1, OP_TRAFFIC);
+    agent_wait(1);
+    check_traffic_done(8'h02, 1);
+    if (issued[1] < 200)
+      bench_fail($sformatf("port 1: only %0d commands", issued[1]));
+
+    step("line rate after the long run");
+    u_emu.fail_commands = 0;
+    reset_rate_measurement();
+    traffic_commands[1] = 4;
+    traffic_min_sectors[1] = 2;
+    traffic_max_sectors[1] = 3;
+    traffic_depth[1] = 4;
+    agent_start(1, OP_TRAFFIC);
+    agent_wait(1);
+    check_traffic_done(8'h02);
+    if (host_read_frames_measured(1) == 0 || host_write_frames_measured(1) == 0)
+      bench_fail("port 1: no frames measured after the long run");
+    $display("port 1 after %0d commands: line rate %0.2f%%, %0d HOLD from the device", issued[1], line_rate(1), hold_sent[1]);
+    if (hold_sent[1] != 0)
+      bench_fail($sformatf("port 1: device sent HOLD %0d times after %0d commands", hold_sent[1], issued[1]));
+  endtask
+
+  // SEQUENCER EVENTS
+  // Completions held and released together, back to back and three emulator cycles apart,
+  // and chunk ends followed at once by the next chunk or the completion of the same tag.
+  task automatic test_seq_events();
+    int gaps [2] = '{0, 3};
+    bring_up();
+    mark_traffic();
+    u_emu.chunk_min_dwords = 128;
+    u_emu.chunk_max_dwords = 128;
+    u_emu.complete_delay = 0;
+
+    foreach (gaps[round]) begin
+      u_emu.complete_batch = 1;
+      u_emu.complete_gap = gaps[round];
+      for (int port = 3; port <= 4; port++) begin
+        traffic_commands[port] = 8;
+        traffic_min_sectors[port] = 1;
+        traffic_max_sectors[port] = 1;
+        traffic_write_pct[port] = 50;
+        traffic_depth[port] = 8;
+        traffic_stop[port] = 0;
+        agent_start(port, OP_TRAFFIC);
+      end
+      wait (u_emu.completion_queue.size() == 16);
+      repeat (20) @(posedge emu_clk);
+      u_emu.release_completions();
+      agent_wait(3);
+      agent_wait(4);
+      check_traffic_done(8'h18);
+    end
+
+    // completions as they come, chunks of the same tag back to back
+    step("completions as they come, chunks of the same tag back to back");
+    u_emu.complete_gap = 0;
+    run_traffic(8'hFF, 2, 1, 2, 50, 8);
+    check_traffic_done();
+  endtask
+
+  // ONE PORT HELD
+  // Port 0's host holds its read frame for good; the other seven ports must read as fast as without it.
+  task automatic test_hold_one_port();
+    realtime start;
+    realtime alone;
+    realtime beside;
+    bit      accepted;
+
+    u_emu.chunk_min_dwords = 256;
+    u_emu.chunk_max_dwords = REGION_DWORDS - 32;
+    bring_up();
+    mark_traffic();
+
+    start = $realtime;
+    run_traffic(8'hFE, 2, 2, 2, 0, 4);
+    alone = $realtime - start;
+    check_traffic_done(8'hFE);
+
+    g_host[0].u_host.rx_hold_forever = 1;
+    g_host[0].u_host.ncq_issue(0, 0, traffic_lba[0], 4096, accepted);
+    issued[0]++;
+    while (u_emu.read_beats_sent[0] < 64)
+      @(posedge emu_clk);
+    repeat (400) @(posedge emu_clk);
+    reset_rate_measurement();
+    start = $realtime;
+    run_traffic(8'hFE, 2, 2, 2, 0, 4);
+    beside = $realtime - start;
+    $display("ports 1 to 7: %t alone, %t beside the held port", alone, beside);
+    if (beside > alone * 1.1 + 500ns)
+      bench_fail("ports 1 to 7 slowed down by the held port");
+    for (int port = 1; port < PORTS; port++)
+      if (host_min_read_rate_pct(port) < 98.0)
+        bench_fail($sformatf("port %0d: read line rate %0.2f%% beside the held port", port, host_min_read_rate_pct(port)));
+    if (host_outstanding_tags(0) != 32'h1)
+      bench_fail("port 0: held read finished while held");
+
+    g_host[0].u_host.rx_hold_forever = 0;
+    g_host[0].u_host.wait_idle(100000);
+    check_traffic_done();
+  endtask
+
+  // TURNAROUND
+  // X_RDY, HOLD and WTRM are placed against the start of the device's ALIGN pairs; the
+  // hosts check the 8-cycle bound on every answer in every run.
+  task automatic test_turnaround();
+    int targeted;
+    int worst;
+    bring_up();
+    mark_traffic();
+    `ALL_HOSTS(align_target, 1)
+    `ALL_HOSTS(align_target_mask, (1 << 1) | (1 << 3) | (1 << 5))
+    `ALL_HOSTS(rx_hold_pct, 2)
+    `ALL_HOSTS(rx_hold_dwords, 4)
+    `ALL_HOSTS(tx_hold_pct, 2)
+    `ALL_HOSTS(align_interval, 40)
+    g_host[1].u_host.align_target_offset = -1;
+    g_host[2].u_host.align_target_offset = 1;
+    g_host[3].u_host.align_target_offset = 2;
+    g_host[5].u_host.align_target_offset = -2;
+    g_host[6].u_host.align_target_offset = 3;
+    g_host[7].u_host.cont_enable = 1;
+    g_host[6].u_host.cont_enable = 1;
+    run_traffic(8'hFF, 3, 1, 2, 50, 4);
+    check_traffic_done();
+    targeted = 0;
+    worst = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      targeted += host_answers_targeted(port);
+      if (host_worst_turnaround(port) > worst)
+        worst = host_worst_turnaround(port);
+    end
+    $display("turnaround: %0d answers inside an ALIGN pair, worst %0d cycles", targeted, worst);
+    if (targeted < 8)
+      bench_fail($sformatf("only %0d answers lined up with an ALIGN pair", targeted));
+  endtask
+
+  // RESETS
+  // One domain is reset alone in mid-traffic, and its port is used in the first cycle after.
+`define ALL_HOSTS_ABORT(clear_features) \
+  begin \
+    g_host[0].u_host.abort_commands(clear_features); \
+    g_host[1].u_host.abort_commands(clear_features); \
+    g_host[2].u_host.abort_commands(clear_features); \
+    g_host[3].u_host.abort_commands(clear_features); \
+    g_host[4].u_host.abort_commands(clear_features); \
+    g_host[5].u_host.abort_commands(clear_features); \
+    g_host[6].u_host.abort_commands(clear_features); \
+    g_host[7].u_host.abort_commands(clear_features); \
+  end
+
+  // While the phy domain is in reset the transmitter sends neither K characters nor OOB requests.
+  int phy_reset_edges = 0;
+
+  always @(posedge phy_clk) begin
+    phy_reset_edges <= phy_rst_n ? 0 : phy_reset_edges + 1;
+    if (phy_up && phy_reset_edges >= 2 && (phy_tx_isk !== 16'h0 || phy_tx_oob !== 16'h0 || phy_tx_data !== 128'h0))
+      bench_fail("PHY transmit outputs active during phy reset");
+  end
+
+  // A reset lands while a host write frame is on the wire and no other write has been set up
+  // without its frame, since the host cannot tell that such a command died in the device.
+`define HOST_WRITE_STATE(port) \
+  g_host[port].u_host.dma_active && g_host[port].u_host.dma_write, \
+  g_host[port].u_host.write_busy && g_host[port].u_host.lstate == g_host[port].u_host.L_TX_DATA
+
+  task automatic wait_reset_moment();
+    bit set_up [PORTS];
+    bit sending [PORTS];
+    bit waiting;
+    bit any_sending;
+    u_emu.in_stall = 1;
+    for (int cycle = 0; cycle < 20000; cycle++) begin
+      @(negedge phy_clk);
+      {set_up[0], sending[0]} = {`HOST_WRITE_STATE(0)};
+      {set_up[1], sending[1]} = {`HOST_WRITE_STATE(1)};
+      {set_up[2], sending[2]} = {`HOST_WRITE_STATE(2)};
+      {set_up[3], sending[3]} = {`HOST_WRITE_STATE(3)};
+      {set_up[4], sending[4]} = {`HOST_WRITE_STATE(4)};
+      {set_up[5], sending[5]} = {`HOST_WRITE_STATE(5)};
+      {set_up[6], sending[6]} = {`HOST_WRITE_STATE(6)};
+      {set_up[7], sending[7]} = {`HOST_WRITE_STATE(7)};
+      waiting = 0;
+      any_sending = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        waiting |= set_up[port] && !sending[port];
+        any_sending |= sending[port];
+      end
+      if (any_sending && !waiting) begin
+        u_emu.in_stall = 0;
+        return;
+      end
+    end
+    u_emu.in_stall = 0;
+    bench_fail("no moment with a host write frame on the wire");
+  endtask
+
+  task automatic test_reset(string domain);
+    int            aborts_before [PORTS];
+    int            link_ups_before [PORTS];
+    int            link_resets_before;
+    int            seen;
+    dwords_t       fis;
+    frame_result_t result;
+
+    bring_up();
+    mark_traffic();
+    for (int port = 0; port < PORTS; port++) begin
+      traffic_commands[port] = 4;
+      traffic_min_sectors[port] = 2;
+      traffic_max_sectors[port] = 4;
+      traffic_write_pct[port] = 50;
+      traffic_depth[port] = 4;
+      traffic_stop[port] = 0;
+      agent_start(port, OP_TRAFFIC);
+    end
+
+    // mid-traffic, with no completion on its way so that every open command dies
+    step("mid-traffic, with no completion on its way so that every open command dies");
+    repeat (500) @(posedge emu_clk);
+    u_emu.complete_batch = 1;
+    stop_traffic();
+    wait_reset_moment();
+    for (int port = 0; port < PORTS; port++) begin
+      aborts_before[port] = u_emu.aborts_seen[port];
+      link_ups_before[port] = host_link_ups(port);
+    end
+    link_resets_before = u_emu.link_resets_seen;
+    seen = u_emu.host_fis_seen[0];
+    fis = plain_fis(3, 8'h5A);
+
+    case (domain)
+      "phy": begin
+        // The hosts drop their links as a host PHY would on losing the signal.
+        `ALL_HOSTS(comreset_request, 1)
+        pulse_reset("phy", 20);
+        `ALL_HOSTS(comreset_request, 1)
+        model.reset_phy();
+      end
+      // The hosts drop their commands a little after the block does, because a frame already
+      // on the wire may still arrive.
+      "core": begin
+        pulse_reset("core", 40);
+        model.reset_core();
+        fork
+          begin
+            #(100ns);
+            `ALL_HOSTS_ABORT(1)
+          end
+        join_none
+        g_host[0].u_host.send_fis(fis, result);
+        expect_result(result, FRAME_R_OK, "host frame at the end of the core reset");
+      end
+      default: begin
+        u_emu.after_link_reset_port = 0;
+        u_emu.after_link_reset_fis = plain_fis(2, 8'hE0);
+        pulse_reset("emu", 10);
+        model.reset_emu();
+        wait (emu_out_link_reset === 1'b1);
+        #(100ns);
+        `ALL_HOSTS_ABORT(0)
+      end
+    endcase
+    for (int port = 0; port < PORTS; port++)
+      agent_wait(port);
+    u_emu.complete_batch = 0;
+
+    if (domain == "phy") begin
+      for (int port = 0; port < PORTS; port++)
+        while (host_link_ups(port) == link_ups_before[port] || !host_link_up(port))
+          @(posedge phy_clk);
+      repeat (400) @(posedge emu_clk);
+      for (int port = 0; port < PORTS; port++)
+        if (u_emu.aborts_seen[port] == aborts_before[port])
+          bench_fail($sformatf("port %0d: no PORT_ABORT after the phy reset", port));
+    end else begin
+      wait_emu_link_up();
+      if (u_emu.link_resets_seen != link_resets_before + 1)
+        bench_fail($sformatf("%0d emulator link resets for one %s reset", u_emu.link_resets_seen - link_resets_before, domain));
+      for (int port = 0; port < PORTS; port++) begin
+        if (host_link_ups(port) != link_ups_before[port] || !host_link_up(port))
+          bench_fail($sformatf("port %0d: link went down in the %s reset", port, domain));
+        if (u_emu.aborts_seen[port] != aborts_before[port])
+          bench_fail($sformatf("port %0d: PORT_ABORT sent for the %s reset", port, domain));
+      end
+      if (domain == "core")
+        wait_host_fis(0, seen + 1, fis);
+      else
+        expect_device_fis(0, u_emu.after_link_reset_fis);
+    end
+    check_status();
+
+    // traffic after the reset, with features set again where the reset cleared them
+    step("traffic after the reset, with features set again where the reset cleared them");
+    mark_traffic();
+    bring_up();
+    run_traffic(8'hFF, 2, 1, 2, 50, 4);
+    check_traffic_done();
+  endtask
+
+  // ABORTS AND FEATURES
+  task automatic test_abort_cases();
+    bit      accepted;
+    int      acks;
+    dwords_t fis;
+
+    bring_up();
+    mark_traffic();
+
+    // COMRESET with READ tag 5 half staged; the new READ tag 5 must carry only its own data
+    step("COMRESET with READ tag 5 half staged; the new READ tag 5 must carry only its own data");
+    u_emu.in_gap_pct = 90;
+    u_emu.abort_ack_delay = 300;
+    g_host[4].u_host.ncq_issue(0, 5, longint'(4) << 32 | 48'h1000, 4096, accepted);
+    while (u_emu.read_beats_sent[4] < 20)
+      @(posedge emu_clk);
+    acks = u_emu.abort_acks_sent[4];
+    agent_start(4, OP_COMRESET);
+    agent_wait(4);
+    model.comreset(4);
+    u_emu.in_gap_pct = 0;
+    g_host[4].u_host.ncq_issue(0, 5, longint'(4) << 32 | 48'h2000, 1024, accepted);
+    if (u_emu.abort_acks_sent[4] == acks)
+      bench_fail("port 4: command answered before ABORT_ACK");
+    g_host[4].u_host.wait_idle(100000);
+    u_emu.abort_ack_delay = 20;
+    check_status();
+
+    // features off: one DMA Setup per command and a DMA Activate per Data FIS
+    step("features off: one DMA Setup per command and a DMA Activate per Data FIS");
+    want_aa[3] = 0;
+    want_nzo[3] = 0;
+    agent_start(3, OP_FEATURES);
+    agent_wait(3);
+    u_emu.chunk_min_dwords = 128;
+    u_emu.chunk_max_dwords = 256;
+    g_host[3].u_host.ncq_write(7, traffic_lba[3], 8704);
+    g_host[3].u_host.ncq_read(8, traffic_lba[3], 2048);
+    if (u_emu.write_dwords_good[3] != 2176)
+      bench_fail($sformatf("port 3: emulator took %0d write dwords of 2176", u_emu.write_dwords_good[3]));
+    issued[3] += 2;
+    check_status();
+
+    // every port starts a read and a write Data FIS at the same time
+    step("every port starts a read and a write Data FIS at the same time");
+    mark_traffic();
+    u_emu.in_stall = 1;
+    run_issue_only(1);
+    u_emu.in_stall = 0;
+    for (int port = 0; port < PORTS; port++)
+      agent_start(port, OP_WAIT_IDLE);
+    for (int port = 0; port < PORTS; port++)
+      agent_wait(port);
+    check_traffic_done();
+
+    // port 2 withholds R_RDY from a DEV_FIS while the other ports go on
+    step("port 2 withholds R_RDY from a DEV_FIS while the other ports go on");
+    g_host[2].u_host.r_rdy_delay = 1000000;
+    fis = plain_fis(5, 8'hA5);
+    u_emu.queue_dev_fis(2, fis);
+    run_traffic(8'hFB, 2, 1, 1, 50, 4);
+    check_traffic_done(8'hFB);
+    g_host[2].u_host.r_rdy_delay = 0;
+    expect_device_fis(2, fis);
+
+    // emulator link reset with a message half sent in each direction
+    step("emulator link reset with a message half sent in each direction");
+    mark_traffic();
+    u_emu.out_ready_pct = 50;
+    for (int port = 0; port < PORTS; port++) begin
+      traffic_commands[port] = 4;
+      traffic_min_sectors[port] = 2;
+      traffic_max_sectors[port] = 4;
+      traffic_write_pct[port] = 50;
+      traffic_depth[port] = 4;
+      traffic_stop[port] = 0;
+      agent_start(port, OP_TRAFFIC);
+    end
+    u_emu.complete_batch = 1;
+    repeat (200) @(posedge emu_clk);
+    stop_traffic();
+    for (int cycle = 0; cycle < 20000 && !(u_emu.in_mid_message && u_emu.out_mid_message); cycle++)
+      @(posedge emu_clk);
+    if (!(u_emu.in_mid_message && u_emu.out_mid_message))
+      bench_fail("no moment with a message half sent each way");
+    pulse_reset("emu", 4);
+    model.reset_emu();
+    wait (emu_out_link_reset === 1'b1);
+    #(100ns);
+    `ALL_HOSTS_ABORT(0)
+    for (int port = 0; port < PORTS; port++)
+      agent_wait(port);
+    u_emu.complete_batch = 0;
+    u_emu.out_ready_pct = 100;
+    wait_emu_link_up();
+    mark_traffic();
+    run_traffic(8'hFF, 2, 1, 1, 50, 4);
+    check_traffic_done();
+  endtask
+
+  // Issues reads and writes on every port while the emulator holds, and returns once all are accepted.
+  task automatic run_issue_only(int sectors);
+    int seen_before [PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      seen_before[port] = u_emu.commands_seen[port];
+      traffic_commands[port] = 2;
+      traffic_min_sectors[port] = sectors;
+      traffic_max_sectors[port] = sectors;
+      traffic_write_pct[port] = 50;
+      traffic_depth[port] = 2;
+      traffic_stop[port] = 0;
+      agent_start(port, OP_TRAFFIC);
+    end
+    for (int port = 0; port < PORTS; port++)
+      while (u_emu.commands_seen[port] < seen_before[port] + 2)
+        @(posedge emu_clk);
+  endtask
+
+  // TEST SELECTION
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    $timeformat(-9, 3, " ns", 0);
+    $display("test %s, core period %0.3f ns", test_name, core_period_ns);
+    configure_test();
+    reset_all();
+    case (test_name)
+      "workload":      test_workload();
+      "long_frames":   test_long_frames();
+      "errors":        test_errors();
+      "many_commands": test_many_commands();
+      "seq_events":    test_seq_events();
+      "hold_one_port": test_hold_one_port();
+      "turnaround":    test_turnaround();
+      "reset_phy":     test_reset("phy");
+      "reset_core":    test_reset("core");
+      "reset_emu":     test_reset("emu");
+      "abort_cases":   test_abort_cases();
+      "apb":           test_apb();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  task automatic finish_test();
+    repeat (20) @(posedge apb_clk);
+    if (failures != 0)
+      bench_fail($sformatf("%0d checks failed", failures));
+    $display("test %s: simulated %t, pass-through checked %0d cycles", test_name, $realtime, pass_checked);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+endmodule
