@@ -8,12 +8,15 @@ proc startpoints_of {pin} {
     return [get_fanin -to $pin -startpoints_only]
 }
 
-# A register can see several clocks where a tool does not carry case analysis through the test muxes, so each
-# register keeps the list of clocks that reach it.
+# Each register keeps the clocks that reach its clock pins under this mode's case analysis. all_registers
+# -clock does not follow the case analysis through the test muxes, so in capture it would put scan_clk on
+# every register and hide the crossings from the scan_clk domains into core_clk and phy_clk.
 set register_clocks [dict create]
-foreach clock [all_clocks] {
-    foreach cell [all_registers -clock $clock -cells] {
-        dict lappend register_clocks [get_full_name $cell] [get_name $clock]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    foreach clock [get_property $pin clocks] {
+        if {[dict exists $register_clocks $cell] && [get_name $clock] in [dict get $register_clocks $cell]} continue
+        dict lappend register_clocks $cell [get_name $clock]
     }
 }
 
@@ -21,17 +24,15 @@ set bus_width [dict create]
 set stage1_pin [dict create]
 set stage1_bus [dict create]
 set stage1_captures [dict create]
-foreach clock [all_clocks] {
-    foreach pin [all_registers -clock $clock -data_pins] {
-        set name [get_full_name $pin]
-        if {![regexp {^(.*)sync_stage1.*/D$} $name -> synchronizer]} continue
-        if {![dict exists $stage1_pin $name]} {
-            dict set stage1_pin $name $pin
-            dict set stage1_bus $name $synchronizer
-            dict incr bus_width $synchronizer
-        }
-        dict lappend stage1_captures $name [get_name $clock]
-    }
+foreach pin [all_registers -edge_triggered -data_pins] {
+    set name [get_full_name $pin]
+    if {![regexp {^(.*)sync_stage1.*/D$} $name -> synchronizer]} continue
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $register_clocks $cell]} continue
+    dict set stage1_pin $name $pin
+    dict set stage1_bus $name $synchronizer
+    dict incr bus_width $synchronizer
+    dict set stage1_captures $name [dict get $register_clocks $cell]
 }
 
 # SOURCES

@@ -17,14 +17,16 @@ FORCE:
 
 # STAGES
 # stage name, database written, inputs besides the stage's own script and settings
-BACKEND_STAGES := cts route eco finish
+BACKEND_STAGES := cts capture route eco finish
 
-cts_inputs := $(BACKEND_BUILD)/place_repair/placed.odb $(BACKEND_CONSTRAINTS)
-route_inputs := $(BACKEND_BUILD)/cts/cts.odb $(BACKEND_CONSTRAINTS)
-eco_inputs := $(BACKEND_BUILD)/route/route.odb $(BACKEND_CONSTRAINTS)
+cts_inputs := $(BACKEND_BUILD)/place_repair/placed.odb flow/clock_report.tcl $(BACKEND_CONSTRAINTS)
+capture_inputs := $(BACKEND_BUILD)/cts/cts.odb $(BACKEND_CONSTRAINTS)
+route_inputs := $(BACKEND_BUILD)/capture/capture.odb $(BACKEND_CONSTRAINTS)
+eco_inputs := $(BACKEND_BUILD)/route/route.odb flow/clock_report.tcl $(BACKEND_CONSTRAINTS)
 finish_inputs := $(BACKEND_BUILD)/eco/eco.odb
 
 cts_output := $(BACKEND_BUILD)/cts/cts.odb
+capture_output := $(BACKEND_BUILD)/capture/capture.odb
 route_output := $(BACKEND_BUILD)/route/route.odb
 eco_output := $(BACKEND_BUILD)/eco/eco.odb
 finish_output := $(BACKEND_BUILD)/final/final.odb
@@ -47,8 +49,23 @@ export ECO_SPEF_DIR
 # The finishing stage writes the DEF and netlist beside its database.
 $(BACKEND_BUILD)/final/final.def $(BACKEND_BUILD)/final/final.v: $(finish_output)
 
-.PHONY: cts route eco final
+# CAPTURE AFTER ROUTING
+# The routed layout is timed once more in capture, alone in its session, with extracted parasitics.
+CAPTURE_REPORT := $(BACKEND_BUILD)/capture/capture_eco.rpt
+
+$(BACKEND_STAMPS)/capture_report.sha: $(eco_output) flow/capture.tcl flow/settings.tcl $(BACKEND_CONSTRAINTS) FORCE
+	@$(call backend_stamp,$@,$(filter-out FORCE,$^))
+
+$(CAPTURE_REPORT): $(BACKEND_STAMPS)/capture_report.sha
+	@mkdir -p $(BACKEND_BUILD)/capture
+	CAPTURE_STAGE=eco $(BACKEND_RUN) flow/capture.tcl > $(BACKEND_BUILD)/capture/capture_eco.log 2>&1 \
+		|| { tail -20 $(BACKEND_BUILD)/capture/capture_eco.log; exit 1; }
+	@$(call backend_log_check,$(BACKEND_BUILD)/capture/capture_eco.log)
+
+.PHONY: cts capture route eco final capture_report
 cts: $(cts_output)
+capture: $(capture_output)
+capture_report: $(CAPTURE_REPORT)
 route: $(route_output)
 eco: $(eco_output)
 final: $(finish_output)
@@ -75,11 +92,11 @@ $(BACKEND_BUILD)/final/final.gds: $(BACKEND_STAMPS)/gds.sha
 gds: $(BACKEND_BUILD)/final/final.gds
 
 # PICTURE
-$(BACKEND_STAMPS)/picture.sha: $(BACKEND_BUILD)/final/final.def flow/picture.tcl FORCE
+$(BACKEND_STAMPS)/picture.sha: $(BACKEND_BUILD)/final/final.def flow/picture.tcl flow/settings.tcl FORCE
 	@$(call backend_stamp,$@,$(filter-out FORCE,$^))
 
 $(BACKEND_BUILD)/final/layout.png: $(BACKEND_STAMPS)/picture.sha
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads 2 flow/picture.tcl \
+	PICTURE_DEF=$(BACKEND_BUILD)/final/final.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl \
 		> $(BACKEND_BUILD)/final/picture.log 2>&1 || { tail -20 $(BACKEND_BUILD)/final/picture.log; exit 1; }
 
 .PHONY: picture
@@ -99,7 +116,7 @@ $(BACKEND_VIEWS)/tavua_ssa_%.lib: $(BACKEND_STAMPS)/views.sha
 	@$(call backend_log_check,$(BACKEND_VIEWS)/views_$*.log)
 
 .PHONY: views
-views: $(BACKEND_VIEWS)/tavua_ssa_SS.lib $(BACKEND_VIEWS)/tavua_ssa_FF.lib macro_views
+views: $(BACKEND_VIEWS)/tavua_ssa_SS.lib $(BACKEND_VIEWS)/tavua_ssa_FF.lib macro_views $(CAPTURE_REPORT)
 
 # MACRO VIEWS FOR SIGN-OFF POWER
 # Run-time copies of the SRAM and register-file Liberty without internal and leakage power, so that the

@@ -92,17 +92,41 @@ puts "macro clock pins taken off their nets: [llength $macro_clocks]"
 
 # TREE
 # SLVT buffers only, without inverters, so that every leaf keeps the polarity of its root and macro pins
-# can hang on any level. The skew limit leaves 30 ps of the 80 ps target to routing.
+# can hang on any level. The skew limit leaves 30 ps of the 80 ps target to routing. The insertion delay of
+# the core tree moved by 30 ps between placements of one netlist with any one clustering, so the tree is
+# built with three clusterings and the one with the least insertion at SS over core_clk and phy_clk is
+# kept. Clusters of 24 sinks within 40 um gave 366 ps on the core tree.
+source flow/clock_report.tcl
 set clock_buffers [lmap size {4f 6f 8 12f 16f} { string cat BUFx$size _ASAP7_75t_SL }]
-clock_tree_synthesis \
-    -buf_list $clock_buffers \
-    -root_buf BUFx16f_ASAP7_75t_SL \
-    -sink_clustering_size 24 \
-    -sink_clustering_max_diameter 40 \
-    -max_skew 50 \
-    -apply_ndr none \
-    -no_inverters \
-    -no_gate_clones
+proc build_trees {size diameter} {
+    global clock_buffers
+    clock_tree_synthesis \
+        -buf_list $clock_buffers \
+        -root_buf BUFx16f_ASAP7_75t_SL \
+        -sink_clustering_size $size \
+        -sink_clustering_max_diameter $diameter \
+        -max_skew 50 \
+        -apply_ndr none \
+        -no_inverters \
+        -no_gate_clones
+    estimate_parasitics -placement
+    return [latest_insertion {core_clk phy_clk}]
+}
+
+set trials {{30 55} {28 50} {32 60}}
+set best_insertion inf
+foreach trial $trials {
+    set insertion [build_trees {*}$trial]
+    puts [format "clustering %s: latest insertion %.1f ps" $trial $insertion]
+    if {$insertion < $best_insertion} {
+        set best_insertion $insertion
+        set best_trial $trial
+    }
+}
+if {$best_trial ne [lindex $trials end]} {
+    build_trees {*}$best_trial
+}
+puts [format "clustering %s kept, latest insertion %.1f ps" $best_trial $best_insertion]
 report_cts -out_file $build_dir/cts/cts.rpt
 
 # SMALL CLOCK NETS
@@ -158,7 +182,9 @@ puts "scan_clk repeaters: $repeater_count"
 # HANG THE MACROS
 # Each macro clock pin joins the parent net of the nearest leaf buffer below its own clock net, through a
 # buffer of its own beside the pin, so that it is clocked with the registers around it. Leaves are the nets
-# that reach flops. Nets that feed only clock gates lie higher in the tree.
+# that reach flops. Nets that feed only clock gates lie higher in the tree. A macro clock pin loads 25 fF,
+# so its buffer is the largest of the tree's. A BUFx8 made the macros the latest sinks of both trees. The
+# input of that buffer slowed a small parent driver to 75 ps of slew, so the parent is raised to BUFx12f.
 proc clock_leaves {net} {
     set leaves {}
     set queue [list $net]
@@ -189,6 +215,7 @@ proc net_driver {net} {
 }
 
 set hung 0
+set upsized 0
 foreach entry $macro_clocks {
     lassign $entry inst pin_name net_name
     set iterm [$inst findITerm $pin_name]
@@ -210,13 +237,18 @@ foreach entry $macro_clocks {
         set best_net [$block findNet $net_name]
     }
     $iterm connect $best_net
+    set driver [net_driver $best_net]
+    if {$driver ne "NULL" && [regexp {^BUFx(4f|6f|8)_ASAP7_75t_SL$} [[[$driver getInst] getMaster] getName]]} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+        incr upsized
+    }
     set buffer_name [string map {. _ \\ {} [ _ ] _} [$inst getName]]_${pin_name}
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins [list [sta::db_to_sta_pin $iterm]] \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [list [sta::db_to_sta_pin $iterm]] \
         -location [list [expr {double($pin_x) / $dbu - 2.0}] [expr {double($pin_y) / $dbu}]] \
         -buffer_name clkmacro_$buffer_name -net_name clkmacro_${buffer_name}_net
     incr hung
 }
-puts "macro clock pins hung on the register tree: $hung"
+puts "macro clock pins hung on the register tree: $hung, parent buffers upsized: $upsized"
 detailed_placement
 estimate_parasitics -placement
 
@@ -364,32 +396,8 @@ estimate_parasitics -placement
 write_db $build_dir/cts/cts.odb
 
 # REPORTS
-# Insertion delay counts from the block pin, the OCC included, at the flops of each tree, with the 5% late
-# derate. The OCC's own flops sit ahead of the OCC, and the macros hang on the tree, so both are left out.
-set clock_report [open $build_dir/cts/clocks.rpt w]
-foreach scene {SS FF} {
-    foreach clock $domain_clocks {
-        set data_pins {}
-        foreach pin [all_registers -clock $clock -edge_triggered -data_pins] {
-            set cell [get_cells -of_objects $pin]
-            if {[string match u_occ_* [get_full_name $cell]] || [get_property $cell is_macro]} continue
-            lappend data_pins $pin
-        }
-        set latest 0.0
-        set earliest inf
-        foreach path_end [find_timing_paths -to $data_pins -scenes $scene -path_delay min \
-                              -group_path_count [llength $data_pins] -endpoint_path_count 1] {
-            if {[get_name [$path_end target_clk]] ne $clock} continue
-            set latency [expr {1e12 * [$path_end target_clk_delay]}]
-            set latest [expr {max($latest, $latency)}]
-            set earliest [expr {min($earliest, $latency)}]
-        }
-        puts $clock_report [format "%-3s %-8s flops, insertion %6.1f to %6.1f ps, skew %5.1f ps" $scene $clock \
-            $earliest $latest [expr {$latest - $earliest}]]
-    }
-}
-close $clock_report
-puts [read [open $build_dir/cts/clocks.rpt]]
+set insertion [report_insertion $build_dir/cts/clocks.rpt $domain_clocks]
+puts [join $insertion \n]
 report_clock_skew > $build_dir/cts/skew.rpt
 report_clock_latency > $build_dir/cts/latency.rpt
 report_worst_slack -max
@@ -401,4 +409,7 @@ set runs [open $build_dir/runs.txt a]
 puts $runs [format "%-8s wns %8.1f ps  tns %10.1f ps  hold %7.1f ps  overflow -  drc -  area %.0f um2  %s" cts \
     [sta::worst_slack -max] [sta::total_negative_slack -max] \
     [sta::worst_slack -min] [expr {1e12 * [rsz::design_area]}] [clock format [clock seconds] -format %Y-%m-%dT%H:%M]]
+foreach line $insertion {
+    if {[string match "SS *" $line]} { puts $runs "         $line" }
+}
 close $runs

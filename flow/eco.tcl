@@ -88,10 +88,11 @@ puts "cells moved off router markers: $nudged"
 # REPAIR
 # Only cells on failing paths change, so that the routed neighbourhood stays as it is. Without
 # -hold_missed_only the hold repair also pads ends that already meet, which cost 2,982 buffers for 16
-# failing ends on the first routed database.
+# failing ends on the first routed database. Ends under 6 ps of hold are padded too, because sign-off's
+# own extraction read the pass_in ports' hold at FF 6 ps below this stage's.
 repair_design
 repair_timing -setup -few_cells
-repair_timing -hold -few_cells -hold_missed_only
+repair_timing -hold -few_cells -hold_missed_only -hold_margin 6
 detailed_placement
 check_placement
 
@@ -129,7 +130,7 @@ global_route -end_incremental
 
 file delete -force $build_dir/eco/drc.rpt
 detailed_route -output_drc $build_dir/eco/drc.rpt \
-    -bottom_routing_layer M1 \
+    -bottom_routing_layer M2 \
     -top_routing_layer M7 \
     -verbose 1
 
@@ -148,11 +149,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+source flow/clock_report.tcl
+set insertion [report_insertion $build_dir/eco/clocks.rpt {core_clk phy_clk emu_clk apb_clk}]
+puts [join $insertion \n]
+
 set runs [open $build_dir/runs.txt a]
 puts $runs [format "%-8s wns %8.1f ps  tns %10.1f ps  hold %7.1f ps  overflow -  drc %d  area %.0f um2  %s" eco \
     [sta::worst_slack -max] [sta::total_negative_slack -max] \
     [sta::worst_slack -min] $drc_count [expr {1e12 * [rsz::design_area]}] \
     [clock format [clock seconds] -format %Y-%m-%dT%H:%M]]
+foreach line $insertion {
+    if {[string match "SS *" $line]} { puts $runs "         $line" }
+}
 close $runs
 
 if {$drc_count > 0} {

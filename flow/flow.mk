@@ -6,6 +6,9 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 FLOW_CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
+# Pictures are drawn by OpenROAD's GUI without a display.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads 2
+
 content_stamp = mkdir -p $(dir $@) && sha256sum $(1) > $@.new && \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
@@ -62,7 +65,19 @@ PLACED_DEF := $(FLOW_BUILD)/place_repair/placed.def
 PLACED_NETLIST := $(FLOW_BUILD)/place_repair/placed.v
 $(PLACED_DEF) $(PLACED_NETLIST): $(place_repair_output)
 
-.PHONY: place place_report check-floorplan
+# PLACEMENT PICTURE
+# Drawn from the placed DEF, apart from the picture of the finished layout.
+$(FLOW_STAMPS)/placed_picture.sha: $(FLOW_BUILD)/place_repair/placed.def flow/picture.tcl flow/settings.tcl FORCE
+	@$(call content_stamp,$(filter-out FORCE,$^))
+
+$(FLOW_BUILD)/report/placed.png: $(FLOW_STAMPS)/placed_picture.sha
+	@mkdir -p $(FLOW_BUILD)/report
+	PICTURE_DEF=$(FLOW_BUILD)/place_repair/placed.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl \
+		> $(FLOW_BUILD)/report/placed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/report/placed_picture.log; exit 1; }
+
+.PHONY: place place_report place_picture check-floorplan
+place_picture: $(FLOW_BUILD)/report/placed.png
+
 place: $(place_repair_output)
 	python3 flow/threshold_share.py $(PLACED_NETLIST)
 

@@ -17,9 +17,36 @@ if {[file size $build_dir/place_repair/check_setup.rpt] > 0} {
 }
 
 # ELECTRICAL REPAIR
+# scan_en and test_mode are held constant in every mode, so the timer gives their nets no slew and the
+# repair would leave the scan enable net, which reaches every flop, to a chain of small cells (527 ps of
+# slew against 320 at sign-off). Their case analysis is lifted for the electrical repair alone.
 estimate_parasitics -placement
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
 buffer_ports -buffer_cell $port_buffer
 repair_design
+set_case_analysis 0 $test_controls
+
+# The cells of the two test control trees are kept from here on. Every later repair sees these nets as
+# constant, and the clock tree stage's repair sized their cells down for area until scan_en reached
+# 800 ps of slew.
+set held 0
+foreach port {scan_en test_mode} {
+    set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            $inst setDoNotTouch 1
+            incr held
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "test control tree cells held: $held"
 
 # SETUP REPAIR AT SS
 repair_timing -setup -repair_tns 100

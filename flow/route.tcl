@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $build_dir/cts/cts.odb
+read_db $build_dir/capture/capture.odb
 
 # TIMING CORNERS
 define_corners SS FF
@@ -89,8 +89,10 @@ repair_antennas
 check_antennas -report_file $build_dir/route/antenna_groute.rpt
 
 # DETAILED ROUTE
+# Wires start on M2, as in the global route. With M1 open to the router, its short M1 wires over the cell
+# pins changed the M1 width at the cells' own V0 cuts, which the kit's deck flags (V0.M1.AUX.3).
 detailed_route -output_drc $build_dir/route/drc.rpt \
-    -bottom_routing_layer M1 \
+    -bottom_routing_layer M2 \
     -top_routing_layer M7 \
     -verbose 1
 check_antennas -report_file $build_dir/route/antenna.rpt
