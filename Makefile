@@ -35,3 +35,8 @@ ci: signoff-ci place eqcheck signoff-early check-floorplan
 # SIGN-OFF
 signoff: all checks
 	signoff run $(SIGNOFF_CONFIG)
+
+# README PICTURE
+.PHONY: readme-picture
+readme-picture: build/tavua_ssa/final/layout.png
+	convert $< -resize 640x -colors 64 runs/layout.png

@@ -188,5 +188,87 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 
      - 
      - chains of up to 1,861 flops, proved equal to the RTL at 06:37
+   * - ``cts``/``route``/``eco``, pass 3, 07:27 to 07:44
+     - placement of 06:36
+     - final
+     - +30.1
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 33,399
+     - core_clk insertion 366 ps with derate; first GDS came from pass 1
+   * - ``signoff/full1``, 07:00 to 08:36
+     - pass 1 layout, 06:35 synthesis
+     - whole sign-off
+     - 
+     - 
+     - -28 (capture/FF)
+     - 
+     - 
+     - 
+     - stopped by the machine's memory limit before its report; see the record "First sign-off run"
+   * - pass 5, 08:18 to 08:24
+     - placement of 06:36, eight banks
+     - final
+     - +17.4
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 33,245
+     - tree clusters, macro clock buffers, capture stage, routing from M2
+   * - pass 6, 08:29 to 08:46
+     - 37e46a6, six banks
+     - final
+     - +0.5
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 29,918
+     - route -13.4 ps mended by the ECO
+   * - pass 7, 08:55 to 09:01
+     - 37e46a6
+     - final
+     - +20.5
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 30,174
+     - core_clk 381 ps routed; views not written
+   * - pass 8, 09:05 to 09:12
+     - 37e46a6
+     - final
+     - +4.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 30,381
+     - three clusterings, least insertion kept
+   * - pass 9, 09:17 to 09:21
+     - 37e46a6
+     - global and detailed route
+     - -202.1
+     - -9,221.8
+     - -65.2
+     - 0
+     - 0
+     - 29,950
+     - capture setup repair sized the emu and APB logic for scan_clk; stopped
+   * - pass 10, 09:22 to 09:29
+     - 37e46a6
+     - final, views, GDS
+     - +34.9
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 30,144
+     - core_clk 295 to 344 ps, skew 49 ps; capture +34.9 / +1.2 ps; the layout in the README
 
 The routed, ECO and final rows share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
+
+Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 10, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
