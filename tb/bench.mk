@@ -57,8 +57,9 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MODELS)
 		--top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/vl $(BENCH_ARGS) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (tail -n 30 $(BENCH_DIR)/build.log; exit 1)
 
-# Each run's log must end in BENCH PASS; the wall time of each run is printed beside it.
-.PHONY: bench bench-poppy
+# A run passes with a BENCH PASS line and no BENCH FAIL; the simulators print their own lines after it.
+# The wall time of each run is printed beside it.
+.PHONY: bench bench-sim
 bench: $(BENCH_BIN)
 	@failed=""; \
 	for test in $(BENCH_TESTS); do \
@@ -66,22 +67,20 @@ bench: $(BENCH_BIN)
 		$(BENCH_BIN) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
 		status=$$?; \
 		wall=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { printf "%.2f", (end - start) / 1e9 }'); \
-		last=$$(tail -n 1 $(BENCH_DIR)/$$test.log); \
-		printf '%-14s %-12s %6.2f s  %s\n' $$test "$$last" $$wall "$$(grep -h '^test .*simulated' $(BENCH_DIR)/$$test.log | sed 's/.*simulated/simulated/')"; \
-		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed="$$failed $$test"; fi; \
+		if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(BENCH_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$test.log; then verdict=PASS; else verdict=FAIL; failed="$$failed $$test"; fi; \
+		printf '%-14s %-5s %6.2f s  %s\n' $$test $$verdict $$wall "$$(grep -h '^test .*simulated' $(BENCH_DIR)/$$test.log | sed 's/.*simulated/simulated/')"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench: failed:$$failed (logs in $(BENCH_DIR))"; exit 1; fi
 
-bench-poppy: $(BENCH_MODELS)
-	@mkdir -p $(BENCH_DIR)/poppy
-	@printf '%s\n' -Itb -Imodel $(BENCH_RTL) $(BENCH_SOURCES) $(addprefix $(SIM_LIB) ,$(BENCH_CELLS) $(BENCH_MODELS)) > $(BENCH_DIR)/poppy/bench.f
+bench-sim: $(BENCH_MODELS)
+	@mkdir -p $(BENCH_DIR)/sim
+	@printf '%s\n' -Itb -Imodel $(BENCH_RTL) $(BENCH_SOURCES) $(addprefix $(SIM_LIB) ,$(BENCH_CELLS) $(BENCH_MODELS)) > $(BENCH_DIR)/sim/bench.f
 	@failed=""; \
 	for test in $(BENCH_TESTS); do \
-		$(SIM_RUN) $(SIM_TIMESCALE) -f $(BENCH_DIR)/poppy/bench.f $(SIM_TOP) $(BENCH_TOP) $(SIM_SEED) $(BENCH_SEED) \
-			+test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/poppy/$$test.log 2>&1; \
+		$(SIM_RUN) $(SIM_TIMESCALE) -f $(BENCH_DIR)/sim/bench.f $(SIM_TOP) $(BENCH_TOP) $(SIM_SEED) $(BENCH_SEED) \
+			+test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/sim/$$test.log 2>&1; \
 		status=$$?; \
-		last=$$(tail -n 1 $(BENCH_DIR)/poppy/$$test.log); \
-		printf '%-14s %s\n' $$test "$$last"; \
-		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed="$$failed $$test"; fi; \
+		if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(BENCH_DIR)/sim/$$test.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/sim/$$test.log; then verdict=PASS; else verdict=FAIL; failed="$$failed $$test"; fi; \
+		printf '%-14s %s\n' $$test $$verdict; \
 	done; \
-	if [ -n "$$failed" ]; then echo "bench-poppy: failed:$$failed (logs in $(BENCH_DIR)/poppy)"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "bench-sim: failed:$$failed (logs in $(BENCH_DIR)/sim)"; exit 1; fi
