@@ -110,7 +110,7 @@ Port p runs from 0 to 7, and port 0 is northmost on the west edge.
      - out
      - 16
      - scan_clk
-     - Scan chain outputs. Low in functional mode
+     - Scan chain outputs. In functional mode each shows the last flop of its chain and carries no meaning
 
 Every output leaves a flop. No output is unknown once its domain's reset has been released.
 
