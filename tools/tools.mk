@@ -55,8 +55,8 @@ empty :=
 comma := ,
 EQUIV_LIBS = $(subst $(empty) ,$(comma) ,$(strip $(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS)))
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_RUN) ref --top $(DESIGN) $(addprefix --lib ,$(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS)) \
 		--remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
