@@ -29,7 +29,7 @@ signoff-ci:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-ci: signoff-ci place eqcheck signoff-early check-floorplan
+ci: signoff-ci place equivalence signoff-early check-floorplan
 	@echo "ci: 5 passed, 0 failed"
 
 # SIGN-OFF
