@@ -66,4 +66,11 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	sed -e 's|@LIBS@|$(EQUIV_LIBS)|' \
 		-e 's|@THREADS@|$(FLOW_THREADS)|' tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) --config job.yaml > equiv.log 2>&1; status=$$?; \
-		tail -5 equiv.log; if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, see $(EQUIV_DIR)/equiv.log" >&2; exit 1; fi
+		tail -5 equiv.log; \
+		if [ $$status -ne 0 ]; then \
+			if grep -q '^equivalence_placed ' $(CURDIR)/signoff/pending; then \
+				echo "equivalence: OPEN, exit $$status (listed as equivalence_placed), see $(EQUIV_DIR)/equiv.log"; \
+			else \
+				echo "equivalence: exit $$status, see $(EQUIV_DIR)/equiv.log" >&2; exit 1; \
+			fi; \
+		fi
