@@ -28,3 +28,7 @@ Causes and what follows:
 - The bench held ``scan_out`` low in functional mode, which the stitched chains cannot do. The specification and the bench no longer hold it, so power and IR drop have to be run again.
 
 Not run on pass 10: DRC, LVS, equivalence with the synthesized netlist, the RTL comparison, gate-level simulation, coverage, and the constraint audits (sdc, constrained, exceptions), which the early run covers before routing.
+
+After the scan_out check was taken out of the bench, ``build/signoff/final_power`` (``--only power,ir``, started 09:58) passed power with 6 of 6 items. Its note says that macro power is only what the limits state, so power and IR drop are estimates. Its IR step had not finished when this record was written.
+
+The equivalence proof of the pass 10 placed netlist against the RTL ended INCONCLUSIVE after its 2,400 s budget in a clean checkout (1,096 registers without a partner, no counterexample). The proof of the synthesized netlist was also still open after five minutes, where the eight-bank netlist of 06:36 had proved in 45 s. It stands open as ``equivalence_placed``.
