@@ -23,10 +23,10 @@ all: views gds picture
 units: unit unit-link unit-core unit-seq
 
 # CONTINUOUS INTEGRATION
-signoff-ci:
+signoff-ci: macro_views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 
-signoff-early: $(PLACED_DEF)
+signoff-early: $(PLACED_DEF) macro_views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 ci: signoff-ci place equivalence signoff-early check-floorplan
