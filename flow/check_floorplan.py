@@ -281,7 +281,8 @@ def main():
             partner = [other for other in banks if design.components[other][1][2] == "MY"
                        and abs(box[0] - boxes[other][2] - channel) < SITE and abs(boxes[other][1] - box[1]) < 1e-3]
         check.result(orient in ("MY", "R0") and len(partner) == 1,
-                     "bank %s %s faces a bank across a %.0f um register channel, within a site" % (name, orient, channel))
+                     "bank %s %s faces a bank across a %.0f um register channel, within a site" % (name, orient, channel),
+                     key="bank_pairs")
     # Pair FIFOs and tag macros: the pin edge faces the side that holds most of the cells on their nets, counted
     # over nets of up to eight pins so that clocks and enables do not count.
     for name in macros:
@@ -337,7 +338,8 @@ def main():
                     (span == "east_of_field" and x <= field_x1):
                 wrong.append(pin)
         check.result(not wrong, "pins %s on the %s edge%s%s" % (pattern, edge, {"field": " over the bank field",
-                     "east_of_field": " east of the bank field", None: ""}[span], "" if not wrong else ": " + ", ".join(sorted(wrong)[:4])))
+                     "east_of_field": " east of the bank field", None: ""}[span], "" if not wrong else ": " + ", ".join(sorted(wrong)[:4])),
+                     key="pass_pins_over_field" if span == "field" else None)
     order = []
     for pin, entry in design.pins.items():
         match = re.match(r"phy_(rx|tx)_(data|isk|oob)\[(\d+)\]", pin)
