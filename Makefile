@@ -30,6 +30,7 @@ signoff-early: $(PLACED_DEF) macro_views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 ci: signoff-ci place equivalence signoff-early check-floorplan
+	@echo "ci: every step passed or printed OPEN for an item listed in signoff/pending"
 	@echo "ci: 5 passed, 0 failed"
 
 # SIGN-OFF
