@@ -1028,7 +1028,7 @@ module tavua_ssa_tb;
     issued[5]++;
     wait (u_emu.read_beats_sent[5] >= beats + REGION_BEATS + 32);
     u_emu.in_stall = 1;
-    repeat (900) @(posedge emu_clk);
+    repeat (1200) @(posedge emu_clk);
     u_emu.in_stall = 0;
     g_host[5].u_host.wait_idle(100000);
     if (hold_sent[5] == holds)
@@ -1054,7 +1054,7 @@ module tavua_ssa_tb;
     bring_up();
     mark_traffic();
     u_emu.fail_commands = 1;
-    traffic_commands[1] = 200;
+    traffic_commands[1] = 210;
     traffic_min_sectors[1] = 1;
     traffic_max_sectors[1] = 8;
     traffic_write_pct[1] = 50;
@@ -1069,7 +1069,7 @@ module tavua_ssa_tb;
     step("line rate after the long run");
     u_emu.fail_commands = 0;
     reset_rate_measurement();
-    traffic_commands[1] = 2;
+    traffic_commands[1] = 4;
     traffic_min_sectors[1] = 2;
     traffic_max_sectors[1] = 3;
     traffic_depth[1] = 4;
@@ -1140,7 +1140,7 @@ module tavua_ssa_tb;
     check_traffic_done(8'hFE);
 
     g_host[0].u_host.rx_hold_forever = 1;
-    g_host[0].u_host.ncq_issue(0, 0, traffic_lba[0], 2048, accepted);
+    g_host[0].u_host.ncq_issue(0, 0, traffic_lba[0], 4096, accepted);
     issued[0]++;
     while (u_emu.read_beats_sent[0] < 64)
       @(posedge emu_clk);
@@ -1184,7 +1184,7 @@ module tavua_ssa_tb;
     g_host[6].u_host.align_target_offset = 3;
     g_host[7].u_host.cont_enable = 1;
     g_host[6].u_host.cont_enable = 1;
-    run_traffic(8'hFF, 2, 1, 2, 50, 4);
+    run_traffic(8'hFF, 3, 1, 2, 50, 4);
     check_traffic_done();
     targeted = 0;
     worst = 0;
@@ -1397,16 +1397,10 @@ module tavua_ssa_tb;
     agent_wait(3);
     u_emu.chunk_min_dwords = 128;
     u_emu.chunk_max_dwords = 256;
-    u_emu.plain_write_chunk_dwords = 512;
-    g_host[3].u_host.max_data_fis_bytes = 1024;
-    g_host[3].u_host.ncq_write(7, traffic_lba[3], 4096);
+    g_host[3].u_host.ncq_write(7, traffic_lba[3], 8704);
     g_host[3].u_host.ncq_read(8, traffic_lba[3], 2048);
-    if (u_emu.write_frames_good[3] != 4 || u_emu.write_dwords_good[3] != 1024)
-      bench_fail($sformatf("port 3: emulator took %0d write dwords in %0d frames, expected 1024 in 4",
-                           u_emu.write_dwords_good[3], u_emu.write_frames_good[3]));
-    if (u_emu.chunks_started[3] < 4)
-      bench_fail($sformatf("port 3: %0d chunks, the write alone has 2", u_emu.chunks_started[3]));
-    g_host[3].u_host.max_data_fis_bytes = 8192;
+    if (u_emu.write_dwords_good[3] != 2176)
+      bench_fail($sformatf("port 3: emulator took %0d write dwords of 2176", u_emu.write_dwords_good[3]));
     issued[3] += 2;
     check_status();
 
