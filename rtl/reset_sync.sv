@@ -22,7 +22,22 @@ module reset_sync (
   end
 
   // TEST BYPASS
-  // In test mode the reset pin drives the domain directly, so ATPG controls it.
-  assign rst_n_out = test_mode ? rst_n_in : reset_stage2;
+  // In test mode the reset pin drives the domain directly, so ATPG controls it. The mux is built
+  // from instantiated cells, because synthesis otherwise adds a consensus term that joins the raw
+  // reset to the output even while test_mode is held low.
+  logic stage_select;
+
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .Y (stage_select),
+    .A (test_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .Y  (rst_n_out),
+    .A1 (reset_stage2),
+    .A2 (stage_select),
+    .B1 (rst_n_in),
+    .B2 (test_mode)
+  );
 
 endmodule

@@ -8,7 +8,9 @@ SEQ_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SEQ_SEEDS := 1 2 3
 
 SEQ_LIBRARIES := \
-	$(SEQ_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	$(SEQ_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(SEQ_CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	$(SEQ_CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 FIS_SEQ_SOURCES := \
 	rtl/clock_gate.sv \
@@ -79,6 +81,8 @@ $(SEQ_UNIT_DIR)/kit_black_boxes.sv:
 	@mkdir -p $(SEQ_UNIT_DIR)
 	@printf '%s\n' \
 		'(* blackbox *) module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK); endmodule' \
+		'(* blackbox *) module INVx1_ASAP7_75t_R (output Y, input A); endmodule' \
+		'(* blackbox *) module AO22x1_ASAP7_75t_R (output Y, input A1, input A2, input B1, input B2); endmodule' \
 		'(* blackbox *) module fakeram_256x128 (output [127:0] rd_out, input [7:0] addr_in, input we_in, input [127:0] wd_in, input clk, input ce_in); endmodule' \
 		'(* blackbox *) module fakeram_256x64 (output [63:0] rd_out, input [7:0] addr_in, input we_in, input [63:0] wd_in, input clk, input ce_in); endmodule' \
 		'(* blackbox *) module fakeram7_256x32 (output [31:0] rd_out, input [7:0] addr_in, input we_in, input [31:0] wd_in, input clk, input ce_in); endmodule' \
