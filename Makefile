@@ -34,8 +34,15 @@ ci: signoff-ci place equivalence signoff-early check-floorplan
 	@echo "ci: 5 passed, 0 failed"
 
 # SIGN-OFF
-signoff: all checks
-	signoff run $(SIGNOFF_CONFIG)
+# Every own check runs on the final netlist, each selftest shows its check failing on a broken input, and
+# the sign-off command runs whatever the own checks found.
+SIGNOFF_CHECKS := checks checks-selftest check-layout check-layout-selftest check-floorplan
+
+signoff: all
+	@status=0; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) XCHECK_NETLIST=$(CHECKS_FINAL_NETLIST) SCAN_NETLIST=$(CHECKS_FINAL_NETLIST) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 # README PICTURE
 .PHONY: readme-picture

@@ -165,7 +165,16 @@ scan-sim-selftest: $(CHECKS_MODELS) $(SMALL_DIR)/small_stitched.v
 	then echo "PASS scan-sim-selftest crossed: $$(cut -c1-150 $(CHECKS_BUILD)/selftest/scan_crossed.out)"; \
 	else echo "FAIL scan-sim-selftest crossed: $$(cat $(CHECKS_BUILD)/selftest/scan_crossed.out)"; exit 1; fi
 
+# A limit of two flops a chain on the small block, with no open items.
+scan-sim-selftest-length: $(CHECKS_MODELS) $(SMALL_DIR)/small_stitched.v
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@$(SCAN_RUN) --name selftest-length --top small_block --netlist $(SMALL_DIR)/small_stitched.v \
+		--max-length 2 --pending /dev/null > $(CHECKS_BUILD)/selftest/scan_length.out; \
+	if grep -q "^FAIL .*flops, more than 2" $(CHECKS_BUILD)/selftest/scan_length.out; \
+	then echo "PASS scan-sim-selftest length: $$(cut -c1-150 $(CHECKS_BUILD)/selftest/scan_length.out)"; \
+	else echo "FAIL scan-sim-selftest length: $$(cat $(CHECKS_BUILD)/selftest/scan_length.out)"; exit 1; fi
+
 # ALL
-.PHONY: checks checks-selftest
+.PHONY: checks checks-selftest scan-sim-selftest-length
 checks: occ-sim occ-sim-final xcheck scan-sim
-checks-selftest: occ-sim-selftest xcheck-selftest scan-sim-selftest
+checks-selftest: occ-sim-selftest xcheck-selftest scan-sim-selftest scan-sim-selftest-length

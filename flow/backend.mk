@@ -135,3 +135,29 @@ $(MACRO_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/backend.mk
 
 .PHONY: macro_views
 macro_views: $(foreach macro,$(BACKEND_MACROS),$(MACRO_VIEWS)/$(macro).lib)
+
+# LAYOUT TARGETS
+# Insertion delay and skew of core_clk and phy_clk at SS, and the SLVT share of the final netlist.
+CLOCK_REPORT := $(BACKEND_BUILD)/eco/clocks.rpt
+
+.PHONY: check-layout check-layout-selftest
+check-layout: $(CLOCK_REPORT) $(BACKEND_BUILD)/final/final.v
+	python3 flow/check_clocks.py $(CLOCK_REPORT)
+	python3 flow/threshold_share.py $(BACKEND_BUILD)/final/final.v
+
+# A report with core_clk's latest register 60 ps later, and one with a line cut short.
+check-layout-selftest: $(CLOCK_REPORT) $(BACKEND_BUILD)/final/final.v
+	@mkdir -p build/checks/selftest
+	@python3 -c 'import re, sys; print(re.sub(r"^(SS  core_clk .* to +)([0-9.]+)( ps, skew +)([0-9.]+)", \
+		lambda m: "%s%.1f%s%.1f" % (m[1], float(m[2]) + 60, m[3], float(m[4]) + 60), open(sys.argv[1]).read(), flags=re.M), end="")' \
+		$(CLOCK_REPORT) > build/checks/selftest/clocks_late.rpt
+	@if python3 flow/check_clocks.py build/checks/selftest/clocks_late.rpt > build/checks/selftest/clocks_late.out; \
+	then echo "FAIL check-layout-selftest late: $$(cat build/checks/selftest/clocks_late.out)"; exit 1; \
+	else echo "PASS check-layout-selftest late: $$(grep '^FAIL' build/checks/selftest/clocks_late.out | head -1)"; fi
+	@sed -E '1s/ skew .*//' $(CLOCK_REPORT) > build/checks/selftest/clocks_cut.rpt
+	@if python3 flow/check_clocks.py build/checks/selftest/clocks_cut.rpt > build/checks/selftest/clocks_cut.out; \
+	then echo "FAIL check-layout-selftest cut: $$(cat build/checks/selftest/clocks_cut.out)"; exit 1; \
+	else echo "PASS check-layout-selftest cut: $$(head -1 build/checks/selftest/clocks_cut.out)"; fi
+	@if python3 flow/threshold_share.py $(BACKEND_BUILD)/final/final.v 0.01 > build/checks/selftest/slvt.out 2>&1; \
+	then echo "FAIL check-layout-selftest SLVT: $$(cat build/checks/selftest/slvt.out)"; exit 1; \
+	else echo "PASS check-layout-selftest SLVT: $$(tail -1 build/checks/selftest/slvt.out)"; fi

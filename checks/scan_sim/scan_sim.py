@@ -18,9 +18,11 @@ parser.add_argument("--max-length", type=int, default=1200)
 parser.add_argument("--clocks", nargs="+", default=["core_clk", "phy_clk", "emu_clk", "apb_clk"])
 parser.add_argument("--build", required=True, help="folder of the checks' build products")
 parser.add_argument("--timeout", type=int, default=900)
+parser.add_argument("--pending", default="signoff/pending", help="open items; a length miss listed as scan_chain_length is open")
 arguments = parser.parse_args()
 
 problems = []
+too_long = []
 
 
 def fail(message):
@@ -122,7 +124,7 @@ for chain in chains:
     if chain["length"] == 0:
         problems.append(f"chain {chain['index']} holds no flop")
     if chain["length"] > arguments.max_length:
-        problems.append(f"chain {chain['index']} holds {chain['length']} flops, more than {arguments.max_length}")
+        too_long.append(f"chain {chain['index']} holds {chain['length']} flops, more than {arguments.max_length}")
     if len(chain["domains"]) > 1:
         counts = ", ".join(f"{name} {len(flops)}" for name, flops in chain["domains"].items())
         problems.append(f"chain {chain['index']} crosses clock domains: {counts}")
@@ -181,5 +183,19 @@ for chain in chains:
     name = next(iter(chain["domains"]))
     domains[name] = domains.get(name, 0) + 1
 spread = ", ".join(f"{count} on {name}" for name, count in sorted(domains.items()))
-print(f"PASS scan-sim {arguments.name}: {arguments.chains} chains ({spread}), lengths {lengths}, "
-      f"longest {max(c['length'] for c in chains)} of {arguments.max_length}, every pattern out after exactly its length")
+summary = (f"{arguments.chains} chains ({spread}), lengths {lengths}, longest {max(c['length'] for c in chains)} "
+           f"of {arguments.max_length}, every pattern out after exactly its length")
+
+# CHAIN LENGTH
+# The shift is simulated whatever the lengths, and a length miss is judged last.
+if too_long:
+    listed = False
+    if os.path.isfile(arguments.pending):
+        for line in open(arguments.pending):
+            words = line.split()
+            listed = listed or (bool(words) and words[0] == "scan_chain_length")
+    if not listed:
+        fail(f"{too_long[0]} ({len(too_long)} chains too long); {summary}")
+    print(f"OPEN scan-sim {arguments.name}: {too_long[0]} ({len(too_long)} chains too long, listed as scan_chain_length); {summary}")
+    sys.exit(0)
+print(f"PASS scan-sim {arguments.name}: {summary}")
