@@ -85,6 +85,33 @@ if {[file exists $build_dir/route/drc.rpt]} {
 }
 puts "cells moved off router markers: $nudged"
 
+# TEST CONTROL TREES
+# scan_en and test_mode are constant in every mode, so no repair sees their slew. The tree that the
+# placement stage built was sized on estimated wires, and on routed wires its leaves reached 858 ps of
+# slew against 320. Its cells are freed and repaired once more on the extracted wires with the case
+# analysis lifted, with a margin for the wires that the router adds to new buffers.
+set test_control_cells 0
+foreach port {scan_en test_mode} {
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            $inst setDoNotTouch 0
+            incr test_control_cells
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "test control tree cells freed: $test_control_cells"
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 $test_controls
+
 # REPAIR
 # Only cells on failing paths change, so that the routed neighbourhood stays as it is. Without
 # -hold_missed_only the hold repair also pads ends that already meet, which cost 2,982 buffers for 16
@@ -145,6 +172,11 @@ write_db $build_dir/eco/eco.odb
 # TIMING AFTER THE ECO
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+
+unset_case_analysis $test_controls
+report_check_types -max_slew -max_capacitance -violators > $build_dir/eco/test_controls.rpt
+set_case_analysis 0 $test_controls
+puts "electrical misses with the test controls switching: [regexp -all {VIOLATED} [read [open $build_dir/eco/test_controls.rpt]]]"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
