@@ -21,7 +21,7 @@ BACKEND_STAGES := cts capture route eco finish
 
 cts_inputs := $(BACKEND_BUILD)/place_repair/placed.odb flow/clock_report.tcl $(BACKEND_CONSTRAINTS)
 capture_inputs := $(BACKEND_BUILD)/cts/cts.odb $(BACKEND_CONSTRAINTS)
-route_inputs := $(BACKEND_BUILD)/capture/capture.odb $(BACKEND_CONSTRAINTS)
+route_inputs := $(BACKEND_BUILD)/capture/capture.odb $(BACKEND_CONSTRAINTS) $(ROUTE_CHECK_HOOK)
 eco_inputs := $(BACKEND_BUILD)/route/route.odb flow/clock_report.tcl $(BACKEND_CONSTRAINTS)
 finish_inputs := $(BACKEND_BUILD)/eco/eco.odb
 

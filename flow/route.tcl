@@ -64,11 +64,23 @@ if {[file exists $build_dir/route/congestion.rpt]} {
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+# An overflow against the derated capacity alone goes on to detailed routing when the routability check
+# of the tool set-up finds free tracks for every edge. On the six-bank layouts two gcells at macro
+# corners were one track over the derated capacity, with free tracks left, and moved with every netlist
+# change. Without the check any overflow stops the flow.
 if {$overflow > 0} {
+    set routes 0
+    if {[info exists ::env(ROUTE_CHECK_HOOK)] && $::env(ROUTE_CHECK_HOOK) ne ""} {
+        source $::env(ROUTE_CHECK_HOOK)
+        set routes [design_routes $build_dir/route/routability.rpt]
+    }
     set runs [open $build_dir/runs.txt a]
-    puts $runs [format "%-8s overflow in %d global cells, stopped before detailed route" groute $overflow]
+    puts $runs [format "%-8s overflow in %d global cells against the derated capacity, %s" groute $overflow \
+        [expr {$routes ? "free tracks for all, detailed route goes on" : "stopped before detailed route"}]]
     close $runs
-    error "global route leaves overflow in $overflow gcells, see congestion.rpt"
+    if {!$routes} {
+        error "global route leaves overflow in $overflow gcells, see congestion.rpt"
+    }
 }
 
 # FILL

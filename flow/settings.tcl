@@ -46,7 +46,7 @@ set scan_exclude {u_occ_* u_rst_*}          ;# OCC and reset synchronizer flops 
 set clock_roots [dict create u_occ_core core u_occ_phy phy u_tcm_emu emu u_tcm_apb apb]
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.57                       ;# 0.60 gave -6 ps of setup at global route on pass 11, 0.57 gave +23
 set signal_layers M2-M7
 set clock_layers M4-M7
 
