@@ -83,7 +83,7 @@ module stage_xbar #(
   end
 
   // BANKS
-  logic [BANKS-1:0][127:0] bank_out;
+  logic [7:0][127:0] bank_out;                 // indexed by a three-bit bank number
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic [3:0]   select;
@@ -163,6 +163,11 @@ module stage_xbar #(
         assert ($countones(select) <= 1)
           else $error("stage_xbar: two masters on bank %0d", k);
     end
+  end
+
+  // Bank numbers past the last bank read zero, so that no read indexes past the array.
+  for (genvar k = BANKS; k < 8; k++) begin : g_no_bank
+    assign bank_out[k] = '0;
   end
 
   // MASTER READ REGISTERS
