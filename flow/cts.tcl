@@ -92,41 +92,23 @@ puts "macro clock pins taken off their nets: [llength $macro_clocks]"
 
 # TREE
 # SLVT buffers only, without inverters, so that every leaf keeps the polarity of its root and macro pins
-# can hang on any level. The skew limit leaves 30 ps of the 80 ps target to routing. The insertion delay of
-# the core tree moved by 30 ps between placements of one netlist with any one clustering, so the tree is
-# built with three clusterings and the one with the least insertion at SS over core_clk and phy_clk is
-# kept. Clusters of 24 sinks within 40 um gave 366 ps on the core tree.
+# can hang on any level. The skew limit leaves 30 ps of the 80 ps target to routing. Clusters of 30 sinks
+# within 55 um gave the least insertion at SS on the six-bank layouts (328 and 336 ps on two placements).
+# The tree is built once: a clustering built again after others had been tried gave another tree, 31 ps
+# later than when it was first measured.
 source flow/clock_report.tcl
 set clock_buffers [lmap size {4f 6f 8 12f 16f} { string cat BUFx$size _ASAP7_75t_SL }]
-proc build_trees {size diameter} {
-    global clock_buffers
-    clock_tree_synthesis \
-        -buf_list $clock_buffers \
-        -root_buf BUFx16f_ASAP7_75t_SL \
-        -sink_clustering_size $size \
-        -sink_clustering_max_diameter $diameter \
-        -max_skew 50 \
-        -apply_ndr none \
-        -no_inverters \
-        -no_gate_clones
-    estimate_parasitics -placement
-    return [latest_insertion {core_clk phy_clk}]
-}
-
-set trials {{30 55} {28 50} {32 60}}
-set best_insertion inf
-foreach trial $trials {
-    set insertion [build_trees {*}$trial]
-    puts [format "clustering %s: latest insertion %.1f ps" $trial $insertion]
-    if {$insertion < $best_insertion} {
-        set best_insertion $insertion
-        set best_trial $trial
-    }
-}
-if {$best_trial ne [lindex $trials end]} {
-    build_trees {*}$best_trial
-}
-puts [format "clustering %s kept, latest insertion %.1f ps" $best_trial $best_insertion]
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 55 \
+    -max_skew 50 \
+    -apply_ndr none \
+    -no_inverters \
+    -no_gate_clones
+estimate_parasitics -placement
+puts [format "latest insertion after the tree: %.1f ps" [latest_insertion {core_clk phy_clk}]]
 report_cts -out_file $build_dir/cts/cts.rpt
 
 # SMALL CLOCK NETS
