@@ -89,7 +89,8 @@ puts "cells moved off router markers: $nudged"
 # scan_en and test_mode are constant in every mode, so no repair sees their slew. The tree that the
 # placement stage built was sized on estimated wires, and on routed wires its leaves reached 858 ps of
 # slew against 320. Its cells are freed and repaired once more on the extracted wires with the case
-# analysis lifted, with a margin for the wires that the router adds to new buffers.
+# analysis lifted. The margin covers the wires that the router adds to new buffers and the sign-off
+# extraction.
 set test_control_cells 0
 foreach port {scan_en test_mode} {
     set queue [list [[$block findBTerm $port] getNet]]
@@ -107,9 +108,82 @@ foreach port {scan_en test_mode} {
     }
 }
 puts "test control tree cells freed: $test_control_cells"
+
+# The placement repair grouped loads by netlist, not by place, and left some 127 um from their branch,
+# where the repair below only buffers the wire at its driver end (two SE pins of pass 14 read 389 ps at
+# sign-off). Loads over 60 um from their driver are gathered by 30 um tiles, and each tile gets a buffer
+# at its centre and repeaters every 50 um back towards the driver, as the scan clock branches do.
+set far_reach [expr {round(60.0 * $dbu)}]
+set tile [expr {round(30.0 * $dbu)}]
+set repeater_step [expr {round(50.0 * $dbu)}]
+set core [$block getCoreArea]
+set repeaters 0
+set tree_nets {}
+foreach port {scan_en test_mode} {
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend tree_nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+}
+foreach net $tree_nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set tiles [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_reach} continue
+        dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+    }
+    dict for {key iterms} $tiles {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $iterms]}]
+        set y [expr {$sum_y / [llength $iterms]}]
+        set load_pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }]
+        set dx [expr {$driver_x - $x}]
+        set dy [expr {$driver_y - $y}]
+        set length [expr {abs($dx) + abs($dy)}]
+        for {set walked 0} {$walked < $length - $repeater_step / 2} {incr walked $repeater_step} {
+            # Laid from the loads back towards the driver, the horizontal leg next to the loads.
+            if {$walked <= abs($dx)} {
+                set at_x [expr {$x + ($dx < 0 ? -$walked : $walked)}]
+                set at_y $y
+            } else {
+                set at_x $driver_x
+                set at_y [expr {$y + ($dy < 0 ? -1 : 1) * ($walked - abs($dx))}]
+            }
+            set at_x [expr {min(max($at_x, [$core xMin]), [$core xMax])}]
+            set at_y [expr {min(max($at_y, [$core yMin]), [$core yMax])}]
+            set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $load_pins \
+                -location [list [expr {double($at_x) / $dbu}] [expr {double($at_y) / $dbu}]] \
+                -buffer_name test_control_repeater_$repeaters -net_name test_control_repeater_${repeaters}_net]
+            set load_pins [list [sta::db_to_sta_pin [[sta::sta_to_db_inst $buffer] findITerm A]]]
+            incr repeaters
+        }
+    }
+}
+puts "test control repeaters: $repeaters"
+
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 30 -cap_margin 30
 set_case_analysis 0 $test_controls
 
 # REPAIR
