@@ -28,9 +28,11 @@ module emu_model
   int  link_ack_delay = 4;
   int  chunk_min_dwords = CHUNK_MAX_DWORDS;
   int  chunk_max_dwords = CHUNK_MAX_DWORDS;
+  int  plain_write_chunk_dwords = CHUNK_MAX_DWORDS;   // write chunks while the offset is disabled
   bit  interleave_tags = 0;         // rotates between a port's commands chunk by chunk
   int  max_in_stall = 32;           // longest wait on in_ready outside the link reset
   bit  fail_commands = 0;           // completes each new command at once with the error status
+  logic [31:0] error_tags [PORTS];  // these tags complete with the error status after their data
 
   // STATISTICS FOR THE BENCH
   longint cycle = 0;
@@ -47,6 +49,7 @@ module emu_model
   int     write_beats_taken [PORTS];
   int     dev_fis_sent [PORTS];
   int     host_fis_seen [PORTS];
+  realtime complete_time [PORTS][TAGS];   // when the last COMPLETE of each tag was sent
   bit     in_mid_message = 0;
   bit     out_mid_message = 0;
 
@@ -191,7 +194,7 @@ module emu_model
       return;
     commands[port][tag].finished += chunk[port].dwords;
     if (commands[port][tag].finished == commands[port][tag].dwords)
-      end_command(port, tag, 0);
+      end_command(port, tag, error_tags[port][tag]);
   endfunction
 
   // Answer to a non-queued command, a Register D2H FIS with I set.
@@ -303,8 +306,10 @@ module emu_model
       frame_data[port].delete();
       return;
     end
+    // A write frame of a command that the link reset dropped may still arrive whole, and is dropped
+    // here whatever its status.
     if (stale_frame[port] && (!chunk[port].active || !chunk[port].is_write || tag != chunk[port].tag)) begin
-      if (!bad)
+      if (!bad && commands[port][tag].valid)
         fail($sformatf("WRITE_END on port %0d for tag %0d of a frame cut by a reset, without the bad status", port, tag));
       stale_frame[port] = 0;
       frame_data[port].delete();
@@ -446,18 +451,27 @@ module emu_model
     end
   end
 
-  // Every output changes 0.1 ns after the edge. The block's clocks pass through its clock
-  // cells, and a change at the edge itself would reach its flops in the same cycle.
-  always @(posedge clk) begin
+  // Every output changes on the falling edge. The block's clocks pass through its clock cells,
+  // and a change at the rising edge itself would reach its flops in the same cycle.
+  always @(negedge clk) begin
     if (!rst_n)
-      out_ready <= #(0.1ns) 1'b0;
+      out_ready <= 1'b0;
     else
-      out_ready <= #(0.1ns) !out_stall && !link_reset && $urandom_range(99) < out_ready_pct;
+      out_ready <= !out_stall && !link_reset && $urandom_range(99) < out_ready_pct;
   end
 
   // MESSAGES TO THE BLOCK
   logic [63:0] tx_words [$];
   int          gap_left = 0;
+  logic        next_valid = 1'b0;
+  logic [63:0] next_data = '0;
+  logic        next_ack = 1'b0;
+
+  always @(negedge clk) begin
+    in_valid <= next_valid;
+    in_data <= next_data;
+    link_ack <= next_ack;
+  end
 
   function automatic logic [63:0] header(logic [3:0] kind, int port, int tag, int count, logic [7:0] flags, int offset);
     return {kind, 3'(port), 5'(tag), 12'(count), flags, 32'(offset)};
@@ -510,11 +524,12 @@ module emu_model
       return 0;
     left = commands[port][tag].dwords - commands[port][tag].assigned;
 
-    // Write chunks stay at 8 KB while the offset is disabled, so that the host's Data FIS line up with them.
+    // While the offset is disabled, write chunks are whole multiples of the host's Data FIS, which
+    // follow one DMA Setup for the whole command.
     if (feature_nzo[port] || !commands[port][tag].is_write)
       dwords = chunk_min_dwords + $urandom_range(chunk_max_dwords - chunk_min_dwords);
     else
-      dwords = CHUNK_MAX_DWORDS;
+      dwords = plain_write_chunk_dwords;
     if (dwords > left)
       dwords = left;
 
@@ -582,6 +597,7 @@ module emu_model
     void'(completion_queue.pop_front());
     tx_words.push_back(header(MSG_COMPLETE, item.port, item.tag, 0, {7'h0, item.error}, 0));
     completes_sent[item.port]++;
+    complete_time[item.port][item.tag] = $realtime;
     next_complete_cycle = cycle + 1 + complete_gap;
     return 1;
   endfunction
@@ -632,7 +648,7 @@ module emu_model
   always @(posedge clk) begin
     link_reset_before <= rst_n && link_reset;
     if (!rst_n || link_reset) begin
-      in_valid <= #(0.1ns) 1'b0;
+      next_valid = 1'b0;
       in_mid_message <= 0;
       tx_words.delete();
       gap_left = 0;
@@ -659,12 +675,12 @@ module emu_model
 
       if (gap_left > 0 && !(in_valid && !in_ready)) begin
         gap_left--;
-        in_valid <= #(0.1ns) 1'b0;
+        next_valid = 1'b0;
       end else if (tx_words.size() > 0) begin
-        in_valid <= #(0.1ns) 1'b1;
-        in_data <= #(0.1ns) tx_words[0];
+        next_valid = 1'b1;
+        next_data = tx_words[0];
       end else
-        in_valid <= #(0.1ns) 1'b0;
+        next_valid = 1'b0;
       in_mid_message <= tx_words.size() > 1 || (tx_words.size() == 1 && !(in_valid && in_ready));
     end
   end
@@ -675,7 +691,7 @@ module emu_model
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
-      link_ack <= #(0.1ns) 1'b0;
+      next_ack = 1'b0;
       ack_count = 0;
       drop_all();
     end else if (link_reset) begin
@@ -684,11 +700,11 @@ module emu_model
         drop_all();
       end
       if (ack_count == link_ack_delay)
-        link_ack <= #(0.1ns) 1'b1;
+        next_ack = 1'b1;
       else
         ack_count++;
     end else begin
-      link_ack <= #(0.1ns) 1'b0;
+      next_ack = 1'b0;
       ack_count = 0;
     end
   end
@@ -710,6 +726,11 @@ module emu_model
     dev_fis_queue[port].push_back(fis);
   endfunction
 
+  // Lets a command held back by setup_delay start its first chunk.
+  function automatic void release_command(int port, int tag);
+    commands[port][tag].ready_cycle = cycle;
+  endfunction
+
   function automatic void queue_pio(int port, longint lba, int dwords);
     pio_dwords[port].push_back(dwords);
     pio_lba[port].push_back(lba);
@@ -717,6 +738,14 @@ module emu_model
 
   function automatic int commands_open(int port);
     return command_order[port].size();
+  endfunction
+
+  function automatic int completions_held(int port);
+    int count;
+    count = 0;
+    foreach (completion_queue[index])
+      count += int'(completion_queue[index].port == port);
+    return count;
   endfunction
 
   function automatic bit idle();
@@ -729,6 +758,8 @@ module emu_model
   endfunction
 
   initial begin
+    foreach (error_tags[port])
+      error_tags[port] = '0;
     drop_all();
     in_valid = 1'b0;
     in_data = '0;

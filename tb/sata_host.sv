@@ -41,6 +41,7 @@ module sata_host
   int     rx_hold_pct         = 0;       // chance per received data dword of a HOLD
   int     rx_hold_dwords      = 16;
   bit     rx_hold_forever     = 0;       // holds every device Data FIS from its first dword
+  int     rx_hold_from        = -1;      // holds every device Data FIS once this many of its dwords are in
   int     tx_hold_pct         = 0;       // chance per sent data dword of a HOLD in our own frame
   int     tx_hold_dwords      = 8;
   bit     host_priority       = 1;       // keeps X_RDY when both sides want to send
@@ -86,6 +87,9 @@ module sata_host
   int          read_dwords_checked;
   int          write_dwords_sent;
   host_frame   fis_log [$];              // received FIS that no command waits for
+  logic [31:0] sdb_tags [$];             // SActive field of every Set Device Bits FIS
+  bit          sdb_errors [$];           // and its error status
+  realtime     read_end_time [32];       // last Data FIS of each read tag received
 
   // CYCLE COUNT
   // Sampling and driving happen on the falling edge, so a pair driven in cycle k is captured
@@ -151,6 +155,7 @@ module sata_host
   int          state_timer;
   int          check_left;
   bit          rx_crc_good;
+  bit          rx_rejected;     // the frame is answered R_ERR by injection, decided at its EOF
   bit          hold_seen;
   int          skid_left;
   int          own_hold_left;
@@ -523,6 +528,9 @@ module sata_host
     lstate = L_RX_CHECK;
     check_left = check_dwords;
     rx_crc_good = 0;
+    rx_rejected = inject_r_err > 0;
+    if (rx_rejected)
+      inject_r_err--;
     if (rx_frame.size() < 2) begin
       host_fail($sformatf("device frame of %0d dwords", rx_frame.size()));
       return;
@@ -535,6 +543,9 @@ module sata_host
       return;
     end
     frames_received++;
+    if (trace)
+      $display("%0t sata_host port %0d: device FIS of %0d dwords: 0x%08h 0x%08h ... 0x%08h 0x%08h", $time, PORT, fis.size(),
+               fis[0], fis.size() > 1 ? fis[1] : 32'h0, fis.size() > 5 ? fis[4] : 32'h0, fis.size() > 5 ? fis[5] : 32'h0);
 
     if (fis[0][7:0] == 8'h46) begin
       payload = fis.size() - 1;
@@ -547,7 +558,7 @@ module sata_host
       end
     end
 
-    if (inject_r_err > 0)
+    if (rx_rejected)
       return;
     receive_fis(fis);
   endfunction
@@ -799,6 +810,8 @@ module sata_host
       L_RX_DATA: begin
         if (rx_hold_forever && rx_frame.size() > 0 && rx_frame[0][7:0] == 8'h46)
           return send_prim(P_HOLD);
+        if (rx_hold_from >= 0 && rx_frame.size() >= rx_hold_from && rx_frame[0][7:0] == 8'h46)
+          return send_prim(P_HOLD);
         if (rx_hold_left > 0) begin
           rx_hold_left--;
           return send_prim(P_HOLD);
@@ -815,9 +828,7 @@ module sata_host
         end
         lstate = L_RX_END;
         state_timer = 0;
-        if (!rx_crc_good || inject_r_err > 0) begin
-          if (inject_r_err > 0)
-            inject_r_err--;
+        if (!rx_crc_good || rx_rejected) begin
           r_err_sent++;
           rx_crc_good = 0;
           return send_prim(P_R_ERR);
@@ -842,6 +853,9 @@ module sata_host
 
   function automatic void tx_frame_start();
     logic [31:0] crc;
+    if (trace)
+      $display("%0t sata_host port %0d: host FIS of %0d dwords: 0x%08h 0x%08h", $time, PORT, tx_frame.fis.size(),
+               tx_frame.fis[0], tx_frame.fis.size() > 3 ? tx_frame.fis[3] : 32'h0);
     crc = frame_crc(tx_frame.fis);
     if (tx_frame.bad_crc)
       crc = ~crc;
@@ -1172,6 +1186,7 @@ module sata_host
     dma_position += bytes;
     dma_left -= bytes;
     tag_done_bytes[dma_tag] += bytes;
+    read_end_time[dma_tag] = $realtime;
     if (dma_left <= 0)
       dma_active = 0;
   endfunction
@@ -1191,6 +1206,8 @@ module sata_host
       host_fail($sformatf("Set Device Bits FIS with status 0x%02h and error 0x%02h", status, error));
     if (fis[1] == 0)
       host_fail("Set Device Bits FIS without a tag");
+    sdb_tags.push_back(fis[1]);
+    sdb_errors.push_back(status[0]);
     for (int tag = 0; tag < 32; tag++) begin
       if (!fis[1][tag])
         continue;
@@ -1273,15 +1290,20 @@ module sata_host
     end
   endfunction
 
-  // Drops every command, as a core or emulator reset does. Frames that are under way end
-  // with R_ERR or an escape, which is not an error once the commands are dropped. The bench
-  // calls this just before the reset, so a FIS of a dropped tag that the device finishes
-  // before the reset reaches its link is ignored for abort_grace cycles.
+  // Drops every command, as a core or emulator reset does, and every write Data FIS that has not
+  // started. Frames that are under way end with R_ERR or an escape, which is not an error once
+  // the commands are dropped. A FIS of a dropped tag that the device finished before the reset
+  // reached its link is ignored for abort_grace cycles.
   function automatic void abort_commands(bit clear_features = 1);
     abort_tags = outstanding_tags;
     abort_dma_tag = dma_active ? dma_tag : -1;
     abort_cycle = cycle;
     transport_abort(clear_features);
+    for (int index = tx_queue.size() - 1; index >= 0; index--)
+      if (tx_queue[index].write_data) begin
+        finish_frame(tx_queue[index], FRAME_ABORTED);
+        tx_queue.delete(index);
+      end
   endfunction
 
   function automatic bit abort_leftover(int tag, string what);
@@ -1297,6 +1319,19 @@ module sata_host
     link_down();
     oob_state = OOB_AWAIT_COMINIT;
     oob_timer = 0;
+  endfunction
+
+  // Whether an outstanding write still has data to send.
+  function automatic bit write_left();
+    for (int tag = 0; tag < 32; tag++)
+      if (tag_busy[tag] && tag_write[tag] && tag_done_bytes[tag] < tag_bytes[tag])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string state_text();
+    return $sformatf("%s, %0d frames queued, command lock %0d, D2H wait %0d", lstate.name(), tx_queue.size(),
+                     command_lock, d2h_wait);
   endfunction
 
   function automatic void clear_completed();

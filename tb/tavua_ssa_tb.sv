@@ -163,6 +163,7 @@ module tavua_ssa_tb;
 
   // PASS-THROUGH
   // pass_in is random in every cycle, and pass_out must equal it two edges later, through resets too.
+  // Like every input of the block, it changes on the falling edge of its clock.
   logic [287:0] pass_sampled_1;
   logic [287:0] pass_sampled_2;
   int           pass_edges = 0;
@@ -186,10 +187,12 @@ module tavua_ssa_tb;
     end
     pass_sampled_2 <= pass_sampled_1;
     pass_sampled_1 <= pass_in;
-    pass_in <= #(0.1ns) random_beat();
     if (pass_edges < 2)
       pass_edges <= pass_edges + 1;
   end
+
+  always @(negedge core_clk)
+    pass_in <= random_beat();
 
   // OUTPUT CHECKS
   always @(posedge core_clk)
@@ -227,6 +230,16 @@ module tavua_ssa_tb;
 
   always @(posedge core_clk)
     core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
+
+  // The emu reset is released through a two-flop synchronizer, so the emulator side stays in reset
+  // for two emu_clk edges after emu_rst_n rises, and emu_out_link_reset is still high after them.
+  int emu_release_edges = 3;
+
+  always @(posedge emu_clk) begin
+    emu_release_edges <= !emu_rst_n ? 0 : (emu_release_edges < 3 ? emu_release_edges + 1 : 3);
+    if (emu_up && emu_rst_n && emu_release_edges < 3 && emu_out_link_reset !== 1'b1)
+      bench_fail($sformatf("emu_out_link_reset low %0d emu_clk edges after emu_rst_n rose", emu_release_edges));
+  end
 
   // PRIMITIVE MONITOR
   // Counts CONT sent by each port, found as the pair 0xAA7C with K in byte 0 followed by 0x9999.
@@ -314,10 +327,23 @@ module tavua_ssa_tb;
   end
 
   // State of every port, printed when the watchdog fires.
+  function automatic string host_state_text(int port);
+    case (port)
+      0: return g_host[0].u_host.state_text();
+      1: return g_host[1].u_host.state_text();
+      2: return g_host[2].u_host.state_text();
+      3: return g_host[3].u_host.state_text();
+      4: return g_host[4].u_host.state_text();
+      5: return g_host[5].u_host.state_text();
+      6: return g_host[6].u_host.state_text();
+      default: return g_host[7].u_host.state_text();
+    endcase
+  endfunction
+
   function automatic void dump_state();
     for (int port = 0; port < PORTS; port++)
-      $display("port %0d: host link %0d tags 0x%08h agent %s | emulator commands %0d chunk %0d (tag %0d, %0d beats left, %0d taken of %0d) credits %0d/%0d/%0d aborting %0d",
-               port, host_link_up(port), host_outstanding_tags(port), agent_op[port].name(),
+      $display("port %0d: host link %0d tags 0x%08h agent %s (%s) | emulator commands %0d chunk %0d (tag %0d, %0d beats left, %0d taken of %0d) credits %0d/%0d/%0d aborting %0d",
+               port, host_link_up(port), host_outstanding_tags(port), agent_op[port].name(), host_state_text(port),
                u_emu.command_order[port].size(), u_emu.chunk[port].active, u_emu.chunk[port].tag,
                u_emu.chunk[port].beats_left, u_emu.chunk[port].taken, u_emu.chunk[port].dwords,
                u_emu.beat_credit[port], u_emu.fis_credit[port], u_emu.chunk_credit[port], u_emu.aborting[port]);
@@ -448,7 +474,7 @@ module tavua_ssa_tb;
 
   // PORT AGENTS
   // Each port runs one operation at a time on its own host, started with agent_start.
-  typedef enum int {OP_IDLE, OP_TRAFFIC, OP_FEATURES, OP_COMRESET, OP_WAIT_UP, OP_WAIT_IDLE, OP_ABORT} op_t;
+  typedef enum int {OP_IDLE, OP_TRAFFIC, OP_FEATURES, OP_COMRESET, OP_WAIT_UP, OP_WAIT_IDLE, OP_ABORT, OP_COMPLETIONS} op_t;
 
   op_t    agent_op [PORTS];
   bit     agent_issuing [PORTS];
@@ -460,10 +486,18 @@ module tavua_ssa_tb;
   int     traffic_max_sectors [PORTS];
   longint traffic_lba [PORTS];
   int     issued [PORTS];             // queued commands accepted by the device
+  int     issued_base [PORTS];
+  int     completed_base [PORTS];
+  int     failed_base [PORTS];
   int     traffic_next_tag [PORTS];
   bit     want_aa [PORTS];
   bit     want_nzo [PORTS];
   longint wait_idle_cycles = 400000;
+
+  // completion rounds
+  bit     round_error;                // the second command of each round fails
+  int     round_held;                 // ports whose held read is under way
+  bit     round_release;
 
   initial
     for (int port = 0; port < PORTS; port++) begin
@@ -525,16 +559,79 @@ module tavua_ssa_tb;
         g_host[p].u_host.wait_idle(int'(wait_idle_cycles));
     endtask
 
+    // Two writes and a read complete while the port's transmitter sits in a fourth command's read
+    // Data FIS that the host holds, so one Set Device Bits FIS must carry all three, with the
+    // error status if the read failed. The host holds that Data FIS once more 16 dwords before
+    // its end, until the fourth command's own completion has arrived.
+    task automatic completion_round();
+      int          tags [4];
+      int          sdb_first;
+      int          completes;
+      bit          accepted;
+      logic [31:0] together;
+      longint      lba;
+      for (int index = 0; index < 4; index++)
+        tags[index] = (traffic_next_tag[p] + index) % TAGS;
+      traffic_next_tag[p] = (tags[3] + 1) % TAGS;
+      together = (32'h1 << tags[0]) | (32'h1 << tags[1]) | (32'h1 << tags[2]);
+      lba = traffic_lba[p];
+      traffic_lba[p] += 64;
+      u_emu.error_tags[p] = round_error ? 32'h1 << tags[1] : 32'h0;
+      g_host[p].u_host.clear_completed();
+      sdb_first = g_host[p].u_host.sdb_tags.size();
+      for (int index = 0; index < 3; index++) begin
+        g_host[p].u_host.ncq_issue(index != 1, tags[index], lba + 8 * index, 512, accepted);
+        issued[p] += int'(accepted);
+      end
+      while (u_emu.completions_held(p) < 3 || g_host[p].u_host.dma_active)
+        @(negedge phy_clk);
+
+      g_host[p].u_host.rx_hold_forever = 1;
+      g_host[p].u_host.ncq_issue(0, tags[3], lba + 24, 512, accepted);
+      issued[p] += int'(accepted);
+      while (!(g_host[p].u_host.lstate == g_host[p].u_host.L_RX_DATA && g_host[p].u_host.rx_frame.size() > 0))
+        @(negedge phy_clk);
+      round_held++;
+      while (!round_release)
+        @(negedge phy_clk);
+      completes = u_emu.completes_sent[p];
+      g_host[p].u_host.rx_hold_from = SECTOR_DWORDS - 16;
+      g_host[p].u_host.rx_hold_forever = 0;
+      for (int cycle = 0; cycle < 2000 && u_emu.completes_sent[p] == completes; cycle++)
+        @(negedge phy_clk);
+      repeat (20) @(negedge emu_clk);
+      g_host[p].u_host.rx_hold_from = -1;
+      g_host[p].u_host.wait_idle(int'(wait_idle_cycles));
+      u_emu.error_tags[p] = 32'h0;
+
+      if (g_host[p].u_host.sdb_tags.size() != sdb_first + 2)
+        bench_fail($sformatf("port %0d: %0d Set Device Bits FIS for four commands, expected 2", p,
+                             g_host[p].u_host.sdb_tags.size() - sdb_first));
+      else if (g_host[p].u_host.sdb_tags[sdb_first] != together || g_host[p].u_host.sdb_errors[sdb_first] != round_error)
+        bench_fail($sformatf("port %0d: Set Device Bits FIS with tags 0x%08h and error %0d, expected 0x%08h and %0d", p,
+                             g_host[p].u_host.sdb_tags[sdb_first], g_host[p].u_host.sdb_errors[sdb_first],
+                             together, round_error));
+      else if (g_host[p].u_host.sdb_errors[sdb_first + 1])
+        bench_fail($sformatf("port %0d: tag %0d completed with the error status", p, tags[3]));
+      if (u_emu.complete_time[p][tags[3]] >= g_host[p].u_host.read_end_time[tags[3]])
+        bench_fail($sformatf("port %0d: COMPLETE of tag %0d only after the host had all its data", p, tags[3]));
+      // The host counts every tag of an error Set Device Bits FIS as failed.
+      if (round_error)
+        failed_base[p] += 3;
+    endtask
+
     initial
       forever begin
         bit ok;
-        wait (agent_op[p] != OP_IDLE);
+        while (agent_op[p] == OP_IDLE)
+          @(negedge apb_clk);
         case (agent_op[p])
           OP_TRAFFIC:   traffic();
           OP_WAIT_UP:   g_host[p].u_host.wait_link_up();
           OP_WAIT_IDLE: g_host[p].u_host.wait_idle(int'(wait_idle_cycles));
           OP_COMRESET:  g_host[p].u_host.comreset(1);
           OP_ABORT:     g_host[p].u_host.abort_commands(1);
+          OP_COMPLETIONS: completion_round();
           OP_FEATURES: begin
             g_host[p].u_host.set_feature(FEATURE_AA, want_aa[p], ok);
             if (ok)
@@ -549,15 +646,17 @@ module tavua_ssa_tb;
       end
   end
 
+  // Agents and their callers poll on the slowest clock, which costs the simulator far less than
+  // a wait on the agent state.
   task automatic agent_start(int port, op_t op);
-    wait (agent_op[port] == OP_IDLE);
+    while (agent_op[port] != OP_IDLE)
+      @(negedge apb_clk);
     agent_op[port] = op;
-    #(0);
   endtask
 
   task automatic agent_wait(int port);
-    #(0);
-    wait (agent_op[port] == OP_IDLE);
+    while (agent_op[port] != OP_IDLE)
+      @(negedge apb_clk);
   endtask
 
   task automatic all_agents(op_t op, logic [7:0] ports = 8'hFF);
@@ -650,10 +749,6 @@ module tavua_ssa_tb;
     mark_traffic();
   endtask
 
-  int issued_base [PORTS];
-  int completed_base [PORTS];
-  int failed_base [PORTS];
-
   function automatic void mark_traffic();
     for (int port = 0; port < PORTS; port++) begin
       issued_base[port] = issued[port];
@@ -666,7 +761,8 @@ module tavua_ssa_tb;
     for (int port = 0; port < PORTS; port++)
       traffic_stop[port] = 1;
     for (int port = 0; port < PORTS; port++)
-      wait (!agent_issuing[port]);
+      while (agent_issuing[port])
+        @(negedge phy_clk);
   endtask
 
   function automatic real line_rate(int port);
@@ -917,7 +1013,8 @@ module tavua_ssa_tb;
     step("device frame answered R_ERR is counted and not sent again");
     g_host[2].u_host.inject_r_err = 1;
     u_emu.queue_dev_fis(2, plain_fis(2, 8'h77));
-    wait (g_host[2].u_host.r_err_sent == 1);
+    while (g_host[2].u_host.r_err_sent != 1)
+      @(negedge phy_clk);
     model.device_frame_rejected(2);
     fis = plain_fis(3, 8'h88);
     u_emu.queue_dev_fis(2, fis);
@@ -984,7 +1081,8 @@ module tavua_ssa_tb;
   endtask
 
   // LONG FRAMES
-  // 8 KB Data FIS both ways paced with HOLD, then a 512-dword write that must wait for an empty region.
+  // 8 KB Data FIS both ways paced with HOLD, a 512-dword write that must wait for an empty region,
+  // and the receive credit checked at the HOLD threshold.
   int hold_sent [PORTS];
   logic first_half_aa7c_hold [PORTS];
 
@@ -1001,6 +1099,8 @@ module tavua_ssa_tb;
     bit accepted;
     int holds;
     int beats;
+    int seen;
+    int sent;
 
     u_emu.chunk_min_dwords = CHUNK_MAX_DWORDS;
     u_emu.chunk_max_dwords = CHUNK_MAX_DWORDS;
@@ -1026,7 +1126,8 @@ module tavua_ssa_tb;
     beats = u_emu.read_beats_sent[5];
     g_host[5].u_host.ncq_issue(0, 2, traffic_lba[5] + 16, 8192, accepted);
     issued[5]++;
-    wait (u_emu.read_beats_sent[5] >= beats + REGION_BEATS + 32);
+    while (u_emu.read_beats_sent[5] < beats + REGION_BEATS + 32)
+      @(posedge emu_clk);
     u_emu.in_stall = 1;
     repeat (1200) @(posedge emu_clk);
     u_emu.in_stall = 0;
@@ -1042,7 +1143,51 @@ module tavua_ssa_tb;
     u_emu.out_ready_pct = 100;
     if (u_emu.write_dwords_good[6] != 512)
       bench_fail($sformatf("port 6: emulator took %0d write dwords of 512", u_emu.write_dwords_good[6]));
-    check_traffic_done(8'h60);
+
+    // Port 3 returns 32 beats and takes a COMRESET, which restarts its credit at the full region.
+    // Its next write comes in Data FIS of 41, 41, 41 and 5 dwords, which take 35 whole beats.
+    step("receive credit after a COMRESET and after Data FIS of odd lengths");
+    g_host[3].u_host.ncq_write(10, traffic_lba[3], 512);
+    agent_start(3, OP_COMRESET);
+    agent_wait(3);
+    model.comreset(3);
+    agent_start(3, OP_FEATURES);
+    agent_wait(3);
+    g_host[3].u_host.max_data_fis_bytes = 164;
+    g_host[3].u_host.ncq_write(11, traffic_lba[3] + 8, 512);
+    g_host[3].u_host.max_data_fis_bytes = 8192;
+    issued[3] += 2;
+
+    // Port 2's frame fills the emulator queue while the emulator takes nothing, so no beat of port 3
+    // leaves its region. Port 3's chunk of the region less 32 dwords must still meet no HOLD.
+    step("a frame of the region less 32 dwords behind a stopped emulator");
+    u_emu.chunk_min_dwords = REGION_DWORDS - 32;
+    u_emu.chunk_max_dwords = REGION_DWORDS - 32;
+    u_emu.setup_delay = 1000000;
+    seen = u_emu.commands_seen[2] + u_emu.commands_seen[3];
+    g_host[3].u_host.ncq_issue(1, 12, traffic_lba[3] + 16, 4 * REGION_DWORDS, accepted);
+    g_host[2].u_host.ncq_issue(1, 10, traffic_lba[2], 512, accepted);
+    issued[2]++;
+    issued[3]++;
+    while (u_emu.commands_seen[2] + u_emu.commands_seen[3] < seen + 2)
+      @(posedge emu_clk);
+    u_emu.setup_delay = 0;
+    u_emu.out_stall = 1;
+    sent = g_host[2].u_host.write_dwords_sent;
+    u_emu.release_command(2, 10);
+    while (g_host[2].u_host.write_dwords_sent < sent + SECTOR_DWORDS)
+      @(posedge phy_clk);
+    holds = hold_sent[3];
+    sent = g_host[3].u_host.write_dwords_sent;
+    u_emu.release_command(3, 12);
+    while (g_host[3].u_host.write_dwords_sent < sent + REGION_DWORDS - 32 && hold_sent[3] == holds)
+      @(posedge phy_clk);
+    if (hold_sent[3] != holds)
+      bench_fail($sformatf("port 3: HOLD in a Data FIS of %0d dwords", REGION_DWORDS - 32));
+    u_emu.out_stall = 0;
+    g_host[2].u_host.wait_idle(100000);
+    g_host[3].u_host.wait_idle(100000);
+    check_traffic_done(8'h6C);
   endtask
 
   // MANY COMMANDS
@@ -1084,40 +1229,46 @@ module tavua_ssa_tb;
   endtask
 
   // SEQUENCER EVENTS
-  // Completions held and released together, back to back and three emulator cycles apart,
-  // and chunk ends followed at once by the next chunk or the completion of the same tag.
+  // Three completions per port, 24 in all, are held and released together, back to back and then
+  // three emulator cycles apart, while every port's transmitter is busy. The second time one of
+  // each port's three fails. Then chunks end and are followed at once by the next chunk or the
+  // completion of the same tag.
   task automatic test_seq_events();
     int gaps [2] = '{0, 3};
     bring_up();
     mark_traffic();
-    u_emu.chunk_min_dwords = 128;
-    u_emu.chunk_max_dwords = 128;
     u_emu.complete_delay = 0;
 
+    // completions aggregated behind a held read, all good and then with one error
+    step("completions aggregated behind a held read, all good and then with one error");
+    u_emu.chunk_min_dwords = CHUNK_MAX_DWORDS;
+    u_emu.chunk_max_dwords = CHUNK_MAX_DWORDS;
     foreach (gaps[round]) begin
+      round_error = round == 1;
+      round_held = 0;
+      round_release = 0;
       u_emu.complete_batch = 1;
       u_emu.complete_gap = gaps[round];
-      for (int port = 3; port <= 4; port++) begin
-        traffic_commands[port] = 8;
-        traffic_min_sectors[port] = 1;
-        traffic_max_sectors[port] = 1;
-        traffic_write_pct[port] = 50;
-        traffic_depth[port] = 8;
-        traffic_stop[port] = 0;
-        agent_start(port, OP_TRAFFIC);
-      end
-      wait (u_emu.completion_queue.size() == 16);
-      repeat (20) @(posedge emu_clk);
+      for (int port = 0; port < PORTS; port++)
+        agent_start(port, OP_COMPLETIONS);
+      while (round_held < PORTS)
+        @(posedge emu_clk);
       u_emu.release_completions();
-      agent_wait(3);
-      agent_wait(4);
-      check_traffic_done(8'h18);
+      while (u_emu.completion_queue.size() != 0)
+        @(posedge emu_clk);
+      repeat (20) @(posedge emu_clk);
+      round_release = 1;
+      for (int port = 0; port < PORTS; port++)
+        agent_wait(port);
+      check_traffic_done();
     end
 
     // completions as they come, chunks of the same tag back to back
     step("completions as they come, chunks of the same tag back to back");
+    u_emu.chunk_min_dwords = 128;
+    u_emu.chunk_max_dwords = 128;
     u_emu.complete_gap = 0;
-    run_traffic(8'hFF, 2, 1, 2, 50, 8);
+    run_traffic(8'hFF, 1, 2, 2, 50, 8);
     check_traffic_done();
   endtask
 
@@ -1213,52 +1364,97 @@ module tavua_ssa_tb;
   end
 
   // While the phy domain is in reset the transmitter sends neither K characters nor OOB requests.
+  // The domain stays in reset for two phy_clk edges after phy_rst_n rises, through its synchronizer.
   int phy_reset_edges = 0;
+  int phy_release_edges = 3;
 
   always @(posedge phy_clk) begin
     phy_reset_edges <= phy_rst_n ? 0 : phy_reset_edges + 1;
-    if (phy_up && phy_reset_edges >= 2 && (phy_tx_isk !== 16'h0 || phy_tx_oob !== 16'h0 || phy_tx_data !== 128'h0))
+    phy_release_edges <= !phy_rst_n ? 0 : (phy_release_edges < 3 ? phy_release_edges + 1 : 3);
+    if (phy_up && (phy_reset_edges >= 2 || (phy_rst_n && phy_release_edges < 3)) &&
+        (phy_tx_isk !== 16'h0 || phy_tx_oob !== 16'h0 || phy_tx_data !== 128'h0))
       bench_fail("PHY transmit outputs active during phy reset");
   end
 
-  // A reset lands while a host write frame is on the wire and no other write has been set up
-  // without its frame, since the host cannot tell that such a command died in the device.
-`define HOST_WRITE_STATE(port) \
-  g_host[port].u_host.dma_active && g_host[port].u_host.dma_write, \
-  g_host[port].u_host.write_busy && g_host[port].u_host.lstate == g_host[port].u_host.L_TX_DATA
+  // A reset lands while a host write frame is on the wire. The hosts drop their other writes with
+  // their commands.
+`define HOST_WRITE_LEFT(port) (g_host[port].u_host.write_left())
+
+`define HOST_SENDING_WRITE(port) (g_host[port].u_host.write_busy && g_host[port].u_host.lstate == g_host[port].u_host.L_TX_DATA)
 
   task automatic wait_reset_moment();
-    bit set_up [PORTS];
-    bit sending [PORTS];
-    bit waiting;
-    bit any_sending;
-    u_emu.in_stall = 1;
     for (int cycle = 0; cycle < 20000; cycle++) begin
       @(negedge phy_clk);
-      {set_up[0], sending[0]} = {`HOST_WRITE_STATE(0)};
-      {set_up[1], sending[1]} = {`HOST_WRITE_STATE(1)};
-      {set_up[2], sending[2]} = {`HOST_WRITE_STATE(2)};
-      {set_up[3], sending[3]} = {`HOST_WRITE_STATE(3)};
-      {set_up[4], sending[4]} = {`HOST_WRITE_STATE(4)};
-      {set_up[5], sending[5]} = {`HOST_WRITE_STATE(5)};
-      {set_up[6], sending[6]} = {`HOST_WRITE_STATE(6)};
-      {set_up[7], sending[7]} = {`HOST_WRITE_STATE(7)};
-      waiting = 0;
-      any_sending = 0;
-      for (int port = 0; port < PORTS; port++) begin
-        waiting |= set_up[port] && !sending[port];
-        any_sending |= sending[port];
-      end
-      if (any_sending && !waiting) begin
-        u_emu.in_stall = 0;
+      if (`HOST_SENDING_WRITE(0) || `HOST_SENDING_WRITE(1) || `HOST_SENDING_WRITE(2) || `HOST_SENDING_WRITE(3) ||
+          `HOST_SENDING_WRITE(4) || `HOST_SENDING_WRITE(5) || `HOST_SENDING_WRITE(6) || `HOST_SENDING_WRITE(7))
         return;
-      end
     end
-    u_emu.in_stall = 0;
+    dump_state();
     bench_fail("no moment with a host write frame on the wire");
   endtask
 
+  // A host write frame of a dropped command that was on the wire at the reset still reaches the
+  // emulator, which drops it by its tag. The next commands start only after it has gone, because
+  // they may take the same tag.
+`define HOST_QUIET(port) (g_host[port].u_host.tx_frame == null && g_host[port].u_host.tx_queue.size() == 0)
+
+  task automatic wait_hosts_quiet();
+    while (!(`HOST_QUIET(0) && `HOST_QUIET(1) && `HOST_QUIET(2) && `HOST_QUIET(3) &&
+             `HOST_QUIET(4) && `HOST_QUIET(5) && `HOST_QUIET(6) && `HOST_QUIET(7)))
+      @(negedge phy_clk);
+    repeat (200) @(posedge emu_clk);
+  endtask
+
+  // A host write frame staged before an emulator link reset is dropped by the block, and its payload
+  // must not count toward the next write chunk of its port, or the host is sent a DMA Activate it never
+  // asked for.
+  task automatic test_stale_frame();
+    int seen [PORTS];
+    step("every port stages a write frame behind a stalled emulator");
+    bring_up();
+    mark_traffic();
+    for (int port = 0; port < PORTS; port++)
+      seen[port] = u_emu.commands_seen[port];
+    u_emu.setup_delay = 200;
+    for (int port = 0; port < PORTS; port++) begin
+      traffic_commands[port] = 1;
+      traffic_min_sectors[port] = 1;
+      traffic_max_sectors[port] = 1;
+      traffic_write_pct[port] = 100;
+      traffic_depth[port] = 4;
+      traffic_stop[port] = 0;
+      agent_start(port, OP_TRAFFIC);
+    end
+    for (int port = 0; port < PORTS; port++)
+      while (u_emu.commands_seen[port] == seen[port])
+        @(posedge emu_clk);
+    u_emu.out_stall = 1;
+    u_emu.setup_delay = 0;
+    for (int port = 0; port < PORTS; port++)
+      while (host_write_dwords_sent(port) < 128)
+        @(posedge phy_clk);
+    repeat (100) @(posedge emu_clk);
+    for (int port = 0; port < PORTS; port++)
+      traffic_stop[port] = 1;
+    step("emu reset with every port's frame staged");
+    pulse_reset("emu", 4);
+    while (emu_out_link_reset !== 1'b1)
+      @(posedge emu_clk);
+    #(100ns);
+    `ALL_HOSTS_ABORT(0)
+    for (int port = 0; port < PORTS; port++)
+      agent_wait(port);
+    u_emu.out_stall = 0;
+    while (emu_out_link_reset !== 1'b0)
+      @(posedge emu_clk);
+    step("new write on every port");
+    mark_traffic();
+    run_traffic(8'hFF, 1, 2, 2, 100, 4);
+    check_traffic_done();
+  endtask
+
   task automatic test_reset(string domain);
+    bit            accepted;
     int            aborts_before [PORTS];
     int            link_ups_before [PORTS];
     int            link_resets_before;
@@ -1278,11 +1474,15 @@ module tavua_ssa_tb;
       agent_start(port, OP_TRAFFIC);
     end
 
-    // mid-traffic, with no completion on its way so that every open command dies
+    // mid-traffic, with no completion on its way so that every open command dies. Where the
+    // traffic has no write left, port 0 adds one.
     step("mid-traffic, with no completion on its way so that every open command dies");
     repeat (500) @(posedge emu_clk);
     u_emu.complete_batch = 1;
     stop_traffic();
+    if (!(`HOST_WRITE_LEFT(0) || `HOST_WRITE_LEFT(1) || `HOST_WRITE_LEFT(2) || `HOST_WRITE_LEFT(3) ||
+          `HOST_WRITE_LEFT(4) || `HOST_WRITE_LEFT(5) || `HOST_WRITE_LEFT(6) || `HOST_WRITE_LEFT(7)))
+      g_host[0].u_host.ncq_issue(1, traffic_next_tag[0], traffic_lba[0], 2048, accepted);
     wait_reset_moment();
     for (int port = 0; port < PORTS; port++) begin
       aborts_before[port] = u_emu.aborts_seen[port];
@@ -1300,17 +1500,12 @@ module tavua_ssa_tb;
         `ALL_HOSTS(comreset_request, 1)
         model.reset_phy();
       end
-      // The hosts drop their commands a little after the block does, because a frame already
-      // on the wire may still arrive.
+      // The hosts drop their commands as the reset starts, so that their write frame on the wire
+      // may end with R_ERR. A FIS of a dropped tag that was already on its way is ignored.
       "core": begin
+        `ALL_HOSTS_ABORT(1)
         pulse_reset("core", 40);
         model.reset_core();
-        fork
-          begin
-            #(100ns);
-            `ALL_HOSTS_ABORT(1)
-          end
-        join_none
         g_host[0].u_host.send_fis(fis, result);
         expect_result(result, FRAME_R_OK, "host frame at the end of the core reset");
       end
@@ -1319,7 +1514,8 @@ module tavua_ssa_tb;
         u_emu.after_link_reset_fis = plain_fis(2, 8'hE0);
         pulse_reset("emu", 10);
         model.reset_emu();
-        wait (emu_out_link_reset === 1'b1);
+        while (emu_out_link_reset !== 1'b1)
+          @(posedge emu_clk);
         #(100ns);
         `ALL_HOSTS_ABORT(0)
       end
@@ -1327,6 +1523,8 @@ module tavua_ssa_tb;
     for (int port = 0; port < PORTS; port++)
       agent_wait(port);
     u_emu.complete_batch = 0;
+    if (domain != "phy")
+      wait_hosts_quiet();
 
     if (domain == "phy") begin
       for (int port = 0; port < PORTS; port++)
@@ -1365,6 +1563,9 @@ module tavua_ssa_tb;
   task automatic test_abort_cases();
     bit      accepted;
     int      acks;
+    int      aborts;
+    int      seen;
+    int      chunks;
     dwords_t fis;
 
     bring_up();
@@ -1389,7 +1590,8 @@ module tavua_ssa_tb;
     u_emu.abort_ack_delay = 20;
     check_status();
 
-    // features off: one DMA Setup per command and a DMA Activate per Data FIS
+    // features off: one DMA Setup per command and a DMA Activate per Data FIS, with the write in
+    // four Data FIS over two chunks
     step("features off: one DMA Setup per command and a DMA Activate per Data FIS");
     want_aa[3] = 0;
     want_nzo[3] = 0;
@@ -1397,12 +1599,44 @@ module tavua_ssa_tb;
     agent_wait(3);
     u_emu.chunk_min_dwords = 128;
     u_emu.chunk_max_dwords = 256;
-    g_host[3].u_host.ncq_write(7, traffic_lba[3], 8704);
-    g_host[3].u_host.ncq_read(8, traffic_lba[3], 2048);
-    if (u_emu.write_dwords_good[3] != 2176)
-      bench_fail($sformatf("port 3: emulator took %0d write dwords of 2176", u_emu.write_dwords_good[3]));
+    u_emu.plain_write_chunk_dwords = 256;
+    g_host[3].u_host.max_data_fis_bytes = 512;
+    chunks = u_emu.chunks_started[3];
+    g_host[3].u_host.ncq_write(7, traffic_lba[3], 2048);
+    g_host[3].u_host.ncq_read(8, traffic_lba[3], 1024);
+    g_host[3].u_host.max_data_fis_bytes = 8192;
+    u_emu.plain_write_chunk_dwords = CHUNK_MAX_DWORDS;
+    if (u_emu.write_frames_good[3] != 4 || u_emu.write_dwords_good[3] != 512)
+      bench_fail($sformatf("port 3: emulator took %0d write dwords in %0d frames, expected 512 in 4",
+                           u_emu.write_dwords_good[3], u_emu.write_frames_good[3]));
+    if (u_emu.chunks_started[3] < chunks + 3)
+      bench_fail($sformatf("port 3: %0d chunks, the write alone has 2", u_emu.chunks_started[3] - chunks));
     issued[3] += 2;
     check_status();
+
+    // software reset with a read outstanding: the port is aborted as for COMRESET and keeps its
+    // feature enables
+    step("software reset with a read outstanding");
+    u_emu.setup_delay = 1000000;
+    aborts = u_emu.aborts_seen[1];
+    acks = u_emu.abort_acks_sent[1];
+    seen = u_emu.commands_seen[1];
+    g_host[1].u_host.ncq_issue(0, 9, traffic_lba[1], 1024, accepted);
+    while (u_emu.commands_seen[1] == seen)
+      @(posedge emu_clk);
+    u_emu.setup_delay = 0;
+    g_host[1].u_host.software_reset(1);
+    model.software_reset(1);
+    if (u_emu.aborts_seen[1] != aborts + 1 || u_emu.abort_acks_sent[1] != acks + 1)
+      bench_fail($sformatf("port 1: %0d PORT_ABORT and %0d ABORT_ACK for a software reset",
+                           u_emu.aborts_seen[1] - aborts, u_emu.abort_acks_sent[1] - acks));
+    g_host[1].u_host.ncq_read(9, traffic_lba[1] + 8, 1024);
+    issued[1]++;
+    check_status();
+
+    // PIO data-in: a PIO Setup FIS from the emulator, then DATA_FIS with the staged data
+    step("PIO data-in");
+    pio_read(6, traffic_lba[6] + 40, 128);
 
     // every port starts a read and a write Data FIS at the same time
     step("every port starts a read and a write Data FIS at the same time");
@@ -1448,17 +1682,33 @@ module tavua_ssa_tb;
       bench_fail("no moment with a message half sent each way");
     pulse_reset("emu", 4);
     model.reset_emu();
-    wait (emu_out_link_reset === 1'b1);
+    while (emu_out_link_reset !== 1'b1)
+      @(posedge emu_clk);
     #(100ns);
     `ALL_HOSTS_ABORT(0)
     for (int port = 0; port < PORTS; port++)
       agent_wait(port);
     u_emu.complete_batch = 0;
     u_emu.out_ready_pct = 100;
+    wait_hosts_quiet();
     wait_emu_link_up();
     mark_traffic();
     run_traffic(8'hFF, 2, 1, 1, 50, 4);
     check_traffic_done();
+  endtask
+
+  // The PIO Setup FIS comes as a DEV_FIS, and DATA_FIS sends the staged data as one Data FIS.
+  task automatic pio_read(int port, longint lba, int dwords);
+    dwords_t setup;
+    dwords_t data;
+    setup = '{{8'h00, 8'h58, 8'h60, FIS_PIO_SETUP}, 32'h0, 32'h0, 32'h5000_0001, 32'(4 * dwords)};
+    data.push_back({24'h0, FIS_DATA});
+    for (int index = 0; index < dwords; index++)
+      data.push_back(pattern_dword(lba, index));
+    u_emu.queue_dev_fis(port, setup);
+    u_emu.queue_pio(port, lba, dwords);
+    expect_device_fis(port, setup);
+    expect_device_fis(port, data);
   endtask
 
   // Issues reads and writes on every port while the emulator holds, and returns once all are accepted.
@@ -1480,8 +1730,22 @@ module tavua_ssa_tb;
   endtask
 
   // TEST SELECTION
+  // +trace_port=N prints every dword on port N's link.
+  int trace_port;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("trace_port=%d", trace_port))
+      case (trace_port)
+        0: g_host[0].u_host.trace = 1;
+        1: g_host[1].u_host.trace = 1;
+        2: g_host[2].u_host.trace = 1;
+        3: g_host[3].u_host.trace = 1;
+        4: g_host[4].u_host.trace = 1;
+        5: g_host[5].u_host.trace = 1;
+        6: g_host[6].u_host.trace = 1;
+        default: g_host[7].u_host.trace = 1;
+      endcase
     $timeformat(-9, 3, " ns", 0);
     $display("test %s, core period %0.3f ns", test_name, core_period_ns);
     configure_test();
@@ -1496,7 +1760,10 @@ module tavua_ssa_tb;
       "turnaround":    test_turnaround();
       "reset_phy":     test_reset("phy");
       "reset_core":    test_reset("core");
-      "reset_emu":     test_reset("emu");
+      "reset_emu":     begin
+        test_stale_frame();
+        test_reset("emu");
+      end
       "abort_cases":   test_abort_cases();
       "apb":           test_apb();
       default: bench_fail($sformatf("unknown test %s", test_name));
