@@ -1,7 +1,7 @@
 Tavua-SSA design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases came from a later reading of the plan and the requirements. Each row gives the failing case, its severity, the fix now in the plan or the specification (or the reason for none), and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases came from a later reading of the plan and the requirements. Rows marked V were found by the testbench after the RTL freeze. Each row gives the failing case, its severity, the fix now in the plan or the specification (or the reason for none), and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Credit fell for every accepted dword but came back only for drained payload, so each command's 5 dwords leaked and a port sat in HOLD after about 96 commands. A command FIS stuck behind a busy sequencer let the next Data FIS overflow the queue
      - major
      - Credit only for payload, rounded to beats, returned also for dropped payload; non-data FIS into an 8-dword buffer whose state gates R_RDY; ``port_rx`` never waits on the sequencer
-     - ``many_commands`` (200 or more commands on one port) and the RTL assertion that no pair queue overflows
+     - ``many_commands`` (200 or more commands on one port), ``long_frames`` (Data FIS of odd lengths, then a frame of the region less 32 dwords behind a stopped emulator, which must meet no HOLD) and the RTL assertion that no pair queue overflows
    * - R4
      - Event A granted in cycle 1 wrote back in cycle 5 while event B granted in cycle 4 read in cycle 5, on single-port macros
      - major
@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A phy reset set credit to 512 with 400 dwords still staged and cleared the link's copy of the return count, so credit read 1,112; a core reset alone gave 536 credits for a 512-dword region
      - major
      - A phy or core reset empties the port's regions and restarts both ends of every credit loop through the flush handshake; frames in progress end with SYNC escape or R_ERR; emulator credits restart with the link reset
-     - ``reset_phy``, ``reset_core``, ``reset_emu`` with an access in the first cycle after release, and the RTL credit assertions
+     - ``reset_phy``, ``reset_core``, ``reset_emu`` with an access in the first cycle after release, ``long_frames`` (credit after a COMRESET), and the RTL credit assertions
    * - R7
      - An 8 um register channel less halos left 4 um by 84 um, which two banks' scan flops, hold cells and taps filled to 66 to 85%
      - major
@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A host that never enabled auto-activate or non-zero offsets hung on an auto-activated write and broke the protocol on a second read chunk
      - major
      - Per-port enables from SET FEATURES, off after reset; while off, one zero-offset DMA Setup per command and a DMA Activate before each write Data FIS
-     - ``abort_cases`` (64 KB write and read with both features off)
+     - ``abort_cases`` (with both features off, a 2 KB write in four Data FIS over two chunks and a 1 KB read in one or two chunks)
    * - S3
      - Eight ports starting a Data FIS together all wanted bank 0, and beats were overwritten because ``port_rx`` could not wait
      - major
@@ -112,3 +112,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - major
      - A per-port FIS credit for the non-data buffer, returned when the FIS reaches the link
      - ``abort_cases`` (R_RDY withheld on one port)
+   * - V1
+     - After an emulator link reset, a host write Data FIS that had been staged before it was dropped, but its dword count reached the sequencer and was counted toward the port's next write chunk, so the host got a DMA Activate it never asked for (or the chunk closed early)
+     - major
+     - ``emu_if`` flags a frame that it closes without forwarding, and the sequencer counts only forwarded frames toward a chunk
+     - ``reset_emu`` (every port stages a write frame behind a stalled emulator, then a link reset and a new write on every port); it failed on the frozen RTL

@@ -54,6 +54,7 @@ module emu_if #(
   input  logic [7:0][11:0]  frame_dwords,
   input  logic [7:0]        frame_bad,
   output logic [7:0]        frame_ready,
+  output logic [7:0]        frame_dropped,      // with frame_ready, the frame was not forwarded
 
   input  logic [7:0][7:0]   rx_staged_beats,
   output logic              rxr_valid,
@@ -880,8 +881,10 @@ module emu_if #(
       frame_beats_read <= '0;
       discard          <= '0;
       frame_ready      <= '0;
+      frame_dropped    <= '0;
     end else begin
-      frame_ready <= '0;
+      frame_ready   <= '0;
+      frame_dropped <= '0;
       for (int p = 0; p < 8; p++) begin
         if (rxr_grant && burst_port == 3'(p))
           frame_beats_read[p] <= frame_beats_read[p] + 11'd1;
@@ -894,6 +897,7 @@ module emu_if #(
           if (frame_valid[p] && frame_beats_read[p] >= frame_beats[p] &&
               !(burst_active && burst_port == 3'(p)) && !frame_ready[p]) begin
             frame_ready[p]      <= 1'b1;
+            frame_dropped[p]    <= 1'b1;
             discard[p]          <= 1'b0;
             frame_beats_read[p] <= '0;
           end
@@ -905,6 +909,7 @@ module emu_if #(
         end else if (frame_valid[p] && !frame_ready[p] && (dropped[p] || link_clear) &&
                      !(burst_active && burst_port == 3'(p)) && rx_staged_beats[p] == '0) begin
           frame_ready[p]      <= 1'b1;
+          frame_dropped[p]    <= 1'b1;
           frame_beats_read[p] <= '0;
         end
       end

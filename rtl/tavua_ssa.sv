@@ -167,6 +167,7 @@ module tavua_ssa #(
   logic [7:0][11:0]  rx_frame_dwords;
   logic [7:0]        rx_frame_bad;
   logic [7:0]        rx_frame_ready;
+  logic [7:0]        rx_frame_dropped;
   logic [7:0]        rx_fis_valid;
   logic [7:0][3:0]   rx_fis_dwords;
   logic [7:0][255:0] rx_fis_data;
@@ -417,7 +418,7 @@ module tavua_ssa #(
     .fis_dwords          (rx_fis_dwords),
     .fis_data            (rx_fis_data),
     .fis_ready           (rx_fis_ready),
-    .frame_done          (rx_frame_valid & rx_frame_ready),
+    .frame_done          (rx_frame_valid & rx_frame_ready & ~rx_frame_dropped),
     .frame_bad           (rx_frame_bad),
     .frame_dwords        (rx_frame_dwords),
     .rx_staged_beats     (rx_staged_beats),
@@ -497,6 +498,7 @@ module tavua_ssa #(
     .frame_dwords        (rx_frame_dwords),
     .frame_bad           (rx_frame_bad),
     .frame_ready         (rx_frame_ready),
+    .frame_dropped       (rx_frame_dropped),
     .rx_staged_beats     (rx_staged_beats),
     .rxr_valid           (rxr_valid),
     .rxr_port            (rxr_port),

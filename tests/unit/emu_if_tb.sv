@@ -61,6 +61,7 @@ module emu_if_tb;
   logic [7:0][11:0]  frame_dwords = '0;
   logic [7:0]        frame_bad = '0;
   logic [7:0]        frame_ready;
+  logic [7:0]        frame_dropped;
   logic [7:0][7:0]   rx_staged_beats = '0;
   logic              rxr_valid;
   logic [2:0]        rxr_port;
@@ -117,6 +118,7 @@ module emu_if_tb;
     .frame_dwords        (frame_dwords),
     .frame_bad           (frame_bad),
     .frame_ready         (frame_ready),
+    .frame_dropped       (frame_dropped),
     .rx_staged_beats     (rx_staged_beats),
     .rxr_valid           (rxr_valid),
     .rxr_port            (rxr_port),
