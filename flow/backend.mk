@@ -151,11 +151,11 @@ check-layout-selftest: $(CLOCK_REPORT) $(BACKEND_BUILD)/final/final.v
 	@python3 -c 'import re, sys; print(re.sub(r"^(SS  core_clk .* to +)([0-9.]+)( ps, skew +)([0-9.]+)", \
 		lambda m: "%s%.1f%s%.1f" % (m[1], float(m[2]) + 60, m[3], float(m[4]) + 60), open(sys.argv[1]).read(), flags=re.M), end="")' \
 		$(CLOCK_REPORT) > build/checks/selftest/clocks_late.rpt
-	@if python3 flow/check_clocks.py build/checks/selftest/clocks_late.rpt > build/checks/selftest/clocks_late.out; \
+	@if python3 flow/check_clocks.py build/checks/selftest/clocks_late.rpt --pending /dev/null > build/checks/selftest/clocks_late.out; \
 	then echo "FAIL check-layout-selftest late: $$(cat build/checks/selftest/clocks_late.out)"; exit 1; \
 	else echo "PASS check-layout-selftest late: $$(grep '^FAIL' build/checks/selftest/clocks_late.out | head -1)"; fi
 	@sed -E '1s/ skew .*//' $(CLOCK_REPORT) > build/checks/selftest/clocks_cut.rpt
-	@if python3 flow/check_clocks.py build/checks/selftest/clocks_cut.rpt > build/checks/selftest/clocks_cut.out; \
+	@if python3 flow/check_clocks.py build/checks/selftest/clocks_cut.rpt --pending /dev/null > build/checks/selftest/clocks_cut.out; \
 	then echo "FAIL check-layout-selftest cut: $$(cat build/checks/selftest/clocks_cut.out)"; exit 1; \
 	else echo "PASS check-layout-selftest cut: $$(head -1 build/checks/selftest/clocks_cut.out)"; fi
 	@if python3 flow/threshold_share.py $(BACKEND_BUILD)/final/final.v 0.01 > build/checks/selftest/slvt.out 2>&1; \
