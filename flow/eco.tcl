@@ -194,6 +194,27 @@ set_case_analysis 0 $test_controls
 repair_design
 repair_timing -setup -few_cells
 repair_timing -hold -few_cells -hold_missed_only -hold_margin 6
+
+# SYNCHRONIZER SCAN INPUTS
+# A synchronizer's second stage takes its scan input straight from the first stage, whose output may feed
+# nothing else, so the hold repair cannot pad that input. Where it still misses hold, a first stage that
+# repair had enlarged goes back to the smallest scan flop of its threshold, whose slower clock-to-output
+# covers a few ps (pass 16 missed by 2 ps at FF behind an SDFHx4 first stage).
+set first_stages_reduced 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    set end_pin [$path_end pin]
+    if {![string match *sync_stage2*/SI [get_full_name $end_pin]]} continue
+    set net [[sta::sta_to_db_pin $end_pin] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set first [$iterm getInst]
+        set master [[$first getMaster] getName]
+        if {![regexp {^SDFHx[2-9]} $master]} continue
+        $first swapMaster [[ord::get_db] findMaster [regsub {^SDFHx[0-9]+} $master SDFHx1]]
+        incr first_stages_reduced
+    }
+}
+puts "synchronizer first stages set back to SDFHx1: $first_stages_reduced"
 detailed_placement
 check_placement
 
