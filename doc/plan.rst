@@ -150,7 +150,7 @@ Size
 
 The first synthesis, at N = 8, gave 83,572 cells and 26,203 flip-flops (13,457 um2 of cells), against the plan's estimate of about 50,000 cells and 12,700 flops. Placed, that was 105,071 instances with taps and repair buffers. Most of the difference is in wide registers that the plan's estimate did not count: the 8-dword FIS buffers in ``port_rx`` and ``fis_seq``, the inline FIS and two-beat buffers in ``port_tx``, and the two-entry prefetch of each pair FIFO queue. The crossbar holds 2,565 flops at N = 8, so the bank count moves the size by only a few percent. We set ``STAGE_BANKS`` to 6, the value of the accepted range nearest to 50,000 instances, which leaves 19 macros. The record of the first synthesis (runs/) has the figures by unit.
 
-The flop count also exceeds what 16 scan chains of 1,200 hold (19,200). The chains are stitched at up to 1,861 flops, and this stands as an open item until the wide registers above are cut (see Scan).
+The flop count also exceeds what 16 scan chains of 1,200 hold (19,200). The chains are stitched at up to 1,814 flops, and this stands as an open item until the wide registers above are cut (see Scan).
 
 Clocks and modes
 ----------------
@@ -229,7 +229,7 @@ The core is 255 x 182 um (1.4 to 1) on the first estimate, from 52% utilization 
 - cells: about 8,000 um2;
 - core: (8,000 + 16,034) / 0.52 = 46,220 um2, so 182 um high and 254 um wide.
 
-The outline is recomputed from the measured area at RTL freeze.
+The outline is recomputed from the measured area at RTL freeze (see RTL freeze below).
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,34 @@ Power: M1 rails, M2 followers, M5 and M6 straps, M5 straps across each macro's M
 Scan
 ----
 
-Full scan in 16 chains of at most 1,200 flops, each chain within one clock domain, stitched by location after global placement. The first estimate of 7,500 core, 4,300 phy, 300 emu and 600 apb flops needs seven, four, one and one chains, and the three left over go to the largest domains to shorten the chains. The design as built has about 20,400 core, 5,000 phy, 280 emu and 380 apb flops, which needs 25 chains of 1,200. With 16 chains (nine core, five phy, one emu, one apb) the core chains hold up to 1,861 flops, so the chain length is an open item. Bringing the core below 12,000 flops and the phy side below 4,800 needs the FIS buffers shared between ``port_rx``, ``fis_seq`` and ``port_tx`` and the prefetch depth cut where the reader is slow. ICGs gate every enabled register bank, with ``scan_en`` on their test-enable pin. No chain ends on a synchronizer's first stage.
+Full scan in 16 chains of at most 1,200 flops, each chain within one clock domain, stitched by location after global placement. The first estimate of 7,500 core, 4,300 phy, 300 emu and 600 apb flops needs seven, four, one and one chains, and the three left over go to the largest domains to shorten the chains. The design as built (pass 16) has 19,953 core, 5,112 phy, 274 emu and 381 apb flops, which needs 24 chains of 1,200. With 16 chains (eleven core, three phy, one emu, one apb) the core chains hold up to 1,814 flops and the phy chains 1,704, so the chain length is an open item. Bringing the core below 12,000 flops and the phy side below 4,800 needs the FIS buffers shared between ``port_rx``, ``fis_seq`` and ``port_tx`` and the prefetch depth cut where the reader is slow. ICGs gate every enabled register bank, with ``scan_en`` on their test-enable pin. No chain ends on a synchronizer's first stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f7faf4f. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit names it. One change has followed: commit 63df680 keeps frames that the emulator interface drops from counting toward a write chunk (finding V1 of the design review), because the stale-frame step of the ``reset_emu`` run failed on the frozen RTL. The last two changes before the freeze came from sign-off reports: the reset synchronizer's test bypass is built from instantiated cells, because synthesis had joined the raw reset to the synchronized one (crossings), and the crossbar's reads past the last of six banks read zero, because the equivalence proof could not settle them.
+
+The outline follows from the synthesized netlist of pass 14 (flow commit 66ef9a6), at 52% utilization and 1.4 to 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area or size
+   * - Standard cells, synthesized
+     - 13,295 um2
+   * - Scan flop growth (25,722 flops)
+     - 1,875 um2
+   * - Taps, estimated
+     - 171 um2
+   * - Macros (19 at six banks)
+     - 13,226 um2
+   * - Core, at 52%
+     - 277.45 x 198.18 um (ratio 1.400, utilization 0.520)
+   * - Die, 2.16 um margin
+     - 281.77 x 202.50 um
+
+The core is above the least height of 184.16 um that two bank rows and the middle channel need, so utilization sets it. Placed and routed, pass 14 fills 55.4% of the core as sign-off measures it (16,958 um2 of standard cells and 13,226 um2 of macros).
 
 Verification
 ------------

@@ -268,7 +268,89 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 0
      - 30,144
      - core_clk 295 to 344 ps, skew 49 ps; capture +34.9 / +1.2 ps; the layout in the README
+   * - pass 10 again, 13:19 to 13:31 (second session, new machine)
+     - c3fba4e (37e46a6)
+     - final, views, GDS
+     - +34.9
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 30,144
+     - the same figures as pass 10 from a clean build: the flow repeats exactly
+   * - pass 11, 13:33 to 13:39
+     - 31a36ad
+     - global route
+     - -6.0
+     - 
+     - -28.7
+     - 2
+     - 
+     - 
+     - reset synchronizer bypass from instantiated cells; two gcells one track over the derated capacity; stopped
+   * - pass 12, 14:02 to 14:14
+     - 31a36ad
+     - final, views, GDS
+     - +25.1
+     - 0
+     - -0.8
+     - 2
+     - 0
+     - 30,068
+     - density 0.57, routability check; ECO repairs the scan_en tree; one shift hold end at -0.8 ps; crossings pass at sign-off
+   * - pass 13, 14:18 to 14:30
+     - f7faf4f
+     - final, views, GDS
+     - +30.6
+     - 0
+     - +1.9
+     - 9
+     - 0
+     - 30,545
+     - crossbar reads past the last bank tied to zero; placed netlist proves equal to the RTL in 35 s; core_clk 359 ps (rebuilt tree)
+   * - pass 14, 14:33 to 14:45
+     - f7faf4f, flow 66ef9a6
+     - final, views, GDS
+     - +23.0
+     - 0
+     - +6.1
+     - 1
+     - 0
+     - 30,435
+     - tree built once; core_clk 294 to 327 ps, skew 33 ps; phy_clk 258 to 272 ps; the whole sign-off run
+   * - pass 15, 15:57 to 16:00
+     - f7faf4f, flow a848a1f
+     - ECO, final, views, GDS
+     - +23.0
+     - 0
+     - +6.0
+     - 1
+     - 0
+     - 30,456
+     - 191 repeaters on the test control trees; sign-off electrical, slack and routing pass
+   * - pass 16, 17:21 to 17:33
+     - 63df680 (V1 fix), flow a848a1f
+     - final, views, GDS
+     - +20.9
+     - 0
+     - -1.6
+     - 1
+     - 0
+     - 30,524
+     - placed netlist proves equal to the RTL; sign-off electrical passes, hold misses by 2.0 ps at FF at one synchronizer's second stage (SI)
+   * - pass 17, 18:08 to 18:14
+     - 63df680, flow 502e05f
+     - ECO, final, views, GDS
+     - +20.9
+     - 0
+     - -0.5
+     - 1
+     - 0
+     - 30,523
+     - the synchronizer first stage set back to SDFHx1; sign-off slack (hold +0.1 ps, setup +33.4 ps) and electrical pass; core_clk 363 ps; the layout in the README
 
 The routed, ECO and final rows share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
 
-Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 10, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
+Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 17, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
+
+From pass 12 on, the overflow column counts gcells over the derated layer capacity that the routability check found free tracks for; detailed routing then went on, and its violation count is the gate. The second session's runs started from a clean build on another machine and a clean checkout of each commit named.
