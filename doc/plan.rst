@@ -242,7 +242,7 @@ The outline is recomputed from the measured area at RTL freeze (see RTL freeze b
      - Eight link bands (horizontal stripes matching the pin order, port 0 north, at least 35 um tall for two ports' bands side by side), the pair FIFOs in two columns of four facing their logic, the packers and the two west masters
    * - Bank field
      - about 95 um
-     - Two rows of two facing pairs of banks (MY, 12 um register channel, R0). The top row is flush with the north core edge, the bottom row with the south, and a 14 um channel lies between the rows for crossbar distribution and both pass-through stages
+     - Two rows of two facing pairs of banks (MY, 12 um register channel, R0). The top row is flush with the north core edge, the bottom row with the south, and a 14 um channel lies between the rows for crossbar distribution and both pass-through stages. At six banks the bottom row holds one pair, under the east pair of the top row, and its west slot is left to the packers, so every bank still faces a partner and the field keeps the width of two pairs
    * - East
      - about 77 um
      - The tag macros in a column facing ``fis_seq``, the emulator FIFOs near their pins, ``emu_if``, ``apb_regs`` and the two east masters

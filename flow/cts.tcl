@@ -111,6 +111,44 @@ estimate_parasitics -placement
 puts [format "latest insertion after the tree: %.1f ps" [latest_insertion {core_clk phy_clk}]]
 report_cts -out_file $build_dir/cts/cts.rpt
 
+# OCC INPUTS
+# The tree builder balances the OCC's own five flops against the tree behind the OCC, with up to 18 buffers
+# on the pin's net, and the OCC's clock gate ends up two buffer levels behind the pin. Those buffers come out.
+# The OCC flops only drive the OCC's gate, so they need no balance, and the step below gives the pin one
+# buffer. The tree builder keeps the OCC's gate and mux near the middle of the core. Held beside the pin
+# instead, they gave 18 ps more insertion after routing (pass 19).
+set collapsed 0
+foreach port {core_clk phy_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set buffers {}
+    set sinks {}
+    set queue [list $port_net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend queue [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    foreach inst $buffers {
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr collapsed
+    }
+    puts "$port: [llength $buffers] buffers ahead of [llength $sinks] OCC pins removed"
+}
+
 # SMALL CLOCK NETS
 # A clock net that drives few sinks straight from its port gets no tree, which sign-off counts as a missing
 # tree, so each such net gets one buffer.
@@ -122,8 +160,11 @@ foreach port {core_clk phy_clk emu_clk apb_clk scan_clk} {
         if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr unbuffered }
     }
     if {$unbuffered == 0} continue
+    lassign [pin_centre [$block findBTerm $port]] x y
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $port -buffer_name ${port}_pin_buffer \
-        -net_name ${port}_pin_net
+        -net_name ${port}_pin_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr small_count
 }
 puts "clock ports buffered after the tree: $small_count"

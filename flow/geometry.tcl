@@ -81,26 +81,34 @@ proc floorplan_geometry {} {
     set groups [macro_groups]
     set places {}
 
-    # Bank field: facing pairs (MY, register channel, R0) in two rows, pairs back to back across two halos.
+    # Bank field: facing pairs (MY, register channel, R0) back to back across two halos. The top row takes the
+    # first pairs and the bottom row the rest from its east end, so six banks leave the bottom-west slot to the
+    # packers and every bank keeps a partner.
     set banks [dict get $groups bank]
     lassign [master_size [lindex $banks 0]] bank_width bank_height
-    set per_row [expr {([llength $banks] + 1) / 2}]
+    lassign [bank_rows [llength $banks]] pair_count top_pairs
     set pair_width [snap_up [expr {2 * $bank_width + $register_channel}] $site_width]
-    set pairs_per_row [expr {($per_row + 1) / 2}]
+    set pair_step [snap_up [expr {$pair_width + 2 * $halo}] $site_width]
     lassign [field_span] field_x0 field_x1
     set bottom_y $core_y0
     set top_y [snap_down [expr {$core_y1 - $bank_height}] $macro_grid]
     if {$top_y - ($bottom_y + $bank_height) < $middle_channel} {
         error "core height [format %.2f $core_height] um leaves no $middle_channel um channel between the bank rows"
     }
+    set bottom_columns {}
     set index 0
     foreach bank $banks {
-        set row [expr {$index / $per_row}]
-        set slot [expr {$index % $per_row}]
-        set pair [expr {$slot / 2}]
-        set pair_x [expr {$field_x0 + $pair * [snap_up [expr {$pair_width + 2 * $halo}] $site_width]}]
-        set y [expr {$row == 0 ? $top_y : $bottom_y}]
-        if {$slot % 2 == 0} {
+        set pair [expr {$index / 2}]
+        if {$pair < $top_pairs} {
+            set column $pair
+            set y $top_y
+        } else {
+            set column [expr {$top_pairs - ($pair_count - $pair)}]
+            set y $bottom_y
+            if {$column ni $bottom_columns} { lappend bottom_columns $column }
+        }
+        set pair_x [expr {$field_x0 + $column * $pair_step}]
+        if {$index % 2 == 0} {
             lappend places [list $bank $pair_x $y MY]
         } else {
             lappend places [list $bank [snap_up [expr {$pair_x + $bank_width + $register_channel}] $site_width $core_x0] $y R0]
@@ -159,10 +167,17 @@ proc floorplan_geometry {} {
         set y1 [expr {$core_y1 - $port * $band_height}]
         dict set regions link_band_$port [list $core_x0 [expr {$y1 - $band_height}] [expr {$column_x - $halo}] $y1]
     }
-    for {set pair 0} {$pair < $pairs_per_row} {incr pair} {
-        set x0 [expr {$field_x0 + $pair * [snap_up [expr {$pair_width + 2 * $halo}] $site_width] + $bank_width}]
-        dict set regions register_channel_top_$pair [list $x0 $top_y [expr {$x0 + $register_channel}] $core_y1]
-        dict set regions register_channel_bottom_$pair [list $x0 $bottom_y [expr {$x0 + $register_channel}] [expr {$bottom_y + $bank_height}]]
+    for {set column 0} {$column < $top_pairs} {incr column} {
+        set x0 [expr {$field_x0 + $column * $pair_step + $bank_width}]
+        dict set regions register_channel_top_$column [list $x0 $top_y [expr {$x0 + $register_channel}] $core_y1]
+        if {$column in $bottom_columns} {
+            dict set regions register_channel_bottom_$column [list $x0 $bottom_y [expr {$x0 + $register_channel}] [expr {$bottom_y + $bank_height}]]
+        }
+    }
+    for {set column 0} {$column < $top_pairs} {incr column} {
+        if {$column in $bottom_columns} continue
+        set x0 [expr {$field_x0 + $column * $pair_step}]
+        dict set regions field_gap_$column [list $x0 $bottom_y [expr {$x0 + $pair_width}] [expr {$bottom_y + $bank_height}]]
     }
     dict set regions middle_channel [list $field_x0 [expr {$bottom_y + $bank_height}] $field_x1 $top_y]
     dict set regions packers [list [expr {$column_x + 2 * $fifo_width + 3 * $halo}] $core_y0 $field_x0 $core_y1]
@@ -236,6 +251,13 @@ proc pin_plan {} {
     return $plan
 }
 
+# Pairs of banks in all, and pairs in the top row.
+proc bank_rows {bank_count} {
+    set pair_count [expr {($bank_count + 1) / 2}]
+    return [list $pair_count [expr {($pair_count + 1) / 2}]]
+}
+
+# The field is as wide as the top row and centred in the core.
 proc field_span {} {
     global halo register_channel site_width
     set core [[ord::get_db_block] getCoreArea]
@@ -243,10 +265,9 @@ proc field_span {} {
     set core_x1 [microns [$core xMax]]
     set banks [dict get [macro_groups] bank]
     lassign [master_size [lindex $banks 0]] bank_width
-    set per_row [expr {([llength $banks] + 1) / 2}]
-    set pairs_per_row [expr {($per_row + 1) / 2}]
+    lassign [bank_rows [llength $banks]] pair_count top_pairs
     set pair_width [snap_up [expr {2 * $bank_width + $register_channel}] $site_width]
-    set field_width [expr {$pair_width + ($pairs_per_row - 1) * [snap_up [expr {$pair_width + 2 * $halo}] $site_width]}]
+    set field_width [expr {$pair_width + ($top_pairs - 1) * [snap_up [expr {$pair_width + 2 * $halo}] $site_width]}]
     set field_x0 [snap_down [expr {$core_x0 + ($core_x1 - $core_x0 - $field_width) / 2}] $site_width $core_x0]
     return [list $field_x0 [expr {$field_x0 + $field_width}]]
 }
