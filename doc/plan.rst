@@ -256,7 +256,39 @@ Power: M1 rails, M2 followers, M5 and M6 straps, M5 straps across each macro's M
 Scan
 ----
 
-Full scan in 16 chains of at most 1,200 flops, each chain within one clock domain, stitched by location after global placement. The first estimate of 7,500 core, 4,300 phy, 300 emu and 600 apb flops needs seven, four, one and one chains, and the three left over go to the largest domains to shorten the chains. The design as built (pass 16) has 19,953 core, 5,112 phy, 274 emu and 381 apb flops, which needs 24 chains of 1,200. With 16 chains (eleven core, three phy, one emu, one apb) the core chains hold up to 1,814 flops and the phy chains 1,704, so the chain length is an open item. Bringing the core below 12,000 flops and the phy side below 4,800 needs the FIS buffers shared between ``port_rx``, ``fis_seq`` and ``port_tx`` and the prefetch depth cut where the reader is slow. ICGs gate every enabled register bank, with ``scan_en`` on their test-enable pin. No chain ends on a synchronizer's first stage.
+Full scan in 16 chains of at most 1,200 flops, each chain within one clock domain, stitched by location after global placement. The first estimate of 7,500 core, 4,300 phy, 300 emu and 600 apb flops needs seven, four, one and one chains, and the three left over go to the largest domains to shorten the chains. The design as built (pass 16) has 19,953 core, 5,112 phy, 274 emu and 381 apb flops, which needs 24 chains of 1,200. With 16 chains (eleven core, three phy, one emu, one apb) the core chains hold up to 1,814 flops and the phy chains 1,704, so the chain length is an open item. With one chain each for emu and apb, 16 chains need the core below 12,000 flops and the phy side below 4,800 (ten and four chains), or the core below 10,800 with five phy chains. ICGs gate every enabled register bank, with ``scan_en`` on their test-enable pin. No chain ends on a synchronizer's first stage.
+
+The largest registers of the synthesized netlist (RTL of commit 63df680, from the register report of synthesis) and what cutting each would save:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Change
+     - Saves
+   * - ``fis_seq`` device FIS buffer and ``port_tx`` FIS words
+     - 2,048 and 2,048
+     - ``port_tx`` sends the FIS from the sequencer's buffer, which is held until it is sent or discarded
+     - 2,048 core
+   * - ``port_rx`` FIS dwords
+     - 2,048
+     - a FIS waits in its receive queue until the sequencer takes it
+     - up to 2,048 core
+   * - ``port_rx`` lane words and waiting beat
+     - 1,024 and 1,024
+     - the beat is assembled in place and the queue stalls while it waits for its bank
+     - 1,024 core
+   * - ``port_tx`` head and tail beats
+     - 1,024 and 1,024
+     - one beat, fetched only when the transmit queue has room for it
+     - 1,024 core
+   * - pair FIFO read prefetch
+     - 560 receive, 560 transmit
+     - one entry where the reader takes a word every four cycles or more
+     - 280 core, 280 phy; 560 phy with no prefetch on the transmit side
+
+Together these bring the core to about 13,500 flops and the phy side to about 4,550, so the phy side fits four chains but the core still needs about 1,500 flops more, for which no change has been chosen. None of them is made. Each changes a unit's storage and its handshake with a neighbour, so each needs its unit bench, the top-level bench, equivalence and a layout pass, and is an RTL change after the freeze with the chain-length miss as its reason.
 
 RTL freeze
 ----------

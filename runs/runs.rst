@@ -348,9 +348,39 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 0
      - 30,523
      - the synchronizer first stage set back to SDFHx1; sign-off slack (hold +0.1 ps, setup +33.4 ps) and electrical pass; core_clk 363 ps; the layout in the README
+   * - pass 18, 19:22 to 19:33
+     - 63df680, flow 7eafcc3 in a working tree
+     - ECO, final, views, GDS
+     - +17.1
+     - 0
+     - +5.8
+     - 2
+     - 0
+     - 29,995
+     - six banks as three facing pairs (two on top, one at the bottom east); the tree builder's buffers on the OCC pin nets removed; core_clk 296.0 to 324.7 ps
+   * - pass 19, 19:36 to 19:47
+     - 63df680, pass 18 and the OCC gate and mux held beside the pin
+     - ECO, final, views, GDS
+     - +21.5
+     - 0
+     - +2.2
+     - 1
+     - 0
+     - 30,033
+     - core_clk 315.9 to 343.2 ps and phy_clk 257.3 to 277.8 ps, both later than pass 18 after routing, so the change was taken back
+   * - pass 20, 19:47 to 19:56
+     - 63df680, flow 7eafcc3
+     - ECO, final, views, GDS
+     - +17.1
+     - 0
+     - +5.8
+     - 2
+     - 0
+     - 29,995
+     - pass 18 built again from the commit, every figure the same; the layout of the whole sign-off run and of the README
 
 The routed, ECO and final rows share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
 
-Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 17, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
+Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 20, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
 
 From pass 12 on, the overflow column counts gcells over the derated layer capacity that the routability check found free tracks for; detailed routing then went on, and its violation count is the gate. The second session's runs started from a clean build on another machine and a clean checkout of each commit named.
