@@ -1,7 +1,7 @@
 Tavua-SSA design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases came from a later reading of the plan and the requirements. Rows marked V were found by the testbench after the RTL freeze. Each row gives the failing case, its severity, the fix now in the plan or the specification (or the reason for none), and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases came from a later reading of the plan and the requirements. Rows marked V were found by the testbench after the RTL freeze, and rows marked M by mutants that survived the sign-off mutant check. Each row gives the failing case, its severity, the fix now in the plan or the specification (or the reason for none), and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - major
      - ``emu_if`` flags a frame that it closes without forwarding, and the sequencer counts only forwarded frames toward a chunk
      - ``reset_emu`` (every port stages a write frame behind a stalled emulator, then a link reset and a new write on every port); it failed on the frozen RTL
+   * - V2
+     - A software reset drops a staged host write Data FIS through the same discard path in ``emu_if`` as the link reset of V1, and COMRESET drops it with the port flush, but no test staged a frame across a PORT_ABORT
+     - minor
+     - None in the design. In both cases nothing of the frame reaches the emulator after ABORT_ACK, and it never counts toward a later chunk
+     - ``abort_cases`` (port 0 stages a whole write Data FIS of tag 12 behind a stalled emulator, is aborted by COMRESET and then by a software reset, and tag 12 then writes and reads 1 KB in two Data FIS each way at another address)
+   * - M1
+     - The mutant that inverts the next value of ``align_second_q`` outside reset (port 3) survived
+     - none
+     - None, because the mutant is equivalent. The register is read only through ``tx_align``, which acts only where ``tx_select`` is high: in ``tx_commit``, in the ALIGN pair toggle, and in the load of ``tx_dword_q``, whose clock gate opens only on ``tx_select`` or reset. By induction over cycles, both copies hold 0 in the first select cycle after reset. From a select cycle in which they agree, the mutant's next value is the inverse of the original's, and in the following cycle the original holds while the mutant inverts back. So they agree in every select cycle, and every other register and output is the same in every cycle
+     - This argument. An induction proof of ``sata_link`` against its mutated copy, on hand-edited copies with the clock gates written as enables and the mutant's register compared as ``align_second_q`` XOR ``tx_phase_q``, passed (and left one point unproven without the XOR), but those copies are not kept in the repository, so the row rests on the argument. No test can kill it
+   * - M2
+     - The mutant that removes the port and tag stall of a host command at arbitration survived
+     - none
+     - None. A host command reads no tag macro, and its write-back follows that of any earlier event of its tag whether it waits or not, so the stall only moves its grant, Register D2H and HOST_FIS by a few core cycles. It acts only while an event of the same port and tag is in flight, which needs an emulator event for a tag that is not open or a host that reuses an open tag. Every outcome that the specification states is the same with and without it, so no rule tells them apart and the mutant stays a survivor
+     - ``seq_events`` checks the outcome of events for a tag that is not open, but does not kill the mutant
+   * - M3
+     - The mutant that leaves the tag's bit out of the Set Device Bits FIS after a failed setup (port 6) survived. The bench sent no setup that does not fit its command, and the specification did not say what the block then does. With the mutant the host gets an error Set Device Bits FIS with no tag, and the tag stays outstanding
+     - minor
+     - The specification now gives the outcome of setups and completions that break the emulator's rules (interface specification, Emulator link)
+     - ``seq_events`` (port 6 tag 6: a WRITE_SETUP for a read, a READ_SETUP past the command, one of 4096 dwords and a COMPLETE before any setup, each ending the read with the error status and its tag bit, then a READ_SETUP and a COMPLETE for the tag while it is not open, then a read and a write of the tag). It fails on the mutant

@@ -337,6 +337,13 @@ Credits, all per port, restart at their full value after every emulator link res
 
 Rules the emulator keeps: COMPLETE for a tag comes only after the end of its last chunk. The emulator never sends a port more than its credits allow, so the block takes every message without waiting on a port. A message for a port between PORT_ABORT and ABORT_ACK is dropped, and the port's credits restart with ABORT_ACK. DATA for a chunk carries exactly as many beats as its dwords fill, and the last beat is padded.
 
+A tag is open on its port from the forwarding of its command until its COMPLETE, a setup that ends it, or an abort of the port. Setups and completions that break the rules above are handled as follows, and the chunk credit of every setup that is not taken comes back by TX_CREDIT status bit 1:
+
+- A READ_SETUP or WRITE_SETUP for a tag that is not open is dropped, and nothing reaches the host.
+- A READ_SETUP or WRITE_SETUP that does not fit its open tag ends the command with the error status. The tag's bit goes to the host in the next Set Device Bits FIS, which then carries status 0x41 and error 0x04. A setup does not fit when its direction differs from the command's, its dword count is above 2048 (a count of 0 means 4096), it asks for more bytes than the command has left to set up, or the port's previous chunk is still in progress.
+- A COMPLETE for an open tag whose bytes have not all been set up in chunks ends the command with the error status, as a COMPLETE with status bit 0 set does.
+- A COMPLETE for a tag that is not open sends a Set Device Bits FIS with the error status and no tag bit, or sets the error status of the one that the port sends next.
+
 PORT_ABORT is sent for COMRESET, for a software reset, for a port that is disabled, and for every port after a phy reset. From then until ABORT_ACK the block forwards no command of that port, drops that port's emulator messages, and answers the host's new commands only after ABORT_ACK. At most one PORT_ABORT is open for a port: an abort while one is open sends no further message. Data of an aborted command never reaches the host, and a FIS of an aborted command that is still waiting in the port's transmit queue is discarded.
 
 PORT_ABORT is not ordered against the host link coming back up, nor against WRITE_DATA already queued for the emulator. The emulator drops WRITE_DATA and WRITE_END for commands that it no longer holds, which can follow a PORT_ABORT or a link reset.

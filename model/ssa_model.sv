@@ -166,6 +166,9 @@ package ssa_model_pkg;
     return fis;
   endfunction
 
+  // Outcome of a READ_SETUP, WRITE_SETUP or COMPLETE from the emulator.
+  typedef enum int {EVENT_TAKEN, EVENT_DROPPED, EVENT_TAG_FAILED, EVENT_UNTAGGED_ERROR} event_result_t;
+
   // REFERENCE MODEL
   class ssa_model;
 
@@ -322,6 +325,27 @@ package ssa_model_pkg;
       tag_busy[port][tag] = 0;
       completions[port]++;
       return 1;
+    endfunction
+
+    // A setup for a tag that is not outstanding is dropped. One that does not fit its command ends
+    // the command with the error status. Only the chunk credit comes back in both cases.
+    function event_result_t chunk_setup(int port, int tag, bit is_write, int dwords, int dwords_left, bit chunk_open);
+      if (!tag_busy[port][tag])
+        return EVENT_DROPPED;
+      if (is_write != tag_write[port][tag] || dwords < 1 || dwords > CHUNK_MAX_DWORDS || dwords > dwords_left || chunk_open) begin
+        tag_busy[port][tag] = 0;
+        return EVENT_TAG_FAILED;
+      end
+      return EVENT_TAKEN;
+    endfunction
+
+    // A completion of a tag that is not outstanding still reports an error, with no tag bit.
+    function event_result_t completion(int port, int tag, bit error, int dwords_left);
+      if (!tag_busy[port][tag])
+        return EVENT_UNTAGGED_ERROR;
+      tag_busy[port][tag] = 0;
+      completions[port]++;
+      return (error || dwords_left != 0) ? EVENT_TAG_FAILED : EVENT_TAKEN;
     endfunction
 
     function int outstanding(int port);

@@ -31,6 +31,7 @@ module emu_model
   int  plain_write_chunk_dwords = CHUNK_MAX_DWORDS;   // write chunks while the offset is disabled
   bit  interleave_tags = 0;         // rotates between a port's commands chunk by chunk
   int  max_in_stall = 32;           // longest wait on in_ready outside the link reset
+  int  spare_chunk_credits [PORTS]; // chunk credits the block may return beyond the model's own chunks
   bit  fail_commands = 0;           // completes each new command at once with the error status
   logic [31:0] error_tags [PORTS];  // these tags complete with the error status after their data
 
@@ -49,6 +50,7 @@ module emu_model
   int     write_beats_taken [PORTS];
   int     dev_fis_sent [PORTS];
   int     host_fis_seen [PORTS];
+  int     stale_writes [PORTS];            // WRITE_DATA and WRITE_END dropped for want of their chunk
   realtime complete_time [PORTS][TAGS];   // when the last COMPLETE of each tag was sent
   bit     in_mid_message = 0;
   bit     out_mid_message = 0;
@@ -87,6 +89,7 @@ module emu_model
   } completion_t;
 
   typedef logic [31:0] dword_queue_t [$];
+  typedef logic [63:0] word_queue_t [$];
 
   command_t    commands [PORTS][TAGS];
   int          command_order [PORTS][$];
@@ -106,6 +109,7 @@ module emu_model
   dword_queue_t frame_data [PORTS];
   logic [31:0] memory [longint];
   int          last_port = 0;
+  word_queue_t raw_messages [$];        // whole messages from the bench, sent ahead of all others
 
   // DEV_FIS queued at the end of each link reset handshake, so that it goes out in the first cycle after
   int          after_link_reset_port = -1;
@@ -285,6 +289,7 @@ module emu_model
     if (aborting[port])
       return;
     if (stale_frame[port] && (!chunk[port].active || !chunk[port].is_write || tag != chunk[port].tag)) begin
+      stale_writes[port]++;
       frame_data[port].delete();
       return;
     end
@@ -311,6 +316,7 @@ module emu_model
     if (stale_frame[port] && (!chunk[port].active || !chunk[port].is_write || tag != chunk[port].tag)) begin
       if (!bad && commands[port][tag].valid)
         fail($sformatf("WRITE_END on port %0d for tag %0d of a frame cut by a reset, without the bad status", port, tag));
+      stale_writes[port]++;
       stale_frame[port] = 0;
       frame_data[port].delete();
       return;
@@ -372,7 +378,9 @@ module emu_model
       fis_credit[port] = 1;
     end
     if (flags[1]) begin
-      if (!chunk[port].active || chunk[port].is_write)
+      if (spare_chunk_credits[port] > 0 && !(chunk[port].active && !chunk[port].is_write && chunk[port].beats_left == 0))
+        spare_chunk_credits[port]--;
+      else if (!chunk[port].active || chunk[port].is_write)
         fail($sformatf("chunk credit returned on port %0d with no read chunk in progress", port));
       else if (chunk[port].beats_left != 0)
         fail($sformatf("read chunk on port %0d ended with %0d beats unsent", port, chunk[port].beats_left));
@@ -604,6 +612,10 @@ module emu_model
 
   // Loads the next message into tx_words, ports in turn.
   function automatic void pick_message();
+    if (raw_messages.size() > 0) begin
+      tx_words = raw_messages.pop_front();
+      return;
+    end
     for (int step = 1; step <= PORTS; step++) begin
       int port;
       port = (last_port + step) % PORTS;
@@ -731,6 +743,23 @@ module emu_model
     commands[port][tag].ready_cycle = cycle;
   endfunction
 
+  // Sends a message of the bench's own, which may break the rules that the model keeps.
+  function automatic void send_message(logic [3:0] kind, int port, int tag, int count, logic [7:0] flags, int offset);
+    word_queue_t words;
+    words.push_back(header(kind, port, tag, count, flags, offset));
+    raw_messages.push_back(words);
+  endfunction
+
+  // Drops a command that the block has ended on its own, without a completion.
+  function automatic void forget_command(int port, int tag);
+    commands[port][tag].valid = 0;
+    foreach (command_order[port][index])
+      if (command_order[port][index] == tag) begin
+        command_order[port].delete(index);
+        break;
+      end
+  endfunction
+
   function automatic void queue_pio(int port, longint lba, int dwords);
     pio_dwords[port].push_back(dwords);
     pio_lba[port].push_back(lba);
@@ -758,8 +787,10 @@ module emu_model
   endfunction
 
   initial begin
-    foreach (error_tags[port])
+    foreach (error_tags[port]) begin
       error_tags[port] = '0;
+      spare_chunk_credits[port] = 0;
+    end
     drop_all();
     in_valid = 1'b0;
     in_data = '0;

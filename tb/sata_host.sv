@@ -52,6 +52,7 @@ module sata_host
   int     srst_gap            = 64;      // cycles between setting and clearing SRST
   int     abort_grace         = 96;      // cycles after abort_commands in which FIS of the dropped tags may still arrive
   bit     check_answers       = 1;
+  bit     untagged_sdb_ok     = 0;       // takes an error Set Device Bits FIS with no tag bit
   bit     strict              = 1;       // a protocol error ends the run
   bit     trace               = 0;       // prints every dword in both directions
 
@@ -1204,7 +1205,7 @@ module sata_host
       host_fail("Set Device Bits FIS with I clear");
     if (status != 8'h40 && !(status == 8'h41 && error == 8'h04))
       host_fail($sformatf("Set Device Bits FIS with status 0x%02h and error 0x%02h", status, error));
-    if (fis[1] == 0)
+    if (fis[1] == 0 && !(untagged_sdb_ok && status[0]))
       host_fail("Set Device Bits FIS without a tag");
     sdb_tags.push_back(fis[1]);
     sdb_errors.push_back(status[0]);

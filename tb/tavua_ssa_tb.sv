@@ -1270,6 +1270,108 @@ module tavua_ssa_tb;
     u_emu.complete_gap = 0;
     run_traffic(8'hFF, 1, 2, 2, 50, 8);
     check_traffic_done();
+
+    stray_events(6);
+  endtask
+
+  // EMULATOR EVENTS OUTSIDE ITS RULES
+  localparam int STRAY_PORT = 6;
+
+  // Waits for the chunk credit that the block returns for a setup it did not take.
+  task automatic wait_spare_credit(int port, string what);
+    for (int cycle = 0; cycle < 2000 && u_emu.spare_chunk_credits[port] != 0; cycle++)
+      @(posedge emu_clk);
+    if (u_emu.spare_chunk_credits[port] != 0)
+      bench_fail($sformatf("port %0d: no chunk credit back after %s", port, what));
+  endtask
+
+  // Waits for the next Set Device Bits FIS of the stray-event port and compares it.
+  task automatic expect_sdb(int count, logic [31:0] tags, bit error, string what);
+    for (int cycle = 0; cycle < 4000 && g_host[STRAY_PORT].u_host.sdb_tags.size() < count; cycle++)
+      @(posedge emu_clk);
+    if (g_host[STRAY_PORT].u_host.sdb_tags.size() != count) begin
+      bench_fail($sformatf("port %0d: %0d Set Device Bits FIS after %s, expected %0d", STRAY_PORT,
+                           g_host[STRAY_PORT].u_host.sdb_tags.size(), what, count));
+      return;
+    end
+    if (g_host[STRAY_PORT].u_host.sdb_tags[count - 1] != tags || g_host[STRAY_PORT].u_host.sdb_errors[count - 1] != error)
+      bench_fail($sformatf("port %0d: Set Device Bits FIS with tags 0x%08h and error %0d after %s, expected 0x%08h and %0d",
+                           STRAY_PORT, g_host[STRAY_PORT].u_host.sdb_tags[count - 1], g_host[STRAY_PORT].u_host.sdb_errors[count - 1], what,
+                           tags, error));
+  endtask
+
+  // A one-sector read waits at the emulator while the bench sends setups that do not fit it, or a
+  // completion before its data is set up, each of which must end the command with the error status
+  // and its tag bit. A setup and a completion for a tag that is not outstanding follow, and then the
+  // tag must work as usual.
+  task automatic stray_events(int tag);
+    int            port = STRAY_PORT;
+    logic [3:0]    kinds [4] = '{MSG_WRITE_SETUP, MSG_READ_SETUP, MSG_READ_SETUP, MSG_COMPLETE};
+    int            counts [4] = '{SECTOR_DWORDS, 2 * SECTOR_DWORDS, 0, 0};
+    string         names [4] = '{"a WRITE_SETUP for a read", "a READ_SETUP past the command", "a READ_SETUP of 4096 dwords",
+                                 "a COMPLETE before any setup"};
+    bit            accepted;
+    int            seen;
+    int            sdbs;
+    int            fis_logged;
+    longint        lba;
+    event_result_t result;
+
+    lba = traffic_lba[port];
+    traffic_lba[port] += 64;
+    u_emu.setup_delay = 1000000;
+    foreach (kinds[index]) begin
+      step($sformatf("port %0d tag %0d: %s", port, tag, names[index]));
+      seen = u_emu.commands_seen[port];
+      sdbs = g_host[STRAY_PORT].u_host.sdb_tags.size();
+      g_host[STRAY_PORT].u_host.ncq_issue(0, tag, lba, 4 * SECTOR_DWORDS, accepted);
+      void'(model.issue(port, tag, 0, lba, SECTOR_DWORDS));
+      while (u_emu.commands_seen[port] == seen)
+        @(posedge emu_clk);
+      if (kinds[index] == MSG_COMPLETE)
+        result = model.completion(port, tag, 0, SECTOR_DWORDS);
+      else
+        result = model.chunk_setup(port, tag, kinds[index] == MSG_WRITE_SETUP, counts[index] == 0 ? 4096 : counts[index],
+                                   SECTOR_DWORDS, 0);
+      if (result != EVENT_TAG_FAILED)
+        bench_fail($sformatf("model takes %s as %s", names[index], result.name()));
+      u_emu.spare_chunk_credits[port] = int'(kinds[index] != MSG_COMPLETE);
+      u_emu.send_message(kinds[index], port, tag, counts[index], 8'h0, 0);
+      expect_sdb(sdbs + 1, 32'h1 << tag, 1, names[index]);
+      wait_spare_credit(port, names[index]);
+      u_emu.forget_command(port, tag);
+      if (g_host[STRAY_PORT].u_host.outstanding_tags != 0)
+        bench_fail($sformatf("port %0d: tags 0x%08h outstanding after %s", port, g_host[STRAY_PORT].u_host.outstanding_tags,
+                             names[index]));
+    end
+    u_emu.setup_delay = 0;
+
+    step($sformatf("port %0d tag %0d: a READ_SETUP and a COMPLETE for a tag that is not outstanding", port, tag));
+    sdbs = g_host[STRAY_PORT].u_host.sdb_tags.size();
+    fis_logged = g_host[STRAY_PORT].u_host.fis_log.size();
+    result = model.chunk_setup(port, tag, 0, SECTOR_DWORDS, SECTOR_DWORDS, 0);
+    if (result != EVENT_DROPPED)
+      bench_fail($sformatf("model takes a setup for a free tag as %s", result.name()));
+    u_emu.spare_chunk_credits[port] = 1;
+    u_emu.send_message(MSG_READ_SETUP, port, tag, SECTOR_DWORDS, 8'h0, 0);
+    wait_spare_credit(port, "a READ_SETUP for a free tag");
+    repeat (200) @(posedge emu_clk);
+    if (g_host[STRAY_PORT].u_host.sdb_tags.size() != sdbs || g_host[STRAY_PORT].u_host.fis_log.size() != fis_logged)
+      bench_fail($sformatf("port %0d: a READ_SETUP for a free tag reached the host", port));
+    result = model.completion(port, tag, 0, 0);
+    if (result != EVENT_UNTAGGED_ERROR)
+      bench_fail($sformatf("model takes a completion of a free tag as %s", result.name()));
+    g_host[STRAY_PORT].u_host.untagged_sdb_ok = 1;
+    u_emu.send_message(MSG_COMPLETE, port, tag, 0, 8'h0, 0);
+    expect_sdb(sdbs + 1, 32'h0, 1, "a COMPLETE for a free tag");
+    g_host[STRAY_PORT].u_host.untagged_sdb_ok = 0;
+
+    step($sformatf("port %0d tag %0d: a read and a write after the stray events", port, tag));
+    mark_traffic();
+    g_host[STRAY_PORT].u_host.ncq_read(tag, lba + 8, 1024);
+    g_host[STRAY_PORT].u_host.ncq_write(tag, lba + 16, 1024);
+    issued[port] += 2;
+    check_traffic_done(8'h1 << port);
   endtask
 
   // ONE PORT HELD
@@ -1634,6 +1736,12 @@ module tavua_ssa_tb;
     issued[1]++;
     check_status();
 
+    // PORT_ABORT with a whole write Data FIS staged, by COMRESET and by a software reset
+    step("COMRESET with a write frame staged behind a stalled emulator");
+    abort_stale_frame(0);
+    step("software reset with a write frame staged behind a stalled emulator");
+    abort_stale_frame(1);
+
     // PIO data-in: a PIO Setup FIS from the emulator, then DATA_FIS with the staged data
     step("PIO data-in");
     pio_read(6, traffic_lba[6] + 40, 128);
@@ -1695,6 +1803,91 @@ module tavua_ssa_tb;
     mark_traffic();
     run_traffic(8'hFF, 2, 1, 1, 50, 4);
     check_traffic_done();
+  endtask
+
+  // Port 0 stages a whole write Data FIS of tag 12 behind a stalled emulator and is then aborted.
+  // COMRESET flushes the staging region, while a software reset leaves the emulator interface to
+  // discard the frame. Nothing of the frame may reach the emulator after ABORT_ACK, and the next
+  // write and read of tag 12, at another address and in two Data FIS each, must carry only their own
+  // data, so that the host sees no DMA Activate or Data FIS that it did not ask for.
+  task automatic abort_stale_frame(bit software);
+    bit     accepted;
+    int     seen;
+    int     sent;
+    int     aborts;
+    int     acks;
+    int     frames_good;
+    int     dwords_good;
+    int     stale;
+    int     chunk_min;
+    int     chunk_max;
+    longint lba;
+
+    chunk_min = u_emu.chunk_min_dwords;
+    chunk_max = u_emu.chunk_max_dwords;
+    u_emu.chunk_min_dwords = 2 * SECTOR_DWORDS;
+    u_emu.chunk_max_dwords = 2 * SECTOR_DWORDS;
+    lba = traffic_lba[0];
+    traffic_lba[0] += 64;
+    seen = u_emu.commands_seen[0];
+    sent = g_host[0].u_host.write_dwords_sent;
+    aborts = u_emu.aborts_seen[0];
+    acks = u_emu.abort_acks_sent[0];
+    frames_good = u_emu.write_frames_good[0];
+    dwords_good = u_emu.write_dwords_good[0];
+    stale = u_emu.stale_writes[0];
+    u_emu.setup_delay = 200;
+    g_host[0].u_host.ncq_issue(1, 12, lba, 4 * 2 * SECTOR_DWORDS, accepted);
+    while (u_emu.commands_seen[0] == seen)
+      @(posedge emu_clk);
+    u_emu.out_stall = 1;
+    u_emu.setup_delay = 0;
+    while (g_host[0].u_host.write_dwords_sent < sent + 2 * SECTOR_DWORDS)
+      @(posedge phy_clk);
+    repeat (100) @(posedge emu_clk);
+
+    if (software) begin
+      fork
+        g_host[0].u_host.software_reset(1);
+        begin
+          while (g_host[0].u_host.outstanding_tags != 0)
+            @(posedge phy_clk);
+          repeat (100) @(posedge emu_clk);
+          u_emu.out_stall = 0;
+        end
+      join
+      model.software_reset(0);
+    end else begin
+      agent_start(0, OP_COMRESET);
+      agent_wait(0);
+      model.comreset(0);
+      repeat (100) @(posedge emu_clk);
+      u_emu.out_stall = 0;
+      agent_start(0, OP_FEATURES);
+      agent_wait(0);
+    end
+    if (u_emu.aborts_seen[0] != aborts + 1 || u_emu.abort_acks_sent[0] != acks + 1)
+      bench_fail($sformatf("port 0: %0d PORT_ABORT and %0d ABORT_ACK for one abort",
+                           u_emu.aborts_seen[0] - aborts, u_emu.abort_acks_sent[0] - acks));
+    if (u_emu.write_frames_good[0] != frames_good)
+      bench_fail($sformatf("port 0: %0d write frames of an aborted command reached the emulator",
+                           u_emu.write_frames_good[0] - frames_good));
+
+    g_host[0].u_host.max_data_fis_bytes = 512;
+    g_host[0].u_host.ncq_write(12, lba + 8, 1024);
+    g_host[0].u_host.ncq_read(12, lba + 8, 1024);
+    g_host[0].u_host.max_data_fis_bytes = 8192;
+    u_emu.chunk_min_dwords = chunk_min;
+    u_emu.chunk_max_dwords = chunk_max;
+    issued[0] += 2;
+    if (u_emu.stale_writes[0] != stale)
+      bench_fail($sformatf("port 0: %0d WRITE_DATA or WRITE_END of the aborted frame after ABORT_ACK",
+                           u_emu.stale_writes[0] - stale));
+    if (u_emu.write_frames_good[0] != frames_good + 2 || u_emu.write_dwords_good[0] != dwords_good + 2 * SECTOR_DWORDS)
+      bench_fail($sformatf("port 0: emulator took %0d write dwords in %0d frames after the abort, expected %0d in 2",
+                           u_emu.write_dwords_good[0] - dwords_good, u_emu.write_frames_good[0] - frames_good,
+                           2 * SECTOR_DWORDS));
+    check_status();
   endtask
 
   // The PIO Setup FIS comes as a DEV_FIS, and DATA_FIS sends the staged data as one Data FIS.
