@@ -73,6 +73,22 @@ Figures
 
 ``runs/signoff.csv`` holds this run's recorded figures.
 
+Own checks
+----------
+
+The project's own checks ran on pass 20 at 22:48, as ``make signoff`` runs them (``make -k checks checks-selftest check-layout check-layout-selftest check-floorplan`` with the final netlist):
+
+.. code-block:: text
+
+   PASS occ-sim final: u_occ_core 20 captures of 2 pulses, high 0.500-0.500 ns, spacing 1.000-1.000 ns, ...
+   PASS xcheck final: 8 control outputs known in all 13367 samples from 32 cycles after each reset release ...
+   OPEN scan-sim final: chain 0 holds 1814 flops, more than 1200 (14 chains too long, listed as scan_chain_length); ...
+        every pattern out after exactly its length
+   check_clocks: PASS
+   check_floorplan: PASS, 14 open
+
+Each selftest showed its check failing on its broken input, and make ended with status 0.
+
 What the run does not cover
 ---------------------------
 
