@@ -213,7 +213,7 @@ Each OCC has an ICG on its functional clock and a mux that selects scan_clk whil
 
 Crossings use ``sync_2ff``, Gray-coded pointers and counts, or handshakes. In func and capture they are bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``: 0.5 ns for a multi-bit Gray bus launched on core_clk, so that its bits never spread over a whole source period, and 1.0 ns elsewhere. In shift every domain runs on scan_clk, so functional paths between domains are timed as one clock and their hold must close at both corners. The four trees' latencies from scan_clk are balanced to within 50 ps.
 
-Clock tree targets for core_clk and phy_clk at SS: insertion delay at most 350 ps from the block pin with the OCC included, and skew at most 80 ps. Their trees use SLVT buffers on M5 and M6 with double-width rules, and the SRAM clock pins join the register tree.
+Clock tree targets for core_clk and phy_clk at SS: insertion delay at most 350 ps from the block pin with the OCC included, and skew at most 80 ps. Their trees use SLVT buffers, with double spacing on the trunk nets above the leaves (the router could not land the vias of double-width wires on these layers), and the SRAM clock pins join the register tree. The OCC flops are not balanced against the tree behind their OCC, since they drive only its clock gate.
 
 Resets
 ------

@@ -92,7 +92,7 @@ Each selftest showed its check failing on its broken input, and make ended with 
 What the run does not cover
 ---------------------------
 
-- The DRC deck ran on 122 of the die's 609 windows, as the command samples them; the other windows were not checked in this run. 78,558 markers lie in 17 rules that stock blocks break too, which the command does not judge.
+- The DRC deck ran on 122 of the die's 609 windows, as the command samples them. Two more draws on the same layout (``--only drc --seed 2`` and ``--seed 3``, 22:52 to 00:02) passed too, on 122 windows each. Their overlap was not counted, so at most 366 of the 609 windows were checked and the rest were not. 78,558 markers (80,450 and 78,192 in the other draws) lie in rules that stock blocks break too, which the command does not judge.
 - The bench, coverage, mutants and gate-level simulation ran with the bench of commit 7eafcc3. The bench of commit 77657eb, which adds the emulator rule-break and PORT_ABORT steps, passed sign-off's bench, coverage and mutants (28 of 30, control 15 of 20) on its own, and bench and gatesim again on this layout (``--only bench,gatesim``: 18 of 18 and 24 of 24).
 - Power and IR drop are estimates: the SRAM macros have typical-only views and count at the specified powers.
 - Sign-off does not trace scan chains or measure clock insertion. The project's own checks do (``make checks``, ``make check-layout``, ``make check-floorplan``): insertion passes on the flow's report (core_clk 296.0 to 324.7 ps, phy_clk 229.0 to 245.8 ps at SS), and the chain length stays open, with 16 chains of up to 1,814 flops against 1,200 (``scan_chain_length`` in ``signoff/pending``).
