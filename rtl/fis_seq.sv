@@ -390,6 +390,8 @@ module fis_seq #(
   end
 
   // DEV_FIS BUFFERS
+  // port_tx sends the FIS from this buffer in place. The port's FIS credit keeps the
+  // emulator from writing it again before the FIS has been handed to the link.
   for (genvar p = 0; p < 8; p++) begin : g_dev_buffer
     logic dev_load;
     logic dev_clk;
@@ -1049,6 +1051,15 @@ module fis_seq #(
       a_tag_state_single_access: assert (!(tag_read && tag_write_state));
       a_tag_count_single_access: assert (!(tag_read && tag_write_count));
       a_grant_even_phase: assert (!((grant_host || grant_evt) && phase));
+    end
+  end
+
+  // The emulator's FIS credit keeps a device FIS buffer unwritten while port_tx sends from it.
+  for (genvar p = 0; p < 8; p++) begin : g_dev_check
+    always_ff @(posedge clk) begin
+      if (rst_n && g_dev_buffer[p].dev_load)
+        assert (!(dev_valid[p] && job_kind[p][JOB_DEV] && sched_state[p] != SCHED_IDLE))
+          else $error("fis_seq: port %0d device FIS buffer written while its FIS is being sent", p);
     end
   end
 

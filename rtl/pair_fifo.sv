@@ -1,5 +1,10 @@
 // Two-clock FIFO of one port pair, with both 32-entry queues in one register file.
-module pair_fifo (
+// READ_ENTRIES sets the read side's prefetch: two entries keep a reader that takes a word
+// every second cycle fed without a gap, one entry serves a reader that needs a word every
+// four cycles or less often.
+module pair_fifo #(
+  parameter int READ_ENTRIES = 2
+) (
   input  logic             wclk,
   input  logic             wrst_n,
   input  logic             rclk,
@@ -170,9 +175,14 @@ module pair_fifo (
   assign read_enable  = |read_issue;
   assign read_address = {read_phase, read_bin[read_phase][4:0]};
 
+  initial begin
+    assert (READ_ENTRIES == 1 || READ_ENTRIES == 2)
+      else $error("pair_fifo: READ_ENTRIES must be 1 or 2");
+  end
+
   // PREFETCH
-  // Two entries per queue. A read issued in a queue's slot lands before its next slot,
-  // so the issue test needs no count of reads in flight.
+  // One or two entries per queue. A read issued in a queue's slot lands before its next
+  // slot, so the issue test needs no count of reads in flight.
   logic [1:0]       head_valid;
   logic [1:0]       tail_valid;
   logic [1:0][63:0] head_word;
@@ -190,10 +200,15 @@ module pair_fifo (
     assign pop  = head_valid[q] && rd_ready[q];
     assign land = land_valid && (land_queue == q);
 
-    assign read_issue[q] = read_run && (read_phase == q) && !read_empty[q] && (!tail_valid[q] || pop);
-
-    assign head_load = (land && (!head_valid[q] || (pop && !tail_valid[q]))) || (pop && tail_valid[q]);
-    assign tail_load = land && head_valid[q] && (tail_valid[q] || !pop);
+    if (READ_ENTRIES == 1) begin : g_one
+      assign read_issue[q] = read_run && (read_phase == q) && !read_empty[q] && (!head_valid[q] || pop);
+      assign head_load     = land;
+      assign tail_load     = 1'b0;
+    end else begin : g_two
+      assign read_issue[q] = read_run && (read_phase == q) && !read_empty[q] && (!tail_valid[q] || pop);
+      assign head_load     = (land && (!head_valid[q] || (pop && !tail_valid[q]))) || (pop && tail_valid[q]);
+      assign tail_load     = land && head_valid[q] && (tail_valid[q] || !pop);
+    end
 
     always_ff @(posedge rclk) begin
       read_seen_write[q] <= gray_to_bin(write_gray_sync[6*q +: 6]);
@@ -221,19 +236,24 @@ module pair_fifo (
       .gclk        (head_clk)
     );
 
-    clock_gate u_tail_gate (
-      .clk         (rclk),
-      .enable      (tail_load),
-      .test_enable (scan_en),
-      .gclk        (tail_clk)
-    );
+    if (READ_ENTRIES == 1) begin : g_no_tail
+      assign tail_clk  = 1'b0;
+      assign tail_held = '0;
+    end else begin : g_tail
+      clock_gate u_tail_gate (
+        .clk         (rclk),
+        .enable      (tail_load),
+        .test_enable (scan_en),
+        .gclk        (tail_clk)
+      );
+
+      always_ff @(posedge tail_clk) begin
+        tail_held <= read_word;
+      end
+    end
 
     always_ff @(posedge head_clk) begin
       head_held <= (pop && tail_valid[q]) ? tail_held : read_word;
-    end
-
-    always_ff @(posedge tail_clk) begin
-      tail_held <= read_word;
     end
 
     assign head_word[q] = head_held;
@@ -248,6 +268,9 @@ module pair_fifo (
         if (read_issue[q])
           assert (read_bin[q] != read_seen_write[q])
             else $error("pair_fifo: queue %0d underflow", q);
+        if (land && READ_ENTRIES == 1)
+          assert (!head_valid[q])
+            else $error("pair_fifo: queue %0d prefetch overflow", q);
       end
     end
   end

@@ -88,7 +88,6 @@ module port_rx #(
   logic [3:0][31:0] asm_lane;
   logic             data_dword;
   logic             data_end;
-  logic             beat_push;
   logic             beat_pop;
   logic [11:0]      payload_dwords;
   logic             end_bad;
@@ -97,7 +96,10 @@ module port_rx #(
   assign data_end   = take_end && in_data;
   assign asm_full   = asm_fill[2] || (closing && asm_fill != 3'd0);
   assign beat_pop   = beat_valid && beat_ready;
-  assign beat_push  = asm_full && (!beat_valid || beat_ready);
+
+  // The beat is offered from the assembly lanes themselves, and the queue waits while
+  // it waits for its bank.
+  assign beat_valid = asm_full;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic        lane_clk;
@@ -122,7 +124,6 @@ module port_rx #(
       in_data        <= 1'b0;
       closing        <= 1'b0;
       asm_fill       <= '0;
-      beat_valid     <= 1'b0;
       payload_dwords <= '0;
       end_bad        <= 1'b0;
     end else begin
@@ -137,36 +138,21 @@ module port_rx #(
         in_data <= 1'b0;
         closing <= 1'b1;
         end_bad <= word_kind == KIND_END_BAD;
-      end else if (closing && !asm_full && !beat_valid && !frame_valid) begin
+      end else if (closing && !asm_full && !frame_valid) begin
         closing <= 1'b0;
       end
 
-      if (beat_push)
+      if (beat_pop)
         asm_fill <= '0;
       else if (data_dword)
         asm_fill <= asm_fill + 3'd1;
-
-      if (beat_push)
-        beat_valid <= 1'b1;
-      else if (beat_pop)
-        beat_valid <= 1'b0;
     end
   end
 
   // OUTGOING BEAT
   // Lanes past the last dword of a frame go out as zero padding.
-  logic beat_clk;
-
-  clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (beat_push),
-    .test_enable (scan_en),
-    .gclk        (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    for (int lane = 0; lane < 4; lane++)
-      beat_data[32*lane +: 32] <= (asm_fill > 3'(lane)) ? asm_lane[lane] : 32'd0;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_beat
+    assign beat_data[32*lane +: 32] = (asm_fill > 3'(lane)) ? asm_lane[lane] : 32'd0;
   end
 
   // FRAME RECORD
@@ -175,7 +161,7 @@ module port_rx #(
       frame_valid  <= 1'b0;
       frame_dwords <= '0;
       frame_bad    <= 1'b0;
-    end else if (closing && !asm_full && !beat_valid && !frame_valid) begin
+    end else if (closing && !asm_full && !frame_valid) begin
       frame_valid  <= 1'b1;
       frame_dwords <= payload_dwords;
       frame_bad    <= end_bad;

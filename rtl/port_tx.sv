@@ -1,4 +1,6 @@
 // Transmit side of one port: inline FIS and Data FIS jobs unpacked into the transmit queue.
+// The sequencer holds job_fis from the take of a job until its job_done or an abort, so an inline
+// FIS is read dword by dword from job_fis and needs no copy here.
 module port_tx #(
   parameter int STAGE_BANKS = 8
 ) (
@@ -57,21 +59,8 @@ module port_tx #(
   logic [2:0]  fis_index;
   logic [9:0]  job_beats;
   logic [7:0]  start_beats;              // staged beats needed before the frame starts
-  logic        fis_clk;
-  logic [7:0][31:0] fis_word;
 
   assign job_beats = 10'((job_dwords + 12'd3) >> 2);
-
-  clock_gate u_fis_gate (
-    .clk         (clk),
-    .enable      (job_take && !job_data_fis),
-    .test_enable (scan_en),
-    .gclk        (fis_clk)
-  );
-
-  always_ff @(posedge fis_clk) begin
-    fis_word <= job_fis;
-  end
 
   // OUTPUT WORD
   logic [1:0]  out_kind;
@@ -101,30 +90,26 @@ module port_tx #(
   assign abort_word_sent = out_accept && out_kind == KIND_ABORT;
 
   // BEAT BUFFER
-  // Two beats, counting those granted and still in flight, so a returning beat
-  // always has a place.
-  logic [1:0]        beat_slots;         // beats granted and not yet unpacked
+  // One beat, counting the one granted and still in flight, so a returning beat
+  // always finds the buffer empty. The transmit queue behind the output word holds
+  // 32 dwords, so one beat keeps the line fed.
+  logic              beat_slots;         // a beat granted and not yet unpacked
   logic [2:0]        beats_in_flight;
   logic [9:0]        requests_left;
   logic              requests_nonzero;
   logic              requests_above_one;
   logic [1:0]        lane;
   logic              head_valid;
-  logic              tail_valid;
   logic [127:0]      head_beat;
-  logic [127:0]      tail_beat;
   logic              head_pop;
   logic              head_load;
-  logic              tail_load;
   logic              head_clk;
-  logic              tail_clk;
   logic              beat_keep;
-  logic [1:0]        slots_after;
+  logic              slots_after;
   logic              requests_after;
 
   assign beat_keep = beat_rvalid && state != TX_DRAIN && !abort_now;
-  assign head_load = (beat_keep && (!head_valid || (head_pop && !tail_valid))) || (head_pop && tail_valid);
-  assign tail_load = beat_keep && head_valid && (tail_valid || !head_pop);
+  assign head_load = beat_keep;
 
   clock_gate u_head_gate (
     .clk         (clk),
@@ -133,19 +118,8 @@ module port_tx #(
     .gclk        (head_clk)
   );
 
-  clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (tail_load),
-    .test_enable (scan_en),
-    .gclk        (tail_clk)
-  );
-
   always_ff @(posedge head_clk) begin
-    head_beat <= (head_pop && tail_valid) ? tail_beat : beat_rdata;
-  end
-
-  always_ff @(posedge tail_clk) begin
-    tail_beat <= beat_rdata;
+    head_beat <= beat_rdata;
   end
 
   // NEXT DWORD
@@ -163,7 +137,7 @@ module port_tx #(
       TX_FIS: begin
         next_valid = 1'b1;
         next_first = fis_index == 3'd0;
-        next_dword = fis_word[fis_index];
+        next_dword = job_fis[32*fis_index +: 32];
       end
       TX_HEADER: begin
         next_valid = 1'b1;
@@ -181,7 +155,7 @@ module port_tx #(
 
   // Grants arrive in the cycle they are decided, so the request register looks one
   // grant ahead through the two count flags.
-  assign slots_after    = beat_slots + {1'b0, beat_grant} - {1'b0, head_pop};
+  assign slots_after    = (beat_slots || beat_grant) && !head_pop;
   assign requests_after = beat_grant ? requests_above_one : requests_nonzero;
 
   always_ff @(posedge clk) begin
@@ -202,11 +176,10 @@ module port_tx #(
       requests_nonzero   <= 1'b0;
       requests_above_one <= 1'b0;
       beat_req           <= 1'b0;
-      beat_slots         <= '0;
+      beat_slots         <= 1'b0;
       beats_in_flight    <= '0;
       lane               <= '0;
       head_valid         <= 1'b0;
-      tail_valid         <= 1'b0;
     end else begin
       abort_seen      <= abort_now;
       abort_due       <= (abort_start || abort_due) && !abort_load;
@@ -226,9 +199,8 @@ module port_tx #(
         // waiting.
         state      <= TX_DRAIN;
         beat_req   <= 1'b0;
-        beat_slots <= '0;
+        beat_slots <= 1'b0;
         head_valid <= 1'b0;
-        tail_valid <= 1'b0;
         lane       <= '0;
         if (abort_load) begin
           txq_valid <= 1'b1;
@@ -241,8 +213,7 @@ module port_tx #(
       end else begin
         beat_slots <= slots_after;
         head_valid <= head_load || (head_valid && !head_pop);
-        tail_valid <= tail_load || (tail_valid && !head_pop);
-        beat_req   <= (state == TX_HEADER || state == TX_DATA) && requests_after && slots_after != 2'd2;
+        beat_req   <= (state == TX_HEADER || state == TX_DATA) && requests_after && !slots_after;
 
         if (abort_load) begin
           txq_valid <= 1'b1;
@@ -318,8 +289,11 @@ module port_tx #(
         assert (beats_in_flight != 3'd0)
           else $error("port_tx: beat returned without a grant");
       if (beat_keep)
-        assert (!tail_valid || head_pop)
+        assert (!head_valid)
           else $error("port_tx: beat buffer overflow");
+      if (beat_grant)
+        assert (!beat_slots)
+          else $error("port_tx: second beat granted while one is held");
       if (job_take && !job_data_fis)
         assert (job_dwords >= 12'd1 && job_dwords <= 12'd8)
           else $error("port_tx: inline FIS of %0d dwords", job_dwords);

@@ -278,8 +278,13 @@ module tavua_ssa #(
   end
 
   // PAIR FIFOS
+  // The receive queues' reader (port_rx, on core_clk) needs a word every 6.7 ns at line
+  // rate and gets one every 2 to 4 core cycles from a single prefetch entry. The transmit
+  // queues' reader takes a word every second phy_clk cycle and keeps two.
   for (genvar q = 0; q < 4; q++) begin : g_pair
-    pair_fifo u_rx_fifo (
+    pair_fifo #(
+      .READ_ENTRIES (1)
+    ) u_rx_fifo (
       .wclk     (phy_clk_root),
       .wrst_n   (phy_rst_sync_n),
       .rclk     (core_clk_root),
@@ -293,7 +298,9 @@ module tavua_ssa #(
       .rd_ready (port_rxq_ready[2*q +: 2])
     );
 
-    pair_fifo u_tx_fifo (
+    pair_fifo #(
+      .READ_ENTRIES (2)
+    ) u_tx_fifo (
       .wclk     (core_clk_root),
       .wrst_n   (core_rst_sync_n),
       .rclk     (phy_clk_root),

@@ -49,6 +49,7 @@ unit-core: $(CORE_DIR)/pair_fifo_tb.f $(CORE_DIR)/stage_tb.f
 	@failed=0; \
 	for seed in $(CORE_SEEDS); do \
 		$(call core_run,pair_fifo_tb,seed$$seed,$(SIM_SEED) $$seed) \
+		$(call core_run,pair_fifo_tb,rx1_seed$$seed,$(SIM_PARAM) RX_READ_ENTRIES=1 $(SIM_SEED) $$seed) \
 	done; \
 	for banks in $(CORE_BANK_COUNTS); do \
 		$(call core_run,stage_tb,banks$$banks,$(SIM_PARAM) STAGE_BANKS=$$banks $(SIM_SEED) $$banks) \

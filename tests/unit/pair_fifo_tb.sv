@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module pair_fifo_tb;
+module pair_fifo_tb #(
+  parameter int RX_READ_ENTRIES = 2      // prefetch entries of configuration 0's reader
+);
 
   localparam real PHY_HALF  = 1.6665;
   localparam real CORE_HALF = 0.5;
@@ -55,7 +57,11 @@ module pair_fifo_tb;
     logic [1:0][63:0] rd_data;
     logic [1:0]       rd_ready;
 
-    pair_fifo dut (
+    localparam int ENTRIES = (c == 0) ? RX_READ_ENTRIES : 2;
+
+    pair_fifo #(
+      .READ_ENTRIES (ENTRIES)
+    ) dut (
       .wclk     (wclk[c]),
       .wrst_n   (wrst_n[c]),
       .rclk     (rclk[c]),
@@ -120,6 +126,7 @@ module pair_fifo_tb;
       bit          in_window = 1'b0;
       int          read_wait = 0;
       bit          read_phase = 1'b0;
+      logic [1:0]  read_count = 2'd0;    // a one-entry reader is steady at a word every fourth cycle
       int unsigned words_read = 0;
       int unsigned steady_stalls = 0;
       int unsigned got;
@@ -130,8 +137,9 @@ module pair_fifo_tb;
 
       always_ff @(posedge rclk[c]) begin
         read_phase <= !read_phase;
+        read_count <= read_count + 2'd1;
         if (steady)
-          ready <= read_phase == q;
+          ready <= (ENTRIES == 1) ? read_count == 2'(q) : read_phase == q;
         else if (read_wait > 0) begin
           read_wait <= read_wait - 1;
           ready     <= 1'b0;

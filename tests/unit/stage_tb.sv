@@ -84,7 +84,9 @@ module stage_tb #(
   logic [2:0]        tx_read_port;
 
   for (genvar q = 0; q < 4; q++) begin : g_pair
-    pair_fifo u_rx_fifo (
+    pair_fifo #(
+      .READ_ENTRIES (1)
+    ) u_rx_fifo (
       .wclk     (phy_clk),
       .wrst_n   (phy_rst_n),
       .rclk     (core_clk),
