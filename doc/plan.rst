@@ -117,7 +117,9 @@ Four masters share the banks: 0 receive write, 1 receive read (to the emulator),
 
 Each bank has registers on its inputs and outputs, and each master registers its read mux, so a read takes five cycles from grant to data.
 
-A single receive write master serves eight ports. When all eight start a Data FIS together, every port's beat 0 lies in bank 0, which the master owns once every N cycles. The last port's beat then waits up to 8 N cycles, 48 ns at N = 6 and 64 ns at N = 8. ``port_rx`` therefore stalls its queue while its beat waits. A port delivers one dword every 6.67 ns, so 64 ns is 10 dwords, which the 32-entry queue holds with 22 to spare. The unit bench measured a longest wait of 42 cycles at N = 6 and 58 at N = 8, with at most 5 queue entries in use.
+A single receive write master serves eight ports. When all eight start a Data FIS together, every port's beat 0 lies in bank 0, which the master owns once every N cycles. The last port's beat then waits up to 8 N cycles, 48 ns at N = 6 and 64 ns at N = 8. ``port_rx`` therefore stalls its queue while its beat waits. It assembles each beat in four dword lanes and offers it to the crossbar from those lanes, so the queue also stalls while a full beat waits for its slot. A port delivers one dword every 6.67 ns, so 64 ns is 10 dwords, which the 32-entry queue holds with 22 to spare. The unit bench (``stage_tb``, on the RTL of pass 21) measured a longest wait of 43 cycles at N = 6 and 59 at N = 8, with at most 8 and 10 queue entries in use. The receive queues' reader keeps one prefetch entry: each queue gets a read slot every second core cycle, so the entry delivers a word every two to four cycles, against one needed every 6.67.
+
+On transmit, ``port_tx`` sends an inline FIS (Register D2H, DMA Setup, DMA Activate, Set Device Bits or a device FIS from the emulator) dword by dword from the sequencer's job word, which ``fis_seq`` holds from the take of the job until the job is done or the port aborts. A device FIS is thus kept once, in the sequencer's buffer of its port, which the port's FIS credit keeps unwritten until the FIS has been handed to the link (an assertion in ``fis_seq`` checks this in every simulation). Data FIS payload comes from the crossbar one beat at a time: ``port_tx`` asks for the next beat when the last dword of the one it holds goes out, and the beat returns five to N + 5 cycles later. That is one beat in about 14 core cycles, against one needed every 26.7, and the 32-entry transmit queue behind ``port_tx`` covers the gaps, so the transmitter does not run dry at line rate (the ``workload`` run records no HOLD from the device).
 
 Flow control
 ------------
@@ -150,7 +152,7 @@ Size
 
 The first synthesis, at N = 8, gave 83,572 cells and 26,203 flip-flops (13,457 um2 of cells), against the plan's estimate of about 50,000 cells and 12,700 flops. Placed, that was 105,071 instances with taps and repair buffers. Most of the difference is in wide registers that the plan's estimate did not count: the 8-dword FIS buffers in ``port_rx`` and ``fis_seq``, the inline FIS and two-beat buffers in ``port_tx``, and the two-entry prefetch of each pair FIFO queue. The crossbar holds 2,565 flops at N = 8, so the bank count moves the size by only a few percent. We set ``STAGE_BANKS`` to 6, the value of the accepted range nearest to 50,000 instances, which leaves 19 macros. The record of the first synthesis (runs/) has the figures by unit.
 
-The flop count also exceeds what 16 scan chains of 1,200 hold (19,200). The chains are stitched at up to 1,814 flops, and this stands as an open item until the wide registers above are cut (see Scan).
+The flop count also exceeded what 16 scan chains of 1,200 hold (19,200), with chains of up to 1,814 flops through pass 20. Pass 21 takes out the second copies of the inline FIS, the second beat registers of ``port_tx`` and ``port_rx`` and one prefetch entry of each receive queue (see Scan). Its synthesis gives 73,146 cells and 21,340 flops (82,893 and 25,740 in pass 20), and its final netlist 96,902 cells with taps (110,592). The chains are stitched at up to 1,556 flops, which stays an open item.
 
 Clocks and modes
 ----------------
@@ -256,66 +258,85 @@ Power: M1 rails, M2 followers, M5 and M6 straps, M5 straps across each macro's M
 Scan
 ----
 
-Full scan in 16 chains of at most 1,200 flops, each chain within one clock domain, stitched by location after global placement. The first estimate of 7,500 core, 4,300 phy, 300 emu and 600 apb flops needs seven, four, one and one chains, and the three left over go to the largest domains to shorten the chains. The design as built (pass 16) has 19,953 core, 5,112 phy, 274 emu and 381 apb flops, which needs 24 chains of 1,200. With 16 chains (eleven core, three phy, one emu, one apb) the core chains hold up to 1,814 flops and the phy chains 1,704, so the chain length is an open item. With one chain each for emu and apb, 16 chains need the core below 12,000 flops and the phy side below 4,800 (ten and four chains), or the core below 10,800 with five phy chains. ICGs gate every enabled register bank, with ``scan_en`` on their test-enable pin. No chain ends on a synchronizer's first stage.
+Full scan in 16 chains of at most 1,200 flops, each chain within one clock domain, stitched by location after global placement. The first estimate of 7,500 core, 4,300 phy, 300 emu and 600 apb flops needs seven, four, one and one chains, and the three left over go to the largest domains to shorten the chains. ICGs gate every enabled register bank, with ``scan_en`` on their test-enable pin. No chain ends on a synchronizer's first stage. The stitch gives each domain the chains that its flops need and hands the rest, one at a time, to the domain with the longest chains.
 
-The largest registers of the synthesized netlist (RTL of commit 63df680, from the register report of synthesis) and what cutting each would save:
+The RTL of the freeze (pass 16 to pass 20) had 19,953 core, 5,112 phy, 274 emu and 381 apb scan flops, which needs 24 chains of 1,200. With sixteen chains (eleven core, three phy) the core chains held up to 1,814 flops and the phy chains 1,704. Pass 21 takes out the copies that the chain-length report pointed to, in four RTL changes with the chain length as their reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flops taken out
+   * - ``port_tx`` sends an inline FIS from the sequencer's job word, which ``fis_seq`` holds until the job is done, in place of its own 8-dword copy
+     - 2,048 core
+   * - ``port_tx`` holds one beat of Data FIS payload in place of two
+     - 1,024 core
+   * - ``port_rx`` offers each beat from its assembly lanes, without a second beat register
+     - 1,024 core
+   * - the receive pair FIFOs keep one prefetch entry on their core side in place of two
+     - 280 core
+
+Pass 21 has 15,553 core, 5,112 phy, 274 emu and 381 apb scan flops (21,340 flops with the 20 unscanned OCC and reset-synchronizer flops, from the register report of synthesis). The stitch gives the core ten chains of up to 1,556 flops and the phy side four of up to 1,279, so the chain length is still an open item, 30% over on the core side and 7% on the phy side. Sixteen chains need the core at or below 12,000 flops and the phy side at or below 4,800 (ten and four chains), or the core at or below 10,800 with five phy chains.
+
+What remains is mostly storage that the plan itself asks for. Its buffers alone come to about 8,700 core flops, above the first estimate of 7,500 for the whole domain:
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
-     - Flops
-     - Change
-     - Saves
-   * - ``fis_seq`` device FIS buffer and ``port_tx`` FIS words
-     - 2,048 and 2,048
-     - ``port_tx`` sends the FIS from the sequencer's buffer, which is held until it is sent or discarded
-     - 2,048 core
-   * - ``port_rx`` FIS dwords
+     - Core flops
+     - Where the plan asks for them
+   * - ``port_rx`` non-data FIS buffers, 8 dwords a port
      - 2,048
-     - a FIS waits in its receive queue until the sequencer takes it
-     - up to 2,048 core
-   * - ``port_rx`` lane words and waiting beat
-     - 1,024 and 1,024
-     - the beat is assembled in place and the queue stalls while it waits for its bank
-     - 1,024 core
-   * - ``port_tx`` head and tail beats
-     - 1,024 and 1,024
-     - one beat, fetched only when the transmit queue has room for it
-     - 1,024 core
-   * - pair FIFO read prefetch
-     - 560 receive, 560 transmit
-     - one entry where the reader takes a word every four cycles or more
-     - 280 core, 280 phy; 560 phy with no prefetch on the transmit side
+     - Receive path
+   * - ``fis_seq`` device FIS buffers, 8 dwords a port, one per FIS credit
+     - 2,048
+     - Flow control (the emulator's FIS credit)
+   * - ``port_rx`` assembly lanes and ``port_tx`` beat, 128 bits each a port
+     - 2,048
+     - Crossbar (128-bit beats)
+   * - crossbar bank input and output registers and master read registers
+     - 1,968
+     - Crossbar (registers on each bank's inputs and outputs)
+   * - ``pass_pipe``
+     - 576
+     - Pass-through (two stages of 288 bits)
 
-Together these bring the core to about 13,500 flops and the phy side to about 4,550, so the phy side fits four chains but the core still needs about 1,500 flops more, for which no change has been chosen. None of them is made. Each changes a unit's storage and its handshake with a neighbour, so each needs its unit bench, the top-level bench, equivalence and a layout pass, and is an RTL change after the freeze with the chain-length miss as its reason.
+The rest, about 6,900 core flops, is the control of the sequencer (pipeline, tag bitmaps and chunk state, about 3,000), of ``emu_if`` (about 1,200 on core_clk), of ``stage_ctrl`` (588), the read sides of the receive pair FIFOs (about 580) and the ports' counters and output words. Reaching 12,000 would take either half of that control or moving a FIS buffer out of flops, for example a non-data FIS waiting in its receive queue until the sequencer takes it, which changes the sequencer's arbitration, since it reads the command's tag and type from the buffer before it grants. No such change is made. The phy side needs 312 fewer flops: one prefetch entry on the transmit queues' phy side would save 280, but the plan keeps two there because the link reads a dword every second phy_clk cycle.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit f7faf4f. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit names it. One change has followed: commit 63df680 keeps frames that the emulator interface drops from counting toward a write chunk (finding V1 of the design review), because the stale-frame step of the ``reset_emu`` run failed on the frozen RTL. The last two changes before the freeze came from sign-off reports: the reset synchronizer's test bypass is built from instantiated cells, because synthesis had joined the raw reset to the synchronized one (crossings), and the crossbar's reads past the last of six banks read zero, because the equivalence proof could not settle them.
+The RTL is frozen at commit f7faf4f. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit names it. Two changes have followed. Commit 63df680 keeps frames that the emulator interface drops from counting toward a write chunk (finding V1 of the design review), because the stale-frame step of the ``reset_emu`` run failed on the frozen RTL. Pass 21 takes 4,376 flops out of ``port_tx``, ``port_rx`` and the receive pair FIFOs (see Scan), because the scan chain report of every pass from 16 to 20 showed chains over 1,200 flops; its unit benches, the top-level bench, the equivalence proof and a whole sign-off run were run again on it. The last two changes before the freeze came from sign-off reports: the reset synchronizer's test bypass is built from instantiated cells, because synthesis had joined the raw reset to the synchronized one (crossings), and the crossbar's reads past the last of six banks read zero, because the equivalence proof could not settle them.
 
-The outline follows from the synthesized netlist of pass 14 (flow commit 66ef9a6), at 52% utilization and 1.4 to 1:
+The floorplan step derives the outline from the synthesized netlist at 52% utilization and 1.4 to 1, so it follows the RTL. The outline of the freeze came from pass 14 (flow commit 66ef9a6); pass 21, with 4,400 fewer flops, gives a smaller one:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area or size
+     - Pass 14
+     - Pass 21
    * - Standard cells, synthesized
      - 13,295 um2
-   * - Scan flop growth (25,722 flops)
-     - 1,875 um2
+     - 11,587 um2
+   * - Scan flop growth
+     - 1,875 um2 (25,722 flops)
+     - 1,555 um2 (21,330 flops)
    * - Taps, estimated
      - 171 um2
+     - 165 um2
    * - Macros (19 at six banks)
      - 13,226 um2
+     - 13,226 um2
    * - Core, at 52%
-     - 277.45 x 198.18 um (ratio 1.400, utilization 0.520)
+     - 277.45 x 198.18 um (ratio 1.400)
+     - 267.62 x 191.16 um (ratio 1.400, utilization 0.519)
    * - Die, 2.16 um margin
      - 281.77 x 202.50 um
+     - 271.94 x 195.48 um
 
-The core is above the least height of 184.16 um that two bank rows and the middle channel need, so utilization sets it. Placed and routed, pass 14 fills 55.4% of the core as sign-off measures it (16,958 um2 of standard cells and 13,226 um2 of macros).
+The core is above the least height of 184.16 um that two bank rows and the middle channel need, so utilization sets it. Placed and routed, pass 14 filled 55.4% of the core as sign-off measures it (16,958 um2 of standard cells and 13,226 um2 of macros).
 
 Verification
 ------------
