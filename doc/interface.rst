@@ -248,6 +248,8 @@ The emulator drives each queued command in chunks of up to 8 KB (2048 dwords):
 
 Order per port at the transmitter: the Register D2H of an accepted command first, then a DEV_FIS from the emulator, then the chunk in progress (DMA Setup or DMA Activate, Data FIS), then Set Device Bits. Between ports the order is free.
 
+This order applies each time the transmitter takes its next FIS. A Data FIS that it has taken is sent first, even while it still waits for its data to be staged, so a DEV_FIS that arrives meanwhile waits behind it and is then sent unchanged.
+
 Emulator link
 -------------
 
@@ -344,7 +346,7 @@ A tag is open on its port from the forwarding of its command until its COMPLETE,
 - A COMPLETE for an open tag whose bytes have not all been set up in chunks ends the command with the error status, as a COMPLETE with status bit 0 set does.
 - A COMPLETE for a tag that is not open sends a Set Device Bits FIS with the error status and no tag bit, or sets the error status of the one that the port sends next.
 
-PORT_ABORT is sent for COMRESET, for a software reset, for a port that is disabled, and for every port after a phy reset. From then until ABORT_ACK the block forwards no command of that port, drops that port's emulator messages, and answers the host's new commands only after ABORT_ACK. At most one PORT_ABORT is open for a port: an abort while one is open sends no further message. Data of an aborted command never reaches the host, and a FIS of an aborted command that is still waiting in the port's transmit queue is discarded.
+PORT_ABORT is sent for COMRESET, for a software reset, for a port that is disabled, and for every port after a phy reset. From then until ABORT_ACK the block forwards no command of that port, drops that port's emulator messages, and answers the host's new commands only after ABORT_ACK. At most one PORT_ABORT is open for a port: an abort while one is open sends no further message. Data of an aborted command never reaches the host, and a FIS of an aborted command that is still waiting in the port's transmit queue is discarded. The abort discards every FIS in that queue, a DEV_FIS included, also one whose X_RDY the host has not yet answered with R_RDY.
 
 PORT_ABORT is not ordered against the host link coming back up, nor against WRITE_DATA already queued for the emulator. The emulator drops WRITE_DATA and WRITE_END for commands that it no longer holds, which can follow a PORT_ABORT or a link reset.
 

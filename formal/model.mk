@@ -53,3 +53,15 @@ model-counterexample:
 	$(call model_variant,formal/sata_link.m,HOLD_BELOW,2,sata_link_low_hold)
 	$(call model_run,sata_link_low_hold,$(MODEL_DIR)/sata_link_low_hold.m)
 	$(call model_expect,sata_link_low_hold,receive region overflow)
+
+# The mutant of sata_link that inverts the next value of align_second_q outside reset is proven
+# equivalent, and the same proof must fail on a copy that never toggles the register.
+.PHONY: mutant-proof
+
+mutant-proof:
+	@mkdir -p $(MODEL_DIR)
+	sh formal/align_second.sh $(MODEL_DIR)/align_second
+	@echo "align_second_q mutant proven equivalent"
+	@if sh formal/align_second.sh $(MODEL_DIR)/align_second_broken broken; then \
+	  echo "the proof passed on a copy that splits ALIGN pairs"; exit 1; fi
+	@echo "the proof failed as it must on a copy that splits ALIGN pairs"

@@ -33,6 +33,7 @@ module emu_model
   int  max_in_stall = 32;           // longest wait on in_ready outside the link reset
   int  spare_chunk_credits [PORTS]; // chunk credits the block may return beyond the model's own chunks
   bit  fail_commands = 0;           // completes each new command at once with the error status
+  bit  hold_read_data [PORTS];      // sends no DATA for the port's chunk while set
   logic [31:0] error_tags [PORTS];  // these tags complete with the error status after their data
 
   // STATISTICS FOR THE BENCH
@@ -571,7 +572,7 @@ module emu_model
     int dwords_done;
     int dwords;
     longint lba;
-    if (!chunk[port].active || chunk[port].is_write || chunk[port].beats_left == 0)
+    if (!chunk[port].active || chunk[port].is_write || chunk[port].beats_left == 0 || hold_read_data[port])
       return 0;
     beats = chunk[port].beats_left < 16 ? chunk[port].beats_left : 16;
     if (beat_credit[port] < beats)
@@ -790,6 +791,7 @@ module emu_model
     foreach (error_tags[port]) begin
       error_tags[port] = '0;
       spare_chunk_credits[port] = 0;
+      hold_read_data[port] = 0;
     end
     drop_all();
     in_valid = 1'b0;

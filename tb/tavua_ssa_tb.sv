@@ -474,7 +474,8 @@ module tavua_ssa_tb;
 
   // PORT AGENTS
   // Each port runs one operation at a time on its own host, started with agent_start.
-  typedef enum int {OP_IDLE, OP_TRAFFIC, OP_FEATURES, OP_COMRESET, OP_WAIT_UP, OP_WAIT_IDLE, OP_ABORT, OP_COMPLETIONS} op_t;
+  typedef enum int {OP_IDLE, OP_TRAFFIC, OP_FEATURES, OP_COMRESET, OP_WAIT_UP, OP_WAIT_IDLE, OP_ABORT, OP_COMPLETIONS,
+                    OP_SRST_QUEUED} op_t;
 
   op_t    agent_op [PORTS];
   bit     agent_issuing [PORTS];
@@ -620,6 +621,40 @@ module tavua_ssa_tb;
         failed_base[p] += 3;
     endtask
 
+    // A DEV_FIS waits in the transmit queue behind an X_RDY that the host leaves unanswered when a
+    // software reset aborts the port. It must be discarded, and again on a second reset right after.
+    task automatic srst_over_queued_fis();
+      logic [31:0] fis [$];
+      logic [31:0] got [$];
+      bit          found;
+      int          sent;
+      int          aborts;
+      for (int round = 0; round < 2; round++) begin
+        fis = plain_fis(6, 8'hC0 + 8'(8 * round + p));
+        sent = u_emu.dev_fis_sent[p];
+        aborts = u_emu.aborts_seen[p];
+        g_host[p].u_host.r_rdy_delay = 1000000;
+        u_emu.queue_dev_fis(p, fis);
+        while (u_emu.dev_fis_sent[p] == sent)
+          @(posedge emu_clk);
+        repeat (60) @(posedge emu_clk);
+        fork
+          g_host[p].u_host.software_reset(1);
+          begin
+            while (u_emu.aborts_seen[p] == aborts)
+              @(posedge emu_clk);
+            repeat (60) @(posedge emu_clk);
+            g_host[p].u_host.r_rdy_delay = 0;
+          end
+        join
+        model.software_reset(p);
+      end
+      g_host[p].u_host.next_fis(got, found, 200);
+      if (found)
+        bench_fail($sformatf("port %0d: FIS 0x%08h of %0d dwords reached the host after the software reset that aborted it",
+                             p, got[0], got.size()));
+    endtask
+
     initial
       forever begin
         bit ok;
@@ -632,6 +667,7 @@ module tavua_ssa_tb;
           OP_COMRESET:  g_host[p].u_host.comreset(1);
           OP_ABORT:     g_host[p].u_host.abort_commands(1);
           OP_COMPLETIONS: completion_round();
+          OP_SRST_QUEUED: srst_over_queued_fis();
           OP_FEATURES: begin
             g_host[p].u_host.set_feature(FEATURE_AA, want_aa[p], ok);
             if (ok)
@@ -1272,6 +1308,92 @@ module tavua_ssa_tb;
     check_traffic_done();
 
     stray_events(6);
+
+    // a DEV_FIS held in the sequencer behind a PIO Data FIS that waits for its data
+    held_dev_fis(8'hAA);
+    held_dev_fis(8'h55);
+  endtask
+
+  // The held ports each get a PIO Setup FIS and a DATA_FIS whose data the emulator keeps back, so
+  // their transmitters wait in that Data FIS while a DEV_FIS of each waits in the sequencer. DEV_FIS
+  // for the other ports and a host FIS on each held port pass meanwhile, and every held DEV_FIS must
+  // still reach its host whole, after the Data FIS.
+  task automatic held_dev_fis(logic [7:0] held);
+    dwords_t setup [PORTS];
+    dwords_t data [PORTS];
+    dwords_t fis [PORTS];
+    dwords_t other;
+    int      sent [PORTS];
+    int      seen [PORTS];
+    longint  lba;
+    frame_result_t result;
+
+    step($sformatf("DEV_FIS held in the sequencer on ports 0x%02h while the other ports and the hosts send", held));
+    for (int port = 0; port < PORTS; port++) begin
+      if (!held[port])
+        continue;
+      lba = traffic_lba[port];
+      traffic_lba[port] += 64;
+      setup[port] = '{{8'h00, 8'h58, 8'h60, FIS_PIO_SETUP}, 32'h0, 32'h0, 32'h5000_0001, 32'(4 * SECTOR_DWORDS / 2)};
+      data[port] = '{{24'h0, FIS_DATA}};
+      for (int index = 0; index < SECTOR_DWORDS / 2; index++)
+        data[port].push_back(pattern_dword(lba, index));
+      fis[port] = plain_fis(3 + port % 6, 8'hD0 + 8'(port));
+      u_emu.hold_read_data[port] = 1;
+      u_emu.queue_dev_fis(port, setup[port]);
+      u_emu.queue_pio(port, lba, SECTOR_DWORDS / 2);
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (held[port])
+        expect_device_fis(port, setup[port]);
+    repeat (40) @(posedge emu_clk);
+
+    for (int port = 0; port < PORTS; port++)
+      if (held[port]) begin
+        sent[port] = u_emu.dev_fis_sent[port];
+        u_emu.queue_dev_fis(port, fis[port]);
+      end
+    for (int port = 0; port < PORTS; port++)
+      while (held[port] && u_emu.dev_fis_sent[port] == sent[port])
+        @(posedge emu_clk);
+    repeat (40) @(posedge emu_clk);
+
+    for (int port = 0; port < PORTS; port++)
+      if (!held[port])
+        u_emu.queue_dev_fis(port, plain_fis(8 - port % 3, 8'hE0 + 8'(port)));
+    for (int port = 0; port < PORTS; port++)
+      if (!held[port])
+        expect_device_fis(port, plain_fis(8 - port % 3, 8'hE0 + 8'(port)));
+    for (int port = 0; port < PORTS; port++)
+      if (held[port]) begin
+        seen[port] = u_emu.host_fis_seen[port];
+        other = plain_fis(2 + port % 4, 8'hB0 + 8'(port));
+        host_send_fis(port, other, result);
+        expect_result(result, FRAME_R_OK, "host FIS while a DEV_FIS is held");
+        model.host_frame(port, other[0], other.size(), 1, 0);
+        wait_host_fis(port, seen[port] + 1, other);
+      end
+
+    for (int port = 0; port < PORTS; port++)
+      u_emu.hold_read_data[port] = 0;
+    for (int port = 0; port < PORTS; port++)
+      if (held[port]) begin
+        expect_device_fis(port, data[port]);
+        expect_device_fis(port, fis[port]);
+      end
+  endtask
+
+  task automatic host_send_fis(int port, dwords_t fis, output frame_result_t result);
+    case (port)
+      0: g_host[0].u_host.send_fis(fis, result);
+      1: g_host[1].u_host.send_fis(fis, result);
+      2: g_host[2].u_host.send_fis(fis, result);
+      3: g_host[3].u_host.send_fis(fis, result);
+      4: g_host[4].u_host.send_fis(fis, result);
+      5: g_host[5].u_host.send_fis(fis, result);
+      6: g_host[6].u_host.send_fis(fis, result);
+      default: g_host[7].u_host.send_fis(fis, result);
+    endcase
   endtask
 
   // EMULATOR EVENTS OUTSIDE ITS RULES
@@ -1673,6 +1795,15 @@ module tavua_ssa_tb;
     bring_up();
     mark_traffic();
 
+    // Run once before the COMRESET steps and once after them (below), because a flush that ends
+    // before its abort word has crossed must not leave the link's abort count one short.
+    step("two software resets on every port, each with a DEV_FIS waiting in the transmit queue");
+    for (int port = 0; port < PORTS; port++)
+      agent_start(port, OP_SRST_QUEUED);
+    for (int port = 0; port < PORTS; port++)
+      agent_wait(port);
+    check_status();
+
     // COMRESET with READ tag 5 half staged; the new READ tag 5 must carry only its own data
     step("COMRESET with READ tag 5 half staged; the new READ tag 5 must carry only its own data");
     u_emu.in_gap_pct = 90;
@@ -1741,6 +1872,13 @@ module tavua_ssa_tb;
     abort_stale_frame(0);
     step("software reset with a write frame staged behind a stalled emulator");
     abort_stale_frame(1);
+
+    step("two software resets on every port after the COMRESET steps, each with a DEV_FIS waiting in the transmit queue");
+    for (int port = 0; port < PORTS; port++)
+      agent_start(port, OP_SRST_QUEUED);
+    for (int port = 0; port < PORTS; port++)
+      agent_wait(port);
+    check_status();
 
     // PIO data-in: a PIO Setup FIS from the emulator, then DATA_FIS with the staged data
     step("PIO data-in");
