@@ -137,3 +137,33 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The specification now gives the outcome of setups and completions that break the emulator's rules (interface specification, Emulator link)
      - ``seq_events`` (port 6 tag 6: a WRITE_SETUP for a read, a READ_SETUP past the command, one of 4096 dwords and a COMPLETE before any setup, each ending the read with the error status and its tag bit, then a READ_SETUP and a COMPLETE for the tag while it is not open, then a read and a write of the tag). It fails on the mutant
+   * - M4
+     - The mutant that writes a DEV_FIS of any other port into the DEV_FIS buffer of port 3 survived. No bench step kept a DEV_FIS waiting in the sequencer while DEV_FIS of other ports passed, because the transmitter takes each one within a few cycles
+     - minor
+     - None in the design. The specification now says that a DEV_FIS arriving while the transmitter waits in a Data FIS it has taken is sent after it, unchanged (interface specification, Queued commands)
+     - ``seq_events`` (ports 1, 3, 5 and 7, then ports 0, 2, 4 and 6, wait in a PIO Data FIS whose data the emulator holds back, with a DEV_FIS of each waiting in the sequencer, while DEV_FIS of the other ports pass and each held port's host sends a FIS. Every held DEV_FIS must then reach its host whole). It fails on the mutant
+   * - M5
+     - The mutant that loads the DEV_FIS buffer of port 1 whenever any sequencer entry of port 1 is in stage 1 survived. A host FIS or an emulator event of the port then overwrites a waiting DEV_FIS with the last FIS and dword count that the emulator interface parsed
+     - minor
+     - None in the design, as for M4
+     - ``seq_events``, the step of M4. It fails on the mutant
+   * - M6
+     - The mutant that makes transmit data of a port under abort or flush wait for its bank slot, instead of dropping it at once, survived
+     - none
+     - None. At the built six banks no outcome changes. A port flush lasts at least nine core cycles and the ``port_abort`` of a software reset seven, and from the second cycle of either the region's write pointer is held at bank 0. The transmit write master owns that bank once in every six cycles, so the waiting beat is always taken and dropped inside the window. The only trace is a delay of at most five core cycles in the emulator queue, which no specified behaviour bounds. At seven or eight banks the window can miss the slot, and a beat of the aborted command would then land in the emptied region
+     - This argument. No test can kill it at six banks, and the bench does not override parameters
+   * - M7
+     - The mutant that forces bit 1 of ``abort_owed_q`` high outside an abort flip (port 5) survived. The link then never discards the FIS words queued ahead of an abort word, so a FIS waiting behind an unanswered X_RDY reaches the host after a software reset. No bench step aborted a port with a FIS in its transmit queue
+     - minor
+     - None in the design. The specification now says that an abort discards every FIS in the port's transmit queue, a DEV_FIS included, also one whose X_RDY the host has not answered (interface specification, Emulator link). The new step also showed a fault in the link. A flush cleared the count of abort flips and words, but the flip of a COMRESET's abort word often reaches the link before the word has crossed the queue, and the flush can end in between (it took 20 ns on port 4). The word then left the count at minus one, and the next software reset sent the waiting FIS. Pass 22 fixes it at the cause: a flush no longer clears the count, the abort words that a flush drops are counted, and only a reset of either side restarts it
+     - ``abort_cases`` (on every port, twice in a row, a DEV_FIS waits behind an X_RDY that the host does not answer while a software reset aborts the port, and it must never reach the host; the step runs before the run's COMRESET steps and again after them). The first step fails on the mutant, and on one that forces the same bit high only in the decrement. The second failed on port 4 on the RTL of pass 21 and passes on pass 22
+   * - M8
+     - The mutant that leaves ``closing`` of the port 0 receive packer out of the reset and flush clear survived
+     - none
+     - None, because the mutant is equivalent on two-state start values. While ``port_flush`` is high no queue word is taken, and its first cycle clears the assembly fill and the frame record, so ``closing`` clears in the second cycle through its own end condition. A flush lasts at least nine core cycles and a core reset holds ``port_flush`` high, so the port leaves either one in the same state as without the mutant. Only a four-state simulation tells them apart, because the register then stays unknown from power-up and the port hangs
+     - ``abort_cases`` (COMRESET with a write frame staged behind a stalled emulator, after which the next write and read of the tag must carry only their own data). No test can kill it
+   * - M9
+     - The proof of the M1 mutant (``align_second_q``, port 3) rested on hand-edited copies that were not kept
+     - none
+     - ``make mutant-proof`` now rebuilds the proof from the RTL. A script writes every clock gate of ``sata_link`` and of its scramblers and CRC as a load enable, ties ``scan_en`` low as in functional operation, applies the mutant to a copy and compares its register as ``align_second_q`` XOR ``tx_phase_q``. ``tx_align`` and the dword it selects are left out of the comparison, because nothing reads them outside select cycles. Yosys pairs the other 1,385 signals of the pass 22 RTL, outputs included, and proves them all by induction, so the copies agree from any start in which they hold the same values, such as zeros. The same proof leaves ``align_second_q`` unproven on a copy that never toggles it, which splits ALIGN pairs
+     - ``make mutant-proof`` (outside CI, about 25 s for each of the two proofs). Its result is read from the Yosys log, where only "0 are unproven" passes

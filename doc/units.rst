@@ -6,7 +6,7 @@ The units talk over the signals declared in the top level (``tavua_ssa``). This 
 Queues between link and core
 ----------------------------
 
-Each pair FIFO holds two 32-entry queues of 64-bit words in one ``regfile_64x64`` (entries 0 to 31 for the even port, 32 to 63 for the odd port). The write side serves the even port on even write-clock cycles and the odd port on odd ones. The read side alternates the same way and keeps a two-entry prefetch for each queue, so a reader that pops one word every two cycles never sees the queue run dry while it holds data. Pointers cross Gray-coded. A reset of either side clears both pointer sets: each side holds its ready and valid low until it has seen the other side out of reset through a synchronizer.
+Each pair FIFO holds two 32-entry queues of 64-bit words in one ``regfile_64x64`` (entries 0 to 31 for the even port, 32 to 63 for the odd port). The write side serves the even port on even write-clock cycles and the odd port on odd ones. The read side alternates the same way and keeps a prefetch for each queue: two entries on the transmit FIFOs' phy side, so a reader that pops one word every two cycles never sees the queue run dry while it holds data, and one entry on the receive FIFOs' core side (parameter ``READ_ENTRIES``), which gives a word every two to four cycles. Pointers cross Gray-coded. A reset of either side clears both pointer sets: each side holds its ready and valid low until it has seen the other side out of reset through a synchronizer.
 
 Receive queue word (link to ``port_rx``):
 
@@ -52,16 +52,16 @@ Receive path
 
 ``port_fis_release`` (core register, async) is a toggle. ``port_rx`` flips it each time it has handed a non-data FIS to ``fis_seq`` or dropped a bad one. The link flips its own copy for each non-data FIS it writes, and answers X_RDY with R_RDY only while the two agree. The type is taken from the first dword in both places (0x46 is a Data FIS).
 
-``port_rx`` drops the Data FIS header dword and packs the payload into 128-bit beats, dword 0 in bits 31:0. At the end of the FIS the last beat is padded with zero dwords. It offers one beat at a time on ``rx_beat_*`` and stalls its queue while a beat waits for its crossbar slot. After the last beat has been accepted it offers ``rx_frame_*`` (payload dwords and the bad flag). A non-data FIS goes into the port's 8-dword buffer and is offered on ``rx_fis_*`` once good. A bad non-data FIS is dropped.
+``port_rx`` drops the Data FIS header dword and packs the payload into 128-bit beats, dword 0 in bits 31:0. At the end of the FIS the last beat is padded with zero dwords. It offers one beat at a time on ``rx_beat_*``, straight from its four assembly lanes (``rx_beat_valid`` and ``rx_beat_data`` are decoded from the lane registers and their fill count, not registered again), and stalls its queue while a beat waits for its crossbar slot. After the last beat has been accepted it offers ``rx_frame_*`` (payload dwords and the bad flag). A non-data FIS goes into the port's 8-dword buffer and is offered on ``rx_fis_*`` once good. A bad non-data FIS is dropped.
 
 ``rx_staged_beats`` gives each receive region's occupancy. ``rx_credit_gray`` (core register, async) is the Gray-coded count, modulo 256, of beats read out of the port's receive region. The link adds four dwords of credit for each beat it counts.
 
 Transmit path
 -------------
 
-``fis_seq`` hands each port one job at a time on ``tx_job_*``: either an inline FIS of 1 to 8 dwords in ``tx_job_fis`` (dword 0 in bits 31:0), or a Data FIS whose payload of ``tx_job_dwords`` dwords (1 to 2048) comes from the port's transmit region (``port_tx`` adds the 0x46 header dword). ``port_tx`` starts a Data FIS only when ``tx_staged_beats`` covers the whole payload or the full region. It pulses ``tx_job_done`` when the job's last dword has entered the transmit queue. ``port_abort`` or ``port_flush`` ends the job at once. Each new abort puts exactly one abort word into the transmit queue, open frame or not, and then flips ``tx_abort`` (core register, async). On a change of the toggle the link ends its frame in progress with SYNC escape and discards queue words up to and including the next abort word before it starts another frame, so a FIS already complete in the queue is not sent.
+``fis_seq`` hands each port one job at a time on ``tx_job_*``: either an inline FIS of 1 to 8 dwords in ``tx_job_fis`` (dword 0 in bits 31:0), which ``fis_seq`` holds unchanged from the take of the job until ``tx_job_done`` or an abort, because ``port_tx`` reads it dword by dword and keeps no copy, or a Data FIS whose payload of ``tx_job_dwords`` dwords (1 to 2048) comes from the port's transmit region (``port_tx`` adds the 0x46 header dword). ``port_tx`` starts a Data FIS only when ``tx_staged_beats`` covers the whole payload or the full region. It pulses ``tx_job_done`` when the job's last dword has entered the transmit queue. ``port_abort`` or ``port_flush`` ends the job at once. Each new abort puts exactly one abort word into the transmit queue, open frame or not, and then flips ``tx_abort`` (core register, async). On a change of the toggle the link ends its frame in progress with SYNC escape and discards queue words up to and including the next abort word before it starts another frame, so a FIS already complete in the queue is not sent. The link pairs flips and abort words with a count of flips seen less abort words taken, because either can arrive first. A flush drains the queue without clearing the count, and the abort words it drains are counted; only a reset of the phy side or the core side restarts the count, since the queue is then emptied and the toggle restarts.
 
-``port_tx`` holds ``tx_beat_req`` while it has room for another beat. The transmit read master answers with ``tx_beat_grant`` and, a fixed number of cycles later and in grant order, ``tx_beat_rvalid`` with the beat on the shared ``tx_beat_rdata``. ``tx_beat_freed`` pulses for each beat read out of a transmit region and feeds the emulator's beat credit.
+``port_tx`` holds one beat and raises ``tx_beat_req`` only when it holds none and has none in flight, that is once the last dword of the held beat has gone into the transmit queue. The transmit read master answers with ``tx_beat_grant`` and, a fixed number of cycles later and in grant order, ``tx_beat_rvalid`` with the beat on the shared ``tx_beat_rdata``. ``tx_beat_freed`` pulses for each beat read out of a transmit region and feeds the emulator's beat credit.
 
 Staging
 -------

@@ -665,31 +665,43 @@ module sata_link #(
   end
 
   // TRANSMIT ABORT
-  // The core flips tx_abort after it has queued the abort word, and the word can reach the
-  // head before or after the flip is seen here. The count pairs each flip with one word, so
-  // words are discarded only up to the abort word that belongs to the flip.
-  logic       abort_seen_q;                 // own copy of the abort toggle
-  logic [1:0] abort_owed_q;                 // flips seen less abort words popped, two's complement
-  logic       abort_flip;
-  logic       abort_word_pop;
-  logic       tx_discard;
+  // The core flips tx_abort when it has queued an abort word, and the word can reach the link
+  // before or after the flip is seen here. The count pairs each flip with one word, so words are
+  // discarded only up to the abort word that belongs to the flip. Words that a flush drops are
+  // counted too, and a flush does not clear the count: the flip of a flush's abort word is often
+  // seen before the word has crossed the queue, and the flush may end in between. Only a reset
+  // on either side clears it, since the queue is then emptied and the core's toggle restarts.
+  logic             abort_seen_q;           // own copy of the abort toggle
+  logic signed [2:0] abort_owed_q;          // flips seen less abort words taken
+  logic             abort_flip;
+  logic             abort_word_pop;
+  logic             abort_word_flushed;     // the head's abort word, dropped by the flush
+  logic             abort_word_drained;     // an abort word read out of the queue by the flush
+  logic signed [2:0] abort_owed_next;
+  logic             tx_discard;
 
-  assign abort_flip = tx_abort_sync != abort_seen_q;
-  assign abort_word_pop = head_pop && head_abort;
-  assign tx_discard = abort_owed_q == 2'b01;
+  assign abort_flip         = tx_abort_sync != abort_seen_q;
+  assign abort_word_pop     = head_pop && head_abort;
+  assign abort_word_flushed = flush_req_q && head_abort && !head_pop;
+  assign abort_word_drained = flush_req_q && txq_valid && txq_data[63];
+  assign abort_owed_next    = abort_owed_q + 3'(abort_flip) - 3'(abort_word_pop) - 3'(abort_word_flushed) -
+                              3'(abort_word_drained);
+  assign tx_discard         = abort_owed_q > 3'sd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush_req_q) begin
+    if (!rst_n || !core_up_sync) begin
       abort_seen_q <= tx_abort_sync;
-      abort_owed_q <= 2'b00;
+      abort_owed_q <= 3'sd0;
     end else begin
       abort_seen_q <= tx_abort_sync;
-      if (abort_flip && !abort_word_pop && abort_owed_q != 2'b01) begin
-        abort_owed_q <= abort_owed_q + 2'b01;
-      end else if (abort_word_pop && !abort_flip && abort_owed_q != 2'b10) begin
-        abort_owed_q <= abort_owed_q - 2'b01;
-      end
+      abort_owed_q <= abort_owed_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && core_up_sync)
+      a_abort_owed_range: assert (abort_owed_next >= -3'sd2 && abort_owed_next <= 3'sd1)
+        else $error("sata_link: abort words and flips out of step (%0d owed)", abort_owed_next);
   end
 
   // TRANSMIT SELECT
