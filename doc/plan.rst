@@ -152,7 +152,7 @@ Size
 
 The first synthesis, at N = 8, gave 83,572 cells and 26,203 flip-flops (13,457 um2 of cells), against the plan's estimate of about 50,000 cells and 12,700 flops. Placed, that was 105,071 instances with taps and repair buffers. Most of the difference is in wide registers that the plan's estimate did not count: the 8-dword FIS buffers in ``port_rx`` and ``fis_seq``, the inline FIS and two-beat buffers in ``port_tx``, and the two-entry prefetch of each pair FIFO queue. The crossbar holds 2,565 flops at N = 8, so the bank count moves the size by only a few percent. We set ``STAGE_BANKS`` to 6, the value of the accepted range nearest to 50,000 instances, which leaves 19 macros. The record of the first synthesis (runs/) has the figures by unit.
 
-The flop count also exceeded what 16 scan chains of 1,200 hold (19,200), with chains of up to 1,814 flops through pass 20. Pass 21 takes out the second copies of the inline FIS, the second beat registers of ``port_tx`` and ``port_rx`` and one prefetch entry of each receive queue (see Scan). Its synthesis gives 73,146 cells and 21,340 flops (82,893 and 25,740 in pass 20), and its final netlist 96,902 cells with taps (110,592). The chains are stitched at up to 1,556 flops, which stays an open item.
+The flop count also exceeded what 16 scan chains of 1,200 hold (19,200), with chains of up to 1,814 flops through pass 20. Pass 21 takes out the second copies of the inline FIS, the second beat registers of ``port_tx`` and ``port_rx`` and one prefetch entry of each receive queue (see Scan). Pass 21 synthesized to 73,146 cells and 21,340 flops (82,893 and 25,740 in pass 20). Pass 22, with the link's abort count fixed, gives 73,598 cells and 21,348 flops, and its final netlist 96,821 cells with taps (110,592 in pass 20). The chains are stitched at up to 1,556 flops, which stays an open item.
 
 Clocks and modes
 ----------------
@@ -276,7 +276,7 @@ The RTL of the freeze (pass 16 to pass 20) had 19,953 core, 5,112 phy, 274 emu a
    * - the receive pair FIFOs keep one prefetch entry on their core side in place of two
      - 280 core
 
-Pass 21 has 15,553 core, 5,112 phy, 274 emu and 381 apb scan flops (21,340 flops with the 20 unscanned OCC and reset-synchronizer flops, from the register report of synthesis). The stitch gives the core ten chains of up to 1,556 flops and the phy side four of up to 1,279, so the chain length is still an open item, 30% over on the core side and 7% on the phy side. Sixteen chains need the core at or below 12,000 flops and the phy side at or below 4,800 (ten and four chains), or the core at or below 10,800 with five phy chains.
+Pass 22, which adds eight flops to the link's abort count (see RTL freeze), has 15,553 core, 5,120 phy, 274 emu and 381 apb scan flops (21,348 flops with the 20 unscanned OCC and reset-synchronizer flops, from the register report of synthesis). The stitch gives the core ten chains of up to 1,556 flops and the phy side four of 1,280, so the chain length is still an open item, 30% over on the core side and 7% on the phy side. Sixteen chains need the core at or below 12,000 flops and the phy side at or below 4,800 (ten and four chains), or the core at or below 10,800 with five phy chains.
 
 What remains is mostly storage that the plan itself asks for. Its buffers alone come to about 8,700 core flops, above the first estimate of 7,500 for the whole domain:
 
@@ -302,27 +302,27 @@ What remains is mostly storage that the plan itself asks for. Its buffers alone 
      - 576
      - Pass-through (two stages of 288 bits)
 
-The rest, about 6,900 core flops, is the control of the sequencer (pipeline, tag bitmaps and chunk state, about 3,000), of ``emu_if`` (about 1,200 on core_clk), of ``stage_ctrl`` (588), the read sides of the receive pair FIFOs (about 580) and the ports' counters and output words. Reaching 12,000 would take either half of that control or moving a FIS buffer out of flops, for example a non-data FIS waiting in its receive queue until the sequencer takes it, which changes the sequencer's arbitration, since it reads the command's tag and type from the buffer before it grants. No such change is made. The phy side needs 312 fewer flops: one prefetch entry on the transmit queues' phy side would save 280, but the plan keeps two there because the link reads a dword every second phy_clk cycle.
+The rest, about 6,900 core flops, is the control of the sequencer (pipeline, tag bitmaps and chunk state, about 3,000), of ``emu_if`` (about 1,200 on core_clk), of ``stage_ctrl`` (588), the read sides of the receive pair FIFOs (about 580) and the ports' counters and output words. Reaching 12,000 would take either half of that control or moving a FIS buffer out of flops, for example a non-data FIS waiting in its receive queue until the sequencer takes it, which changes the sequencer's arbitration, since it reads the command's tag and type from the buffer before it grants. No such change is made. The phy side needs 320 fewer flops: one prefetch entry on the transmit queues' phy side would save 280, but the plan keeps two there because the link reads a dword every second phy_clk cycle.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit f7faf4f. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit names it. Two changes have followed. Commit 63df680 keeps frames that the emulator interface drops from counting toward a write chunk (finding V1 of the design review), because the stale-frame step of the ``reset_emu`` run failed on the frozen RTL. Pass 21 takes 4,376 flops out of ``port_tx``, ``port_rx`` and the receive pair FIFOs (see Scan), because the scan chain report of every pass from 16 to 20 showed chains over 1,200 flops; its unit benches, the top-level bench, the equivalence proof and a whole sign-off run were run again on it. The last two changes before the freeze came from sign-off reports: the reset synchronizer's test bypass is built from instantiated cells, because synthesis had joined the raw reset to the synchronized one (crossings), and the crossbar's reads past the last of six banks read zero, because the equivalence proof could not settle them.
+The RTL is frozen at commit f7faf4f. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit names it. Three changes have followed. Commit 63df680 keeps frames that the emulator interface drops from counting toward a write chunk (finding V1 of the design review), because the stale-frame step of the ``reset_emu`` run failed on the frozen RTL. Pass 21 takes 4,376 flops out of ``port_tx``, ``port_rx`` and the receive pair FIFOs (see Scan), because the scan chain report of every pass from 16 to 20 showed chains over 1,200 flops; Pass 22 (commit 5ca4c34) fixes the link's count of abort flips and words, which a flush cleared too early, because a new step of the ``abort_cases`` run failed (design review M7). The unit benches, the top-level bench, the equivalence proof and a whole sign-off run were run again on pass 22. The last two changes before the freeze came from sign-off reports: the reset synchronizer's test bypass is built from instantiated cells, because synthesis had joined the raw reset to the synchronized one (crossings), and the crossbar's reads past the last of six banks read zero, because the equivalence proof could not settle them.
 
-The floorplan step derives the outline from the synthesized netlist at 52% utilization and 1.4 to 1, so it follows the RTL. The outline of the freeze came from pass 14 (flow commit 66ef9a6); pass 21, with 4,400 fewer flops, gives a smaller one:
+The floorplan step derives the outline from the synthesized netlist at 52% utilization and 1.4 to 1, so it follows the RTL. The outline of the freeze came from pass 14 (flow commit 66ef9a6); pass 22, with 4,400 fewer flops, gives a smaller one:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Pass 14
-     - Pass 21
+     - Pass 22
    * - Standard cells, synthesized
      - 13,295 um2
-     - 11,587 um2
+     - 11,630 um2
    * - Scan flop growth
      - 1,875 um2 (25,722 flops)
-     - 1,555 um2 (21,330 flops)
+     - 1,556 um2 (21,338 flops)
    * - Taps, estimated
      - 171 um2
      - 165 um2

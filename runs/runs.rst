@@ -1,7 +1,7 @@
 Tavua-SSA runs
 ==============
 
-One row per run of the layout flow, from the stage logs and reports under ``build/tavua_ssa/`` and the run log ``build/tavua_ssa/runs.txt``, all of 2026-12-20. Slacks are at SS in func mode unless the row says otherwise, in ps. Area is standard-cell and macro area as the flow reports it, in um2. A dash means the stage does not measure the figure.
+One row per run of the layout flow, from the stage logs and reports under ``build/tavua_ssa/`` and the run log ``build/tavua_ssa/runs.txt``, all of 2026-12-20 unless the row gives another date. Slacks are at SS in func mode unless the row says otherwise, in ps. Area is standard-cell and macro area as the flow reports it, in um2. A dash means the stage does not measure the figure.
 
 The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 cannot be tied to a tree exactly, because the stage logs keep no RTL hashes and the synthesis log of that time was overwritten. The runs from 06:32 on used a working tree with uncommitted changes in ``apb_regs``, ``emu_if``, ``fis_seq`` and ``sata_link`` (the synthesis stamp holds their hashes), and ``sata_link`` changed again at 06:46.
 
@@ -377,10 +377,30 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 2
      - 0
      - 29,995
-     - pass 18 built again from the commit, every figure the same; the layout of the whole sign-off run and of the README
+     - pass 18 built again from the commit, every figure the same; the layout of the whole sign-off run of pass 20
+   * - pass 21, 2026-12-21 01:08 to 01:21
+     - 1d0c88d (4,376 flops fewer), flow 7eafcc3
+     - ECO, final, views, GDS
+     - +27.5
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 27,625
+     - 73,146 cells and 21,340 flops synthesized; outline 267.62 x 191.16 um from the smaller netlist; core chains of 1,556 flops; core_clk 259.2 to 287.1 ps; placed netlist proved equal to the RTL. Its whole sign-off run was stopped after 40 minutes, when the bench found the abort-count fault that pass 22 fixes. See the record "Passes 21 and 22: fewer flops"
+   * - pass 22, 2026-12-21 02:05 to 02:18
+     - 5ca4c34 (link abort count), flow 7eafcc3
+     - ECO, final, views, GDS
+     - +19.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 27,626
+     - 73,598 cells and 21,348 flops synthesized; same outline as pass 21; core_clk 282.7 to 315.0 ps (328.9 to 353.7 at the tree stage, before extraction); placed netlist proved equal to the RTL; the layout of the whole sign-off run and of the README
 
 The routed, ECO and final rows share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
 
-Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 20, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
+Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 22, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
 
 From pass 12 on, the overflow column counts gcells over the derated layer capacity that the routability check found free tracks for; detailed routing then went on, and its violation count is the gate. The second session's runs started from a clean build on another machine and a clean checkout of each commit named.
