@@ -167,3 +167,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - none
      - ``make mutant-proof`` now rebuilds the proof from the RTL. A script writes every clock gate of ``sata_link`` and of its scramblers and CRC as a load enable, ties ``scan_en`` low as in functional operation, applies the mutant to a copy and compares its register as ``align_second_q`` XOR ``tx_phase_q``. ``tx_align`` and the dword it selects are left out of the comparison, because nothing reads them outside select cycles. Yosys pairs the other 1,385 signals of the pass 22 RTL, outputs included, and proves them all by induction, so the copies agree from any start in which they hold the same values, such as zeros. The same proof leaves ``align_second_q`` unproven on a copy that never toggles it, which splits ALIGN pairs
      - ``make mutant-proof`` (outside CI, about 25 s for each of the two proofs). Its result is read from the Yosys log, where only "0 are unproven" passes
+   * - V3
+     - No test sent a READ_SETUP or WRITE_SETUP while the port's previous chunk was still in progress. The specification ends such a command with the error status and returns the chunk credit of the setup, and the chunk in progress must finish as usual
+     - minor
+     - None in the design
+     - ``seq_events`` (port 6: the read chunk of tag 9 is held at both ends with 64 dwords of its Data FIS at the host, and a READ_SETUP arrives for the open read of tag 10. Tag 10 must fail alone, with its chunk credit back before the chunk ends, and tag 9 must then complete with its own data). It fails on a copy of the RTL that takes the setup and on one that refuses it without the error status

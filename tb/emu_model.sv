@@ -52,6 +52,7 @@ module emu_model
   int     dev_fis_sent [PORTS];
   int     host_fis_seen [PORTS];
   int     stale_writes [PORTS];            // WRITE_DATA and WRITE_END dropped for want of their chunk
+  int     chunk_credits_seen [PORTS];      // TX_CREDIT with status bit 1
   realtime complete_time [PORTS][TAGS];   // when the last COMPLETE of each tag was sent
   bit     in_mid_message = 0;
   bit     out_mid_message = 0;
@@ -379,6 +380,7 @@ module emu_model
       fis_credit[port] = 1;
     end
     if (flags[1]) begin
+      chunk_credits_seen[port]++;
       if (spare_chunk_credits[port] > 0 && !(chunk[port].active && !chunk[port].is_write && chunk[port].beats_left == 0))
         spare_chunk_credits[port]--;
       else if (!chunk[port].active || chunk[port].is_write)

@@ -1308,6 +1308,7 @@ module tavua_ssa_tb;
     check_traffic_done();
 
     stray_events(6);
+    setup_during_chunk(9, 10);
 
     // a DEV_FIS held in the sequencer behind a PIO Data FIS that waits for its data
     held_dev_fis(8'hAA);
@@ -1493,6 +1494,108 @@ module tavua_ssa_tb;
     g_host[STRAY_PORT].u_host.ncq_read(tag, lba + 8, 1024);
     g_host[STRAY_PORT].u_host.ncq_write(tag, lba + 16, 1024);
     issued[port] += 2;
+    check_traffic_done(8'h1 << port);
+  endtask
+
+  // The emulator starts a 2 KB read chunk of the first tag and keeps back its last 32 beats, and
+  // the host holds the Data FIS once 64 dwords are in. A READ_SETUP for the second open read then
+  // arrives without chunk credit. It must end the second command with the error status and return
+  // its credit at once, while the first chunk goes on to finish with its own data.
+  task automatic setup_during_chunk(int first_tag, int second_tag);
+    int            port = STRAY_PORT;
+    int            first_dwords = 4 * SECTOR_DWORDS;
+    int            chunk_min = u_emu.chunk_min_dwords;
+    int            chunk_max = u_emu.chunk_max_dwords;
+    int            seen;
+    int            sdbs;
+    int            beats_sent;
+    int            credits_seen;
+    int            chunks;
+    int            read_dwords;
+    bit            accepted;
+    longint        lba;
+    event_result_t result;
+    string         what;
+
+    what = $sformatf("a READ_SETUP for tag %0d while the chunk of tag %0d is in progress", second_tag, first_tag);
+    step($sformatf("port %0d: %s", port, what));
+    lba = traffic_lba[port];
+    traffic_lba[port] += 64;
+    mark_traffic();
+    sdbs = g_host[STRAY_PORT].u_host.sdb_tags.size();
+    beats_sent = u_emu.read_beats_sent[port];
+    credits_seen = u_emu.chunk_credits_seen[port];
+    chunks = u_emu.chunks_started[port];
+    read_dwords = host_read_dwords_checked(port);
+
+    // two reads open, neither started
+    u_emu.setup_delay = 1000000;
+    u_emu.chunk_min_dwords = first_dwords;
+    u_emu.chunk_max_dwords = first_dwords;
+    seen = u_emu.commands_seen[port];
+    g_host[STRAY_PORT].u_host.ncq_issue(0, first_tag, lba, 4 * first_dwords, accepted);
+    issued[port] += int'(accepted);
+    g_host[STRAY_PORT].u_host.ncq_issue(0, second_tag, lba + 16, 4 * SECTOR_DWORDS, accepted);
+    issued[port] += int'(accepted);
+    void'(model.issue(port, first_tag, 0, lba, first_dwords));
+    void'(model.issue(port, second_tag, 0, lba + 16, SECTOR_DWORDS));
+    while (u_emu.commands_seen[port] < seen + 2)
+      @(posedge emu_clk);
+    u_emu.setup_delay = 0;
+
+    // first chunk held at both ends
+    result = model.chunk_setup(port, first_tag, 0, first_dwords, first_dwords, 0);
+    if (result != EVENT_TAKEN)
+      bench_fail($sformatf("model takes the first chunk as %s", result.name()));
+    g_host[STRAY_PORT].u_host.rx_hold_from = 64;
+    u_emu.release_command(port, first_tag);
+    while (u_emu.read_beats_sent[port] < beats_sent + REGION_BEATS)
+      @(posedge emu_clk);
+    u_emu.hold_read_data[port] = 1;
+    for (int cycle = 0; cycle < 20000 && !(g_host[STRAY_PORT].u_host.lstate == g_host[STRAY_PORT].u_host.L_RX_DATA
+                                           && g_host[STRAY_PORT].u_host.rx_frame.size() >= 64); cycle++)
+      @(negedge phy_clk);
+    if (g_host[STRAY_PORT].u_host.rx_frame.size() < 64)
+      bench_fail($sformatf("port %0d: Data FIS of tag %0d not under way", port, first_tag));
+
+    // The emulator breaks the chunk credit rule here, so the credit that comes back is marked as spare.
+    result = model.chunk_setup(port, second_tag, 0, SECTOR_DWORDS, SECTOR_DWORDS, 1);
+    if (result != EVENT_TAG_FAILED)
+      bench_fail($sformatf("model takes %s as %s", what, result.name()));
+    u_emu.spare_chunk_credits[port] = 1;
+    u_emu.send_message(MSG_READ_SETUP, port, second_tag, SECTOR_DWORDS, 8'h0, 0);
+    wait_spare_credit(port, what);
+    if (u_emu.chunk_credits_seen[port] != credits_seen + 1 || !u_emu.chunk[port].active)
+      bench_fail($sformatf("port %0d: %0d chunk credits back while the chunk of tag %0d is held, expected 1", port,
+                           u_emu.chunk_credits_seen[port] - credits_seen, first_tag));
+    u_emu.forget_command(port, second_tag);
+
+    // first chunk released
+    repeat (100) @(posedge emu_clk);
+    u_emu.hold_read_data[port] = 0;
+    g_host[STRAY_PORT].u_host.rx_hold_from = -1;
+    expect_sdb(sdbs + 1, 32'h1 << second_tag, 1, what);
+    expect_sdb(sdbs + 2, 32'h1 << first_tag, 0, $sformatf("the chunk of tag %0d", first_tag));
+    result = model.completion(port, first_tag, 0, 0);
+    if (result != EVENT_TAKEN)
+      bench_fail($sformatf("model takes the completion of tag %0d as %s", first_tag, result.name()));
+    g_host[STRAY_PORT].u_host.wait_idle(int'(wait_idle_cycles));
+    u_emu.chunk_min_dwords = chunk_min;
+    u_emu.chunk_max_dwords = chunk_max;
+
+    if (host_read_dwords_checked(port) != read_dwords + first_dwords)
+      bench_fail($sformatf("port %0d: host read %0d dwords, expected %0d of tag %0d alone", port,
+                           host_read_dwords_checked(port) - read_dwords, first_dwords, first_tag));
+    if (g_host[STRAY_PORT].u_host.tag_done_bytes[second_tag] != 0)
+      bench_fail($sformatf("port %0d: %0d bytes of tag %0d reached the host", port,
+                           g_host[STRAY_PORT].u_host.tag_done_bytes[second_tag], second_tag));
+    if (u_emu.chunk_credits_seen[port] != credits_seen + 2 || u_emu.chunks_started[port] != chunks + 1)
+      bench_fail($sformatf("port %0d: %0d chunk credits back for %0d chunks and one refused setup", port,
+                           u_emu.chunk_credits_seen[port] - credits_seen, u_emu.chunks_started[port] - chunks));
+    if (!u_emu.chunk_credit[port] || u_emu.chunk[port].active || u_emu.commands_open(port) != 0)
+      bench_fail($sformatf("port %0d: emulator left with chunk credit %0d, chunk active %0d, %0d commands", port,
+                           u_emu.chunk_credit[port], u_emu.chunk[port].active, u_emu.commands_open(port)));
+    failed_base[port] += 1;
     check_traffic_done(8'h1 << port);
   endtask
 
