@@ -387,7 +387,7 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 0
      - 0
      - 27,625
-     - 73,146 cells and 21,340 flops synthesized; outline 267.62 x 191.16 um from the smaller netlist; core chains of 1,556 flops; core_clk 259.2 to 287.1 ps; placed netlist proved equal to the RTL. Its whole sign-off run was stopped after 40 minutes, when the bench found the abort-count fault that pass 22 fixes. See the record "Passes 21 and 22: fewer flops"
+     - 73,146 cells and 21,340 flops synthesized; outline 267.62 x 191.16 um from the smaller netlist; core chains of 1,556 flops; core_clk 259.2 to 287.1 ps; placed netlist proved equal to the RTL. Its whole sign-off run was stopped after 40 minutes, when the bench found the abort-count fault that pass 22 fixes. See the record "Passes 21 and 22: fewer flops, and the link's abort count"
    * - pass 22, 2026-12-21 02:05 to 02:18
      - 5ca4c34 (link abort count), flow 7eafcc3
      - ECO, final, views, GDS
@@ -397,7 +397,7 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 0
      - 0
      - 27,626
-     - 73,598 cells and 21,348 flops synthesized; same outline as pass 21; core_clk 282.7 to 315.0 ps (328.9 to 353.7 at the tree stage, before extraction); placed netlist proved equal to the RTL; the layout of the whole sign-off run and of the README
+     - 73,598 cells and 21,348 flops synthesized; same outline as pass 21; core_clk 282.7 to 315.0 ps (328.9 to 353.7 at the tree stage, before extraction); placed netlist proved equal to the RTL; the layout of the whole sign-off run (02:23 to 04:33, SIGNOFF PASS, setup +30.2 ps, hold +4.3 ps) and of the README
 
 The routed, ECO and final rows share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
 
