@@ -6,7 +6,7 @@ The units talk over the signals declared in the top level (``tavua_ssa``). This 
 Queues between link and core
 ----------------------------
 
-Each pair FIFO holds two 32-entry queues of 64-bit words in one ``regfile_64x64`` (entries 0 to 31 for the even port, 32 to 63 for the odd port). The write side serves the even port on even write-clock cycles and the odd port on odd ones. The read side alternates the same way and keeps a prefetch for each queue: two entries on the transmit FIFOs' phy side, so a reader that pops one word every two cycles never sees the queue run dry while it holds data, and one entry on the receive FIFOs' core side (parameter ``READ_ENTRIES``), which gives a word every two to four cycles. Pointers cross Gray-coded. A reset of either side clears both pointer sets: each side holds its ready and valid low until it has seen the other side out of reset through a synchronizer.
+Each pair FIFO holds two 32-entry queues of 64-bit words in one ``regfile_64x64`` (entries 0 to 31 for the even port, 32 to 63 for the odd port). The write side serves the even port on even write-clock cycles and the odd port on odd ones. The read side alternates the same way and keeps a prefetch for each queue: two entries on the transmit FIFOs' phy side, so a reader that pops one word every two cycles never sees the queue run dry while it holds data, and one entry on the receive FIFOs' core side (parameter ``READ_ENTRIES``), which gives a word every two to four cycles. Pointers cross Gray-coded, and each side converts the synchronized pointer to binary and compares it without another register. The link reads its transmit queue's prefetch entries in place, so its head dword is the queue's head entry. A reset of either side clears both pointer sets: each side holds its ready and valid low until it has seen the other side out of reset through a synchronizer.
 
 Receive queue word (link to ``port_rx``):
 
@@ -52,7 +52,7 @@ Receive path
 
 ``port_fis_release`` (core register, async) is a toggle. ``port_rx`` flips it each time it has handed a non-data FIS to ``fis_seq`` or dropped a bad one. The link flips its own copy for each non-data FIS it writes, and answers X_RDY with R_RDY only while the two agree. The type is taken from the first dword in both places (0x46 is a Data FIS).
 
-``port_rx`` drops the Data FIS header dword and packs the payload into 128-bit beats, dword 0 in bits 31:0. At the end of the FIS the last beat is padded with zero dwords. It offers one beat at a time on ``rx_beat_*``, straight from its four assembly lanes (``rx_beat_valid`` and ``rx_beat_data`` are decoded from the lane registers and their fill count, not registered again), and stalls its queue while a beat waits for its crossbar slot. After the last beat has been accepted it offers ``rx_frame_*`` (payload dwords and the bad flag). A non-data FIS goes into the port's 8-dword buffer and is offered on ``rx_fis_*`` once good. A bad non-data FIS is dropped.
+``port_rx`` drops the Data FIS header dword and packs the payload into 128-bit beats, dword 0 in bits 31:0. At the end of the FIS the last beat is padded with zero dwords. It offers one beat at a time on ``rx_beat_*``, straight from its four assembly lanes (``rx_beat_valid`` and ``rx_beat_data`` are decoded from the lane registers and their fill count, not registered again), and stalls its queue while a beat waits for its crossbar slot. After the last beat has been accepted it offers ``rx_frame_*`` (payload dwords and the bad flag). A non-data FIS goes into the port's 8-dword buffer and is offered on ``rx_fis_*`` once good. The buffer's first four dwords are the assembly lanes: the FIS is taken only after the previous frame's last beat has left, and the link accepts no frame while the buffer is taken. A bad non-data FIS is dropped.
 
 ``rx_staged_beats`` gives each receive region's occupancy. ``rx_credit_gray`` (core register, async) is the Gray-coded count, modulo 256, of beats read out of the port's receive region. The link adds four dwords of credit for each beat it counts.
 

@@ -87,8 +87,9 @@ module pair_fifo #(
 
     // The full flag is one cycle late, which is safe because each queue is written
     // at most every second cycle.
+    assign write_seen_read[q] = gray_to_bin(read_gray_sync[6*q +: 6]);
+
     always_ff @(posedge wclk) begin
-      write_seen_read[q] <= gray_to_bin(read_gray_sync[6*q +: 6]);
       if (!write_run) begin
         write_bin[q]  <= '0;
         write_gray[q] <= '0;
@@ -102,8 +103,10 @@ module pair_fifo #(
       end
     end
 
+    // The pointers cross without the extra register that the run flag has, so a reset on the
+    // other side shows in the pointer one cycle before the run flag falls.
     always_ff @(posedge wclk) begin
-      if (write_run) begin
+      if (write_run && read_flags_sync == 2'b00) begin
         assert (write_bin[q] - write_seen_read[q] <= 6'(DEPTH))
           else $error("pair_fifo: queue %0d holds more than %0d words", q, DEPTH);
         if (write_take[q])
@@ -210,8 +213,9 @@ module pair_fifo #(
       assign tail_load     = land && head_valid[q] && (tail_valid[q] || !pop);
     end
 
+    assign read_seen_write[q] = gray_to_bin(write_gray_sync[6*q +: 6]);
+
     always_ff @(posedge rclk) begin
-      read_seen_write[q] <= gray_to_bin(write_gray_sync[6*q +: 6]);
       if (!read_run) begin
         read_bin[q]   <= '0;
         read_gray[q]  <= '0;
@@ -262,7 +266,7 @@ module pair_fifo #(
     assign rd_data[q]  = head_word[q];
 
     always_ff @(posedge rclk) begin
-      if (read_run) begin
+      if (read_run && write_flags_sync == 2'b00) begin
         assert (read_seen_write[q] - read_bin[q] <= 6'(DEPTH))
           else $error("pair_fifo: queue %0d read pointer passed the write pointer", q);
         if (read_issue[q])

@@ -101,13 +101,18 @@ module port_rx #(
   // it waits for its bank.
   assign beat_valid = asm_full;
 
+  // A non-data FIS is taken only once the last beat of the frame before it has gone, and the
+  // link accepts no frame while the FIS buffer is taken, so the lanes also hold the FIS
+  // buffer's first four dwords.
+  logic [3:0] fis_lane_load;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic        lane_clk;
     logic [31:0] lane_word;
 
     clock_gate u_lane_gate (
       .clk         (clk),
-      .enable      (data_dword && asm_fill[1:0] == lane),
+      .enable      ((data_dword && asm_fill[1:0] == lane) || fis_lane_load[lane]),
       .test_enable (scan_en),
       .gclk        (lane_clk)
     );
@@ -184,21 +189,30 @@ module port_rx #(
   assign fis_dropped = fis_end && (word_kind == KIND_END_BAD || fis_long);
 
   for (genvar index = 0; index < 8; index++) begin : g_fis_dword
-    logic        dword_clk;
-    logic [31:0] dword;
+    logic load;
 
-    clock_gate u_fis_gate (
-      .clk         (clk),
-      .enable      (fis_dword && (word_first ? index == 0 : fis_count == index)),
-      .test_enable (scan_en),
-      .gclk        (dword_clk)
-    );
+    assign load = fis_dword && (word_first ? index == 0 : fis_count == index);
 
-    always_ff @(posedge dword_clk) begin
-      dword <= word_dword;
+    if (index < 4) begin : g_shared
+      assign fis_lane_load[index]    = load;
+      assign fis_data[32*index +: 32] = asm_lane[index];
+    end else begin : g_own
+      logic        dword_clk;
+      logic [31:0] dword;
+
+      clock_gate u_fis_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gclk        (dword_clk)
+      );
+
+      always_ff @(posedge dword_clk) begin
+        dword <= word_dword;
+      end
+
+      assign fis_data[32*index +: 32] = dword;
     end
-
-    assign fis_data[32*index +: 32] = dword;
   end
 
   always_ff @(posedge clk) begin
@@ -252,6 +266,9 @@ module port_rx #(
       if (take_first)
         assert (!in_data && !in_fis && !fis_valid)
           else $error("port_rx: frame started inside a frame or with the FIS buffer taken");
+      if (fis_dword)
+        assert (asm_fill == 3'd0 && !closing)
+          else $error("port_rx: FIS dword arrived while the lanes still hold payload");
     end
   end
 

@@ -617,52 +617,25 @@ module sata_link #(
   end
 
   // TRANSMIT QUEUE HEAD
-  logic        head_gclk;
-  logic        head_valid_q;
-  logic [1:0]  head_kind_q;
-  logic        head_first_q;
-  logic [31:0] head_dword_q;
+  // The queue's own prefetch entries are the head, and a flush hides them while it drains them.
+  logic        head_valid;
+  logic [1:0]  head_kind;
+  logic        head_first;
+  logic [31:0] head_dword;
   logic        head_pop;
-  logic        head_load;
   logic        head_start;
   logic        head_abort;
   logic        unused_txq_bits;
 
   assign unused_txq_bits = ^txq_data[60:32];
 
-  assign head_start = head_valid_q && head_first_q && !head_kind_q[1];
-  assign head_abort = head_valid_q && head_kind_q[1];
-  assign txq_ready = rst_n && (flush_req_q || !head_valid_q || head_pop);
-  assign head_load = txq_valid && txq_ready && !flush_req_q;
-
-  clock_gate u_gate_head (
-    .clk         (clk),
-    .enable      (head_load | !rst_n),
-    .test_enable (scan_en),
-    .gclk        (head_gclk)
-  );
-
-  always_ff @(posedge head_gclk) begin
-    if (!rst_n) begin
-      head_kind_q <= '0;
-      head_first_q <= 1'b0;
-      head_dword_q <= '0;
-    end else begin
-      head_kind_q <= txq_data[63:62];
-      head_first_q <= txq_data[61];
-      head_dword_q <= txq_data[31:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush_req_q) begin
-      head_valid_q <= 1'b0;
-    end else if (head_load) begin
-      head_valid_q <= 1'b1;
-    end else if (head_pop) begin
-      head_valid_q <= 1'b0;
-    end
-  end
+  assign head_valid = txq_valid && !flush_req_q;
+  assign head_kind  = txq_data[63:62];
+  assign head_first = txq_data[61];
+  assign head_dword = txq_data[31:0];
+  assign head_start = head_valid && head_first && !head_kind[1];
+  assign head_abort = head_valid && head_kind[1];
+  assign txq_ready  = rst_n && (flush_req_q || head_pop);
 
   // TRANSMIT ABORT
   // The core flips tx_abort when it has queued an abort word, and the word can reach the link
@@ -675,17 +648,14 @@ module sata_link #(
   logic signed [2:0] abort_owed_q;          // flips seen less abort words taken
   logic             abort_flip;
   logic             abort_word_pop;
-  logic             abort_word_flushed;     // the head's abort word, dropped by the flush
   logic             abort_word_drained;     // an abort word read out of the queue by the flush
   logic signed [2:0] abort_owed_next;
   logic             tx_discard;
 
   assign abort_flip         = tx_abort_sync != abort_seen_q;
   assign abort_word_pop     = head_pop && head_abort;
-  assign abort_word_flushed = flush_req_q && head_abort && !head_pop;
   assign abort_word_drained = flush_req_q && txq_valid && txq_data[63];
-  assign abort_owed_next    = abort_owed_q + 3'(abort_flip) - 3'(abort_word_pop) - 3'(abort_word_flushed) -
-                              3'(abort_word_drained);
+  assign abort_owed_next    = abort_owed_q + 3'(abort_flip) - 3'(abort_word_pop) - 3'(abort_word_drained);
   assign tx_discard         = abort_owed_q > 3'sd0;
 
   always_ff @(posedge clk) begin
@@ -755,9 +725,9 @@ module sata_link #(
       LINK_SEND_DATA: begin
         if (host_hold) begin
           tx_code = PRIM_HOLDA;
-        end else if (!head_valid_q) begin
+        end else if (!head_valid) begin
           tx_code = PRIM_HOLD;
-        end else if (!head_kind_q[1]) begin
+        end else if (!head_kind[1]) begin
           tx_source = SOURCE_DATA;
         end
       end
@@ -836,7 +806,7 @@ module sata_link #(
     .scan_en (scan_en),
     .init    (tx_commit && state_q == LINK_SEND_SOF),
     .update  (tx_commit && tx_source == SOURCE_DATA),
-    .data    (head_dword_q),
+    .data    (head_dword),
     .crc     (tx_crc)
   );
 
@@ -858,7 +828,7 @@ module sata_link #(
     end else begin
       case (tx_source)
         SOURCE_DATA: begin
-          tx_dword = head_dword_q ^ tx_mask;
+          tx_dword = head_dword ^ tx_mask;
         end
         SOURCE_CRC: begin
           tx_dword = tx_crc ^ tx_mask;
@@ -882,8 +852,8 @@ module sata_link #(
   end
 
   assign head_pop = (tx_commit && (tx_source == SOURCE_DATA || abort_escape))
-                    || (state_q == LINK_IDLE && head_valid_q && !head_start)
-                    || (tx_discard && head_valid_q);
+                    || (state_q == LINK_IDLE && head_valid && !head_start)
+                    || (tx_discard && head_valid);
   assign tx_start = state_q == LINK_IDLE && idle_sync_sent_q && head_start && !flush_req_q && !tx_discard;
 
   always_ff @(posedge clk) begin
@@ -972,7 +942,7 @@ module sata_link #(
         LINK_SEND_DATA: begin
           if (abort_escape) begin
             state_next = LINK_SEND_ESCAPE;
-          end else if (tx_source == SOURCE_DATA && head_kind_q == KIND_LAST) begin
+          end else if (tx_source == SOURCE_DATA && head_kind == KIND_LAST) begin
             state_next = LINK_SEND_CRC;
           end
         end
