@@ -87,16 +87,16 @@ module pair_fifo #(
 
     // The full flag is one cycle late, which is safe because each queue is written
     // at most every second cycle.
+    // Only the Gray pointers are registered.
+    assign write_bin[q]       = gray_to_bin(write_gray[q]);
     assign write_seen_read[q] = gray_to_bin(read_gray_sync[6*q +: 6]);
 
     always_ff @(posedge wclk) begin
       if (!write_run) begin
-        write_bin[q]  <= '0;
         write_gray[q] <= '0;
         write_full[q] <= 1'b0;
       end else begin
         if (write_take[q]) begin
-          write_bin[q]  <= write_bin[q] + 6'd1;
           write_gray[q] <= bin_to_gray(write_bin[q] + 6'd1);
         end
         write_full[q] <= (write_bin[q] - write_seen_read[q]) >= 6'(DEPTH);
@@ -213,18 +213,17 @@ module pair_fifo #(
       assign tail_load     = land && head_valid[q] && (tail_valid[q] || !pop);
     end
 
+    assign read_bin[q]        = gray_to_bin(read_gray[q]);
     assign read_seen_write[q] = gray_to_bin(write_gray_sync[6*q +: 6]);
 
     always_ff @(posedge rclk) begin
       if (!read_run) begin
-        read_bin[q]   <= '0;
         read_gray[q]  <= '0;
         read_empty[q] <= 1'b1;
         head_valid[q] <= 1'b0;
         tail_valid[q] <= 1'b0;
       end else begin
         if (read_issue[q]) begin
-          read_bin[q]  <= read_bin[q] + 6'd1;
           read_gray[q] <= bin_to_gray(read_bin[q] + 6'd1);
         end
         read_empty[q] <= read_bin[q] == read_seen_write[q];
