@@ -230,7 +230,7 @@ The block looks into these FIS and generates the device's own. All others pass b
      - Generated for completions, I set, status 0x40 (0x41 and error 0x04 for an error), SActive bits of the completed tags
    * - Data (0x46)
      - device to host
-     - Payload from the port's transmit region
+     - Payload from the port's transmit ring
 
 Both the non-zero buffer offset and auto-activate enables are clear after a phy or core reset and after COMRESET.
 
@@ -241,7 +241,7 @@ Queued commands
 
 The emulator drives each queued command in chunks of up to 8 KB (2048 dwords):
 
-- A read chunk is announced by READ_SETUP (tag, offset, dwords) and its data arrives in DATA messages. The block sends DMA Setup (D = 1, offset and count of the chunk) and then one Data FIS of the chunk's dwords. The Data FIS starts only when the whole chunk is staged, or a full region for a chunk longer than the region, and is paced with HOLD beyond that.
+- A read chunk is announced by READ_SETUP (tag, offset, dwords) and its data arrives in DATA messages. The block sends DMA Setup (D = 1, offset and count of the chunk) and then one Data FIS of the chunk's dwords. The Data FIS starts only when the whole chunk is staged, or, for a chunk longer than the transmit ring, once the ring holds 15 beats less than its size (79 beats at the default of 6 banks), and is paced with HOLD beyond that.
 - A write chunk is announced by WRITE_SETUP (tag, offset, dwords). The block sends DMA Setup (D = 0, A as enabled) only when the port's receive region can take the whole chunk or is empty, and a DMA Activate before each Data FIS except the first after a DMA Setup with A set. The host's Data FIS payload goes to the emulator in WRITE_DATA messages, and WRITE_END closes each Data FIS.
 - While the non-zero buffer offset is disabled, the block sends one DMA Setup for the whole command, with offset 0 and the command's full count, ahead of its first chunk, and no DMA Setup for later chunks.
 - COMPLETE (tag, status) sets the tag's bit in the port's pending SActive set. The block sends a Set Device Bits FIS carrying every pending bit when the port's transmitter is free, so completions that arrive together are aggregated.
@@ -296,7 +296,7 @@ Messages from the block to the emulator:
      - Port, tag, dword count of the Data FIS payload, status bit 0 set for a bad frame. The last beat of a frame holds padding beyond the dword count
    * - 0x4
      - TX_CREDIT
-     - Port, beat count freed in the port's transmit region, status bit 0 returns the FIS credit, bit 1 ends the chunk in progress (READ_DONE or DATA_DONE)
+     - Port, beat count freed in the port's transmit ring, status bit 0 returns the FIS credit, bit 1 ends the chunk in progress (READ_DONE or DATA_DONE)
    * - 0x5
      - PORT_ABORT
      - Port. Every command of the port is dead
@@ -311,10 +311,10 @@ Messages from the emulator to the block:
      - Fields and payload
    * - 0x8
      - DEV_FIS
-     - Port, dword count (1 to 8), the FIS dwords (padded to even). Needs the port's FIS credit
+     - Port, dword count (1 to 8), the FIS dwords (padded to even), kept in the port's FIS slot until sent. Needs the port's FIS credit
    * - 0x9
      - DATA
-     - Port, beat count (1 to 16), the beats, staged in the port's transmit region. Needs beat credit
+     - Port, beat count (1 to 16), the beats, staged in the port's transmit ring. Needs beat credit
    * - 0xA
      - READ_SETUP
      - Port, tag, dword count, byte offset. Needs the port's chunk credit
@@ -333,9 +333,11 @@ Messages from the emulator to the block:
 
 Credits, all per port, restart at their full value after every emulator link reset and after ABORT_ACK:
 
-- Beat credit: the transmit region's size (16 beats per staging bank, 96 beats at the default of 6 banks). TX_CREDIT returns beats as the block reads them out.
-- FIS credit: one DEV_FIS. Returned by TX_CREDIT status bit 0 once the FIS has been handed to the link.
+- Beat credit: the transmit ring's size, 16 beats per staging bank less 2 (94 beats at the default of 6 banks). TX_CREDIT returns beats as the block reads them out of the ring.
+- FIS credit: one DEV_FIS, which occupies the port's FIS slot. Returned by TX_CREDIT status bit 0 once the FIS has been handed to the link.
 - Chunk credit: one READ_SETUP, WRITE_SETUP or DATA_FIS. Returned by TX_CREDIT status bit 1 when a read or PIO Data FIS has been handed to the link, and by WRITE_END of a write chunk's last Data FIS (or any WRITE_END with the bad status).
+
+Each port's transmit region in the staging banks (16 beats per staging bank) holds a ring for DATA and, in its last two beats, the FIS slot for a DEV_FIS. The two never share a beat, so a DEV_FIS may arrive while the port's DATA is still staged, and neither disturbs the other.
 
 Rules the emulator keeps: COMPLETE for a tag comes only after the end of its last chunk. The emulator never sends a port more than its credits allow, so the block takes every message without waiting on a port. A message for a port between PORT_ABORT and ABORT_ACK is dropped, and the port's credits restart with ABORT_ACK. DATA for a chunk carries exactly as many beats as its dwords fill, and the last beat is padded.
 

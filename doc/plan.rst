@@ -64,6 +64,8 @@ Staging
 
 The staging memory has ``STAGE_BANKS`` = N single-port banks of 256 x 128 bits (N from 6 to 8, 6 by default, see Size). It is cut into 16 regions, one for each port and direction, of 16 N beats each: 1.5 KB at N = 6 and 2 KB at N = 8. Beat k of region r lies in bank k mod N at row 16 r + k div N, so a stream visits every bank in turn.
 
+A transmit region holds two things. Its beats 0 to 16 N - 3 form the data ring (94 beats at N = 6), which wraps after bank N - 3 of the region's last row. Its last two beats, 16 N - 2 and 16 N - 1 (banks N - 2 and N - 1 of the last row), are the port's FIS slot, where a device FIS from the emulator waits until it is sent. The slot has fixed addresses and no pointers, so writing or reading it moves neither the ring's pointers nor its occupancy.
+
 Four masters share the banks: 0 receive write, 1 receive read (to the emulator), 2 transmit write (from the emulator) and 3 transmit read. In core cycle t master m owns bank (t + m) mod N. Two masters never meet in one bank, and a master streams one beat per cycle once it meets its slot. For N = 8 (at N = 6 the same rotation runs over six banks):
 
 .. list-table::
@@ -119,7 +121,13 @@ Each bank has registers on its inputs and outputs, and each master registers its
 
 A single receive write master serves eight ports. When all eight start a Data FIS together, every port's beat 0 lies in bank 0, which the master owns once every N cycles. The last port's beat then waits up to 8 N cycles, 48 ns at N = 6 and 64 ns at N = 8. ``port_rx`` therefore stalls its queue while its beat waits. It assembles each beat in four dword lanes and offers it to the crossbar from those lanes, so the queue also stalls while a full beat waits for its slot. A port delivers one dword every 6.67 ns, so 64 ns is 10 dwords, which the 32-entry queue holds with 22 to spare. The unit bench (``stage_tb``, on the RTL of pass 21) measured a longest wait of 43 cycles at N = 6 and 59 at N = 8, with at most 8 and 10 queue entries in use. The receive queues' reader keeps one prefetch entry: each queue gets a read slot every second core cycle, so the entry delivers a word every two to four cycles, against one needed every 6.67.
 
-On transmit, ``port_tx`` sends an inline FIS (Register D2H, DMA Setup, DMA Activate, Set Device Bits or a device FIS from the emulator) dword by dword from the sequencer's job word, which ``fis_seq`` holds from the take of the job until the job is done or the port aborts. A device FIS is thus kept once, in the sequencer's buffer of its port, which the port's FIS credit keeps unwritten until the FIS has been handed to the link (an assertion in ``fis_seq`` checks this in every simulation). Data FIS payload comes from the crossbar one beat at a time: ``port_tx`` asks for the next beat when the last dword of the one it holds goes out, and the beat returns five to N + 5 cycles later. That is one beat in about 14 core cycles, against one needed every 26.7, and the 32-entry transmit queue behind ``port_tx`` covers the gaps, so the transmitter does not run dry at line rate (the ``workload`` run records no HOLD from the device).
+On transmit, ``port_tx`` sends an inline FIS (Register D2H, DMA Setup, DMA Activate, Set Device Bits) dword by dword from the sequencer's job word, which ``fis_seq`` holds from the take of the job until the job is done or the port aborts. A device FIS from the emulator is kept once, in the FIS slot of its port. ``emu_if`` pairs the DEV_FIS words into beats (one beat for up to four dwords, two for five to eight) and writes them through the transmit write master, and it hands the event to ``fis_seq`` only after the crossbar has taken the last of them. The device FIS job then tells ``port_tx`` to fetch the slot beats through its beat register and send the FIS dwords without a Data FIS header. A read can never overtake the write of the same beat:
+
+- a write and a read reach the bank the same number of cycles after their grant, so the order at the macro is the order of the grants,
+- the read is granted only after the event has gone through the four sequencer stages, the scheduler and ``port_tx``, all of which follow the write's grant, and
+- the port's FIS credit keeps the emulator from writing the slot again until the FIS has been sent (assertions in ``fis_seq`` and ``stage_ctrl`` check this in every simulation).
+
+A slot write is never dropped during a flush or abort of its port, since it changes no pointer, so whenever the sequencer takes a DEV_FIS its slot holds it. Data FIS payload comes from the crossbar one beat at a time: ``port_tx`` asks for the next beat when the last dword of the one it holds goes out, and the beat returns five to N + 5 cycles later. That is one beat in about 14 core cycles, against one needed every 26.7, and the 32-entry transmit queue behind ``port_tx`` covers the gaps, so the transmitter does not run dry at line rate (the ``workload`` run records no HOLD from the device).
 
 Flow control
 ------------
@@ -135,7 +143,7 @@ The link sends HOLD when the credit falls below 32 dwords and releases it at 64.
 
 The 32-dword hysteresis keeps HOLD from toggling on every returned beat.
 
-``fis_seq`` sends a write DMA Setup only when the receive region can take the whole chunk, or is empty for a chunk longer than the region. So a Data FIS of up to the region less 32 dwords (352 dwords at N = 6) never meets HOLD, and longer ones are paced by it. A read Data FIS starts only when the whole frame is staged, or a full region for a longer frame. The emulator holds a beat credit for each transmit region, a FIS credit for each port's non-data buffer and a chunk credit for each port's chunk in progress, so no message can wait at the head of its single queue for a busy port.
+``fis_seq`` sends a write DMA Setup only when the receive region can take the whole chunk, or is empty for a chunk longer than the region. So a Data FIS of up to the region less 32 dwords (352 dwords at N = 6) never meets HOLD, and longer ones are paced by it. A read Data FIS starts only when the whole frame is staged. A frame longer than the transmit ring starts once the ring holds 15 beats less than its size (79 beats at N = 6), because the ring is no longer a multiple of 16 beats, and an emulator that holds back a DATA message of up to 16 beats for want of credit has staged at least that many. The emulator holds a beat credit for each transmit ring (16 N - 2 beats), a FIS credit for each port's FIS slot and a chunk credit for each port's chunk in progress, so no message can wait at the head of its single queue for a busy port.
 
 Primitive turnaround
 --------------------
@@ -278,7 +286,25 @@ The RTL of the freeze (pass 16 to pass 20) had 19,953 core, 5,112 phy, 274 emu a
 
 Pass 22, which adds eight flops to the link's abort count (see RTL freeze), has 15,553 core, 5,120 phy, 274 emu and 381 apb scan flops (21,348 flops with the 20 unscanned OCC and reset-synchronizer flops, from the register report of synthesis). The stitch gives the core ten chains of up to 1,556 flops and the phy side four of 1,280, so the chain length is still an open item, 30% over on the core side and 7% on the phy side. Sixteen chains need the core at or below 12,000 flops and the phy side at or below 4,800 (ten and four chains), or the core at or below 10,800 with five phy chains.
 
-What remains is mostly storage that the plan itself asks for. Its buffers alone come to about 8,700 core flops, above the first estimate of 7,500 for the whole domain:
+A later change, made for the same reason, moves each port's device FIS out of flops and into the FIS slot of its transmit region (see Staging), and drops the sequencer's copy of a host FIS that it forwards. The register report of synthesis gives the savings against pass 22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flops taken out
+   * - the device FIS waits in the FIS slot in place of the 8-dword buffers of ``fis_seq`` (less a job flag per port) and the assembly lanes of ``emu_if`` (less the slot write's flags and one parser state)
+     - 2,294 core
+   * - ``port_tx`` adds a slot state and a flag for the second slot beat
+     - 8 added, core
+   * - ``fis_seq`` reads the HOST_FIS message straight from the ``port_rx`` buffer, which stays taken until the message has gone, in place of its own 8-dword copy (less two flags)
+     - 254 core
+
+This leaves 18,808 flops in synthesis, 2,540 fewer than pass 22 and all of them on core_clk. The core then has 13,013 scan flops and still needs eleven chains of 1,200, so the chain length stays open.
+
+Holding the ``port_rx`` buffer has two effects. The link withholds R_RDY for the port's next non-data FIS until the HOST_FIS message has left, not only until the sequencer has taken the FIS. And a flush of the port drops a forward that the emulator link has not yet begun, even one already offered to it, because ``port_rx`` may take a new FIS into the same buffer once the flush ends. A message that has begun is read out within four cycles, while the flush still holds the buffer.
+
+What remains is mostly storage that the plan itself asks for. Its buffers alone come to about 6,600 core flops, close to the first estimate of 7,500 for the whole domain:
 
 .. list-table::
    :header-rows: 1
@@ -289,9 +315,6 @@ What remains is mostly storage that the plan itself asks for. Its buffers alone 
    * - ``port_rx`` non-data FIS buffers, 8 dwords a port
      - 2,048
      - Receive path
-   * - ``fis_seq`` device FIS buffers, 8 dwords a port, one per FIS credit
-     - 2,048
-     - Flow control (the emulator's FIS credit)
    * - ``port_rx`` assembly lanes and ``port_tx`` beat, 128 bits each a port
      - 2,048
      - Crossbar (128-bit beats)
@@ -302,7 +325,7 @@ What remains is mostly storage that the plan itself asks for. Its buffers alone 
      - 576
      - Pass-through (two stages of 288 bits)
 
-The rest, about 6,900 core flops, is the control of the sequencer (pipeline, tag bitmaps and chunk state, about 3,000), of ``emu_if`` (about 1,200 on core_clk), of ``stage_ctrl`` (588), the read sides of the receive pair FIFOs (about 580) and the ports' counters and output words. Reaching 12,000 would take either half of that control or moving a FIS buffer out of flops, for example a non-data FIS waiting in its receive queue until the sequencer takes it, which changes the sequencer's arbitration, since it reads the command's tag and type from the buffer before it grants. No such change is made. The phy side needs 320 fewer flops: one prefetch entry on the transmit queues' phy side would save 280, but the plan keeps two there because the link reads a dword every second phy_clk cycle.
+The rest, about 6,400 core flops, is the control of the sequencer (pipeline, tag bitmaps and chunk state, about 3,000), of ``emu_if`` (about 950 on core_clk), of ``stage_ctrl`` (588), the read sides of the receive pair FIFOs (about 580) and the ports' counters and output words. Reaching 12,000 would take either a sixth of that control or moving the receive FIS buffer out of flops as well, for example a non-data FIS waiting in its receive queue until the sequencer takes it, which changes the sequencer's arbitration, since it reads the command's tag and type from the buffer before it grants. No such change is made. The phy side needs 320 fewer flops: one prefetch entry on the transmit queues' phy side would save 280, but the plan keeps two there because the link reads a dword every second phy_clk cycle.
 
 RTL freeze
 ----------

@@ -6,6 +6,8 @@ package ssa_model_pkg;
   localparam int STAGE_BANKS        = 6;
   localparam int REGION_BEATS       = 16 * STAGE_BANKS;   // per port and direction
   localparam int REGION_DWORDS      = 4 * REGION_BEATS;
+  localparam int FIS_SLOT_BEATS     = 2;                  // device FIS, last beats of the transmit region
+  localparam int TX_RING_BEATS      = REGION_BEATS - FIS_SLOT_BEATS;   // transmit data, the beat credit
   localparam int CHUNK_MAX_DWORDS   = 2048;               // 8 KB
   localparam int SECTOR_DWORDS      = 128;
   localparam int NON_DATA_MAX_DWORDS = 8;

@@ -28,11 +28,12 @@ module emu_if #(
   output logic [11:0]       evt_dwords,
   output logic [7:0]        evt_status,
   output logic [31:0]       evt_offset,
-  output logic [255:0]      evt_fis,
   input  logic              evt_ready,
 
   output logic              txw_valid,
   output logic [2:0]        txw_port,
+  output logic              txw_slot,
+  output logic              txw_slot_beat,
   output logic [127:0]      txw_data,
   input  logic              txw_ready,
 
@@ -45,6 +46,7 @@ module emu_if #(
   input  logic [11:0]       msg_dwords,
   input  logic [7:0]        msg_status,
   input  logic [255:0]      msg_fis,
+  output logic              msg_start,
   output logic              msg_ready,
 
   input  logic [7:0]        port_flush,
@@ -69,7 +71,7 @@ module emu_if #(
   input  logic [7:0]        chunk_credit_return
 );
 
-  localparam int REGION_BEATS = 16 * STAGE_BANKS;
+  localparam int RING_BEATS = 16 * STAGE_BANKS - 2;   // transmit region less the FIS slot
 
   // MESSAGE TYPES
   localparam logic [3:0] MSG_WRITE_DATA = 4'h2;
@@ -394,7 +396,8 @@ module emu_if #(
     PARSE_FIS,
     PARSE_DATA,
     PARSE_SKIP,
-    PARSE_EVENT
+    PARSE_EVENT,
+    PARSE_STORE                          // DEV_FIS: last slot beat still to be taken
   } parse_state_t;
 
   parse_state_t parse_state;
@@ -410,6 +413,7 @@ module emu_if #(
   logic         header_drop;
   logic         header_known;
   logic         txw_load;
+  logic         fis_write;
 
   assign header_type  = head_word[63:60];
   assign header_port  = head_word[59:57];
@@ -418,12 +422,20 @@ module emu_if #(
   assign header_drop  = dropped[header_port] && header_type != MSG_ABORT_ACK;
   assign header_known = header_type == MSG_DEV_FIS || (header_type >= 4'hA && header_type <= 4'hE);
 
+  // DEV_FIS words are paired into beats for the port's FIS slot, one beat for up to
+  // four dwords and two for five to eight. Words past the eighth dword are not stored.
+  assign fis_write = !parse_lane[2] && (parse_lane[0] || parse_words_left == 14'd1);
+
   always_comb begin
     head_pop = 1'b0;
     txw_load = 1'b0;
     case (parse_state)
-      PARSE_HEADER, PARSE_FIS, PARSE_SKIP:
+      PARSE_HEADER, PARSE_SKIP:
         head_pop = head_valid;
+      PARSE_FIS: begin
+        head_pop = head_valid && (!fis_write || !txw_valid || txw_ready);
+        txw_load = head_pop && fis_write;
+      end
       // The rest of a DATA message under way when its port is aborted belongs to a dead
       // command, so it is parsed and dropped instead of landing in the emptied region.
       PARSE_DATA: begin
@@ -450,14 +462,18 @@ module emu_if #(
       evt_offset       <= '0;
       txw_valid        <= 1'b0;
       txw_port         <= '0;
+      txw_slot         <= 1'b0;
+      txw_slot_beat    <= 1'b0;
       ack_parsed       <= '0;
     end else begin
       ack_parsed <= '0;
       if (txw_valid && txw_ready)
         txw_valid <= 1'b0;
       if (txw_load) begin
-        txw_valid <= 1'b1;
-        txw_port  <= parse_port;
+        txw_valid     <= 1'b1;
+        txw_port      <= parse_port;
+        txw_slot      <= parse_state == PARSE_FIS;
+        txw_slot_beat <= parse_lane[1];
       end
 
       case (parse_state)
@@ -496,14 +512,23 @@ module emu_if #(
         end
 
         PARSE_FIS: begin
-          if (head_valid) begin
+          if (head_pop) begin
             parse_words_left <= parse_words_left - 14'd1;
             if (parse_lane != 3'd4)
               parse_lane <= parse_lane + 3'd1;
-            if (parse_words_left == 14'd1) begin
-              parse_state <= PARSE_EVENT;
-              evt_valid   <= 1'b1;
-            end
+            if (parse_words_left == 14'd1)
+              parse_state <= PARSE_STORE;
+          end
+        end
+
+        // The event goes to the sequencer only once the slot write has been taken. Writes
+        // and reads reach the bank the same number of cycles after their grant, and port_tx
+        // asks for the slot only after the sequencer has passed the event through its
+        // pipeline, so the read always finds the new FIS.
+        PARSE_STORE: begin
+          if (!txw_valid || txw_ready) begin
+            parse_state <= PARSE_EVENT;
+            evt_valid   <= 1'b1;
           end
         end
 
@@ -534,31 +559,12 @@ module emu_if #(
     end
   end
 
-  // FIS and beat assembly
-  for (genvar lane = 0; lane < 4; lane++) begin : g_fis_lane
-    logic        lane_load;
-    logic        lane_clk;
-    logic [63:0] lane_word;
-
-    assign lane_load = parse_state == PARSE_FIS && head_valid && parse_lane == 3'(lane);
-
-    clock_gate u_cg_lane (
-      .clk         (core_clk),
-      .enable      (lane_load || (parse_state == PARSE_HEADER && head_valid &&
-                                  header_type == MSG_DEV_FIS)),
-      .test_enable (scan_en),
-      .gclk        (lane_clk)
-    );
-
-    // Lanes past the message's last word are cleared, so short FIS carry zero padding.
-    always_ff @(posedge lane_clk) begin
-      lane_word <= lane_load ? head_word : 64'b0;
-    end
-
-    assign evt_fis[64*lane +: 64] = lane_word;
-  end
-
+  // BEAT ASSEMBLY
+  // A DEV_FIS that ends on the low word of a beat fills the high word with zero.
   logic txw_clk;
+  logic low_only;
+
+  assign low_only = parse_state == PARSE_FIS && !parse_lane[0];
 
   clock_gate u_cg_txw (
     .clk         (core_clk),
@@ -568,11 +574,12 @@ module emu_if #(
   );
 
   always_ff @(posedge txw_clk) begin
-    txw_data <= {head_word, beat_low};
+    txw_data <= low_only ? {64'b0, head_word} : {head_word, beat_low};
   end
 
   always_ff @(posedge core_clk) begin
-    if (parse_state == PARSE_DATA && head_pop && !parse_high)
+    if ((parse_state == PARSE_DATA && head_pop && !parse_high) ||
+        (parse_state == PARSE_FIS && head_pop && !parse_lane[0]))
       beat_low <= head_word;
   end
 
@@ -703,6 +710,8 @@ module emu_if #(
         start_data = 1'b1;
     end
   end
+
+  assign msg_start = start_fis;
 
   always_comb begin
     burst_start         = start_data || (engine_free && !start_data && pick_drain[3]);
@@ -926,7 +935,7 @@ module emu_if #(
       chunk_credit_pending <= '0;
       rotate               <= '0;
       for (int p = 0; p < 8; p++)
-        beat_credit_core[p] <= 8'(REGION_BEATS);
+        beat_credit_core[p] <= 8'(RING_BEATS);
     end else begin
       rotate <= rotate + 3'd1;
       for (int p = 0; p < 8; p++) begin
@@ -943,7 +952,7 @@ module emu_if #(
         end
 
         if (ack_parsed[p])
-          beat_credit_core[p] <= 8'(REGION_BEATS);
+          beat_credit_core[p] <= 8'(RING_BEATS);
         else
           beat_credit_core[p] <= beat_credit_core[p] + (sent ? freed_beats[p][7:0] : 8'd0) -
                                  ((parse_state == PARSE_HEADER && head_valid && !header_drop &&

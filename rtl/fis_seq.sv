@@ -22,6 +22,7 @@ module fis_seq #(
 
   output logic [7:0]       job_valid,
   output logic [7:0]       job_data_fis,
+  output logic [7:0]       job_slot,
   output logic [7:0][11:0] job_dwords,
   output logic [7:0][255:0] job_fis,
   input  logic [7:0]       job_ready,
@@ -34,7 +35,6 @@ module fis_seq #(
   input  logic [11:0]      evt_dwords,
   input  logic [7:0]       evt_status,
   input  logic [31:0]      evt_offset,
-  input  logic [255:0]     evt_fis,
   output logic             evt_ready,
 
   output logic             msg_valid,
@@ -44,6 +44,7 @@ module fis_seq #(
   output logic [11:0]      msg_dwords,
   output logic [7:0]       msg_status,
   output logic [255:0]     msg_fis,
+  input  logic             msg_start,       // the emulator link begins the message this cycle
   input  logic             msg_ready,
 
   output logic [7:0]       port_drop,
@@ -136,7 +137,6 @@ module fis_seq #(
   logic [7:0]        d2h_pending;
   logic [7:0]        dev_valid;
   logic [7:0][3:0]   dev_dwords;
-  logic [7:0][255:0] dev_buffer;
   logic [7:0]        chunk_valid;
   logic [7:0][1:0]   chunk_kind;
   logic [7:0][4:0]   chunk_tag;
@@ -221,6 +221,7 @@ module fis_seq #(
 
   // ARBITRATION
   logic       fwd_valid;
+  logic       fwd_held;                  // port_rx buffer of fwd_port still taken
   logic       host_in_flight;
   logic [7:0] host_request;
   logic       evt_request;
@@ -244,7 +245,8 @@ module fis_seq #(
       logic is_command;
       is_command = (host_kind[p] == KIND_HOST_READ) || (host_kind[p] == KIND_HOST_WRITE);
       host_request[p] = fis_valid[p] && emu_link_up && !port_drop[p] && !port_flush[p] &&
-                        !port_abort[p] && !d2h_pending[p] && !fwd_valid && !host_in_flight &&
+                        !port_abort[p] && !d2h_pending[p] && !fwd_valid && !fwd_held &&
+                        !host_in_flight &&
                         !(is_command && tag_in_flight(3'(p), host_tag[p], busy_valid, busy_address));
     end
     evt_request = evt_valid &&
@@ -350,65 +352,49 @@ module fis_seq #(
     end
   end
 
-  // INPUT ACCEPT
-  // Inputs are taken while their entry sits in stage 1, one cycle after the grant,
-  // so the wide FIS data is read through a registered port select.
-  always_comb begin
-    evt_ready = stage1.valid && !stage1.host;
-    for (int p = 0; p < 8; p++)
-      fis_ready[p] = stage1.valid && stage1.host && stage1.port == 3'(p);
-  end
+  // FORWARD SOURCE
+  // The HOST_FIS message is read straight from the port_rx buffer. The buffer stays taken,
+  // and the link withholds R_RDY, from the grant until the message has gone or the FIS
+  // has left the pipeline without one.
+  logic [3:0] fwd_dwords;
+  logic [2:0] fwd_port;
+  logic       fwd_load;
+  logic       fwd_release;
 
-  // FORWARD BUFFER
-  logic [255:0] fwd_fis;
-  logic [3:0]   fwd_dwords;
-  logic [2:0]   fwd_port;
-  logic         fwd_load;
-  logic         fwd_clk;
+  assign fwd_load    = stage1.valid && stage1.host;
+  assign fwd_release = fwd_held && !host_in_flight && !fwd_valid;
 
-  assign fwd_load = stage1.valid && stage1.host;
-
-  clock_gate u_cg_fwd (
-    .clk         (clk),
-    .enable      (fwd_load),
-    .test_enable (scan_en),
-    .gclk        (fwd_clk)
-  );
-
-  always_ff @(posedge fwd_clk) begin
-    fwd_fis <= fis_data[stage1.port];
-  end
-
+  // A flush empties the port_rx buffer by itself, so it is not released again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fwd_dwords <= '0;
       fwd_port   <= '0;
+      fwd_held   <= 1'b0;
     end else if (fwd_load) begin
       fwd_dwords <= fis_dwords[stage1.port];
       fwd_port   <= stage1.port;
+      fwd_held   <= 1'b1;
+    end else if (fwd_release || port_flush[fwd_port]) begin
+      fwd_held   <= 1'b0;
     end
   end
 
-  // DEV_FIS BUFFERS
-  // port_tx sends the FIS from this buffer in place. The port's FIS credit keeps the
-  // emulator from writing it again before the FIS has been handed to the link.
-  for (genvar p = 0; p < 8; p++) begin : g_dev_buffer
+  // INPUT ACCEPT
+  // Events are taken while their entry sits in stage 1, one cycle after the grant.
+  always_comb begin
+    evt_ready = stage1.valid && !stage1.host;
+    for (int p = 0; p < 8; p++)
+      fis_ready[p] = fwd_release && fwd_port == 3'(p);
+  end
+
+  // DEV_FIS LENGTHS
+  // The FIS itself waits in the port's staging slot, where port_tx reads it. The port's
+  // FIS credit keeps the emulator from writing the slot again before the FIS has been sent.
+  for (genvar p = 0; p < 8; p++) begin : g_dev_fis
     logic dev_load;
-    logic dev_clk;
 
     assign dev_load = stage1.valid && !stage1.host && stage1.kind == KIND_DEV_FIS &&
                       stage1.port == 3'(p);
-
-    clock_gate u_cg_dev (
-      .clk         (clk),
-      .enable      (dev_load),
-      .test_enable (scan_en),
-      .gclk        (dev_clk)
-    );
-
-    always_ff @(posedge dev_clk) begin
-      dev_buffer[p] <= evt_fis;
-    end
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -675,7 +661,8 @@ module fis_seq #(
   logic       msg_fire;
   logic       msg_load_abort;
   logic       msg_load_fwd;
-  logic [7:0] fwd_drop;
+  logic       fwd_started;               // the emulator link has begun the HOST_FIS message
+  logic       fwd_cancel;
 
   assign msg_fire = msg_valid && msg_ready;
 
@@ -692,13 +679,14 @@ module fis_seq #(
 
   assign msg_load_abort = emu_link_up && (!msg_valid || msg_fire) && abort_found;
   assign msg_load_fwd   = emu_link_up && (!msg_valid || msg_fire) && !abort_found &&
-                          fwd_valid && !fwd_presented && !(|fwd_drop);
+                          fwd_valid && !fwd_presented && !fwd_cancel;
 
-  // A forward still waiting when its port is flushed belongs to dead state and goes.
-  always_comb begin
-    for (int p = 0; p < 8; p++)
-      fwd_drop[p] = flush_rise[p] && fwd_valid && !fwd_presented && fwd_port == 3'(p);
-  end
+  // A forward whose port is flushed before the emulator link begins its message belongs
+  // to dead state and goes, also when already presented, because port_rx may take a new
+  // FIS into the same buffer once the flush ends. A message already begun is read out
+  // within four cycles, while the flush still holds the buffer.
+  assign fwd_cancel = fwd_valid && port_flush[fwd_port] && !fwd_started &&
+                      !(msg_start && fwd_presented);
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_fall) begin
@@ -707,6 +695,7 @@ module fis_seq #(
       msg_port      <= '0;
       fwd_valid     <= 1'b0;
       fwd_presented <= 1'b0;
+      fwd_started   <= 1'b0;
     end else begin
       if (msg_fire)
         msg_valid <= 1'b0;
@@ -714,8 +703,13 @@ module fis_seq #(
         fwd_valid     <= 1'b0;
         fwd_presented <= 1'b0;
       end
-      if (|fwd_drop)
-        fwd_valid <= 1'b0;
+      fwd_started <= (fwd_started || (msg_start && fwd_presented)) && !msg_fire;
+      if (fwd_cancel) begin
+        fwd_valid     <= 1'b0;
+        fwd_presented <= 1'b0;
+        if (fwd_presented)
+          msg_valid <= 1'b0;
+      end
       if (stage4_forward)
         fwd_valid <= 1'b1;
       if (msg_load_abort) begin
@@ -735,7 +729,7 @@ module fis_seq #(
   assign msg_tag    = '0;
   assign msg_dwords = msg_is_abort ? 12'd0 : {8'b0, fwd_dwords};
   assign msg_status = '0;
-  assign msg_fis    = fwd_fis;
+  assign msg_fis    = fis_data[fwd_port];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -877,6 +871,7 @@ module fis_seq #(
         job_kind[p]            <= '0;
         job_valid[p]           <= 1'b0;
         job_data_fis[p]        <= 1'b0;
+        job_slot[p]            <= 1'b0;
         job_dwords[p]          <= '0;
         fis_credit_return[p]   <= 1'b0;
         chunk_credit_return[p] <= 1'b0;
@@ -936,6 +931,7 @@ module fis_seq #(
               job_kind[p]     <= job_next;
               job_valid[p]    <= 1'b1;
               job_data_fis[p] <= job_next[JOB_DATA];
+              job_slot[p]     <= job_next[JOB_DEV];
               case (1'b1)
                 job_next[JOB_D2H]:   job_dwords[p] <= 12'd5;
                 job_next[JOB_DEV]:   job_dwords[p] <= {8'b0, dev_dwords[p]};
@@ -1023,8 +1019,6 @@ module fis_seq #(
       case (1'b1)
         job_kind[p][JOB_D2H]:
           job_fis[p][31:0] = 32'h0040_0034;
-        job_kind[p][JOB_DEV]:
-          job_fis[p] = dev_buffer[p];
         job_kind[p][JOB_SETUP]: begin
           job_fis[p][31:0]    = {16'b0, chunk_auto[p], 1'b0, chunk_kind[p] == CHUNK_READ,
                                  5'b0, 8'h41};
@@ -1054,12 +1048,12 @@ module fis_seq #(
     end
   end
 
-  // The emulator's FIS credit keeps a device FIS buffer unwritten while port_tx sends from it.
+  // The emulator's FIS credit keeps a device FIS slot unwritten while port_tx sends from it.
   for (genvar p = 0; p < 8; p++) begin : g_dev_check
     always_ff @(posedge clk) begin
-      if (rst_n && g_dev_buffer[p].dev_load)
+      if (rst_n && g_dev_fis[p].dev_load)
         assert (!(dev_valid[p] && job_kind[p][JOB_DEV] && sched_state[p] != SCHED_IDLE))
-          else $error("fis_seq: port %0d device FIS buffer written while its FIS is being sent", p);
+          else $error("fis_seq: port %0d device FIS accepted while the previous one is being sent", p);
     end
   end
 

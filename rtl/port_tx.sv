@@ -1,4 +1,4 @@
-// Transmit side of one port: inline FIS and Data FIS jobs unpacked into the transmit queue.
+// Transmit side of one port: inline FIS, device FIS and Data FIS jobs unpacked into the transmit queue.
 // The sequencer holds job_fis from the take of a job until its job_done or an abort, so an inline
 // FIS is read dword by dword from job_fis and needs no copy here.
 module port_tx #(
@@ -11,12 +11,15 @@ module port_tx #(
   input  logic         port_abort,
   input  logic         job_valid,
   input  logic         job_data_fis,
+  input  logic         job_slot,          // device FIS from the staging slot
   input  logic [11:0]  job_dwords,
   input  logic [255:0] job_fis,
   output logic         job_ready,
   output logic         job_done,
   input  logic [7:0]   staged_beats,
   output logic         beat_req,
+  output logic         beat_slot,
+  output logic         beat_second,
   input  logic         beat_grant,
   input  logic         beat_rvalid,
   input  logic [127:0] beat_rdata,
@@ -26,7 +29,11 @@ module port_tx #(
   output logic         tx_abort
 );
 
-  localparam int         REGION_BEATS = 16 * STAGE_BANKS;
+  localparam int         RING_BEATS   = 16 * STAGE_BANKS - 2;
+  // A Data FIS longer than the ring starts with all but 15 ring beats staged. The ring is
+  // no multiple of 16 beats, and an emulator that holds back a DATA message of up to 16
+  // beats for want of credit has staged at least that many.
+  localparam int         LONG_START   = RING_BEATS - 15;
   localparam logic [1:0] KIND_DWORD   = 2'd0;
   localparam logic [1:0] KIND_LAST    = 2'd1;
   localparam logic [1:0] KIND_ABORT   = 2'd3;
@@ -43,6 +50,7 @@ module port_tx #(
     TX_WAIT,                             // Data FIS waits for its payload to be staged
     TX_HEADER,
     TX_DATA,
+    TX_SLOT,                             // device FIS beats from the slot
     TX_DRAIN                             // abort: wait for beats still in flight
   } tx_state_t;
 
@@ -75,6 +83,7 @@ module port_tx #(
   logic        abort_load;
 
   assign txq_data   = {out_kind, out_first, 29'd0, out_dword};
+  assign beat_slot  = state == TX_SLOT;
   assign out_accept = txq_valid && txq_ready;
   assign out_free   = !txq_valid || txq_ready;
 
@@ -149,6 +158,11 @@ module port_tx #(
         next_valid = head_valid;
         head_pop   = head_valid && out_free && !abort_now && (lane == 2'd3 || last_dword);
       end
+      TX_SLOT: begin
+        next_valid = head_valid;
+        next_first = fis_index == 3'd0;
+        head_pop   = head_valid && out_free && !abort_now && (lane == 2'd3 || last_dword);
+      end
       default: ;
     endcase
   end
@@ -176,6 +190,7 @@ module port_tx #(
       requests_nonzero   <= 1'b0;
       requests_above_one <= 1'b0;
       beat_req           <= 1'b0;
+      beat_second        <= 1'b0;
       beat_slots         <= 1'b0;
       beats_in_flight    <= '0;
       lane               <= '0;
@@ -213,7 +228,10 @@ module port_tx #(
       end else begin
         beat_slots <= slots_after;
         head_valid <= head_load || (head_valid && !head_pop);
-        beat_req   <= (state == TX_HEADER || state == TX_DATA) && requests_after && !slots_after;
+        beat_req   <= (state == TX_HEADER || state == TX_DATA || state == TX_SLOT) &&
+                      requests_after && !slots_after;
+        if (beat_grant && state == TX_SLOT)
+          beat_second <= 1'b1;
 
         if (abort_load) begin
           txq_valid <= 1'b1;
@@ -232,14 +250,19 @@ module port_tx #(
         case (state)
           TX_IDLE: begin
             if (job_take) begin
-              dwords_left <= job_dwords;
-              fis_index   <= '0;
-              if (job_data_fis) begin
-                state              <= TX_WAIT;
-                start_beats        <= (job_beats > 10'(REGION_BEATS)) ? 8'(REGION_BEATS) : job_beats[7:0];
-                requests_left      <= job_beats;
-                requests_nonzero   <= job_beats != 10'd0;
-                requests_above_one <= job_beats > 10'd1;
+              dwords_left        <= job_dwords;
+              fis_index          <= '0;
+              beat_second        <= 1'b0;
+              requests_left      <= job_beats;
+              requests_nonzero   <= job_beats != 10'd0;
+              requests_above_one <= job_beats > 10'd1;
+              // The slot is written before the sequencer sees the DEV_FIS, so a slot job
+              // needs no wait for staged beats.
+              if (job_slot) begin
+                state <= TX_SLOT;
+              end else if (job_data_fis) begin
+                state       <= TX_WAIT;
+                start_beats <= (job_beats > 10'(RING_BEATS)) ? 8'(LONG_START) : job_beats[7:0];
               end else begin
                 state <= TX_FIS;
               end
@@ -264,6 +287,15 @@ module port_tx #(
           TX_DATA: begin
             if (out_free && head_valid) begin
               dwords_left <= dwords_left - 12'd1;
+              lane        <= head_pop ? 2'd0 : lane + 2'd1;
+              if (last_dword)
+                state <= TX_IDLE;
+            end
+          end
+          TX_SLOT: begin
+            if (out_free && head_valid) begin
+              dwords_left <= dwords_left - 12'd1;
+              fis_index   <= fis_index + 3'd1;
               lane        <= head_pop ? 2'd0 : lane + 2'd1;
               if (last_dword)
                 state <= TX_IDLE;
@@ -296,7 +328,10 @@ module port_tx #(
           else $error("port_tx: second beat granted while one is held");
       if (job_take && !job_data_fis)
         assert (job_dwords >= 12'd1 && job_dwords <= 12'd8)
-          else $error("port_tx: inline FIS of %0d dwords", job_dwords);
+          else $error("port_tx: inline or slot FIS of %0d dwords", job_dwords);
+      if (job_take)
+        assert (!(job_slot && job_data_fis))
+          else $error("port_tx: job marked both slot and Data FIS");
     end
   end
 

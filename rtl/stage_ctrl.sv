@@ -21,11 +21,15 @@ module stage_ctrl #(
   // TRANSMIT WRITE
   input  logic            txw_valid,
   input  logic [2:0]      txw_port,
+  input  logic            txw_slot,       // write goes to the device FIS slot, not the ring
+  input  logic            txw_slot_beat,
   output logic            txw_ready,
 
   // TRANSMIT READ
   output logic [7:0][7:0] tx_staged_beats,
   input  logic [7:0]      tx_beat_req,
+  input  logic [7:0]      tx_slot_req,    // with tx_beat_req, read from the device FIS slot
+  input  logic [7:0]      tx_slot_beat,
   output logic [7:0]      tx_beat_grant,
   output logic [7:0]      tx_beat_freed,
 
@@ -41,7 +45,25 @@ module stage_ctrl #(
 
   localparam int         BANKS        = STAGE_BANKS;
   localparam int         REGION_BEATS = 16 * BANKS;
+  localparam int         RING_BEATS   = REGION_BEATS - 2;       // transmit data ring
   localparam logic [2:0] LAST_BANK    = 3'(BANKS - 1);
+  localparam logic [2:0] RING_END     = 3'(BANKS - 3);          // bank of the last ring beat
+  localparam logic [3:0] SLOT_ROW     = 4'd15;
+
+  // The two beats past the transmit ring hold the device FIS, in the last row of the
+  // region, banks N-2 and N-1.
+  function automatic logic [2:0] slot_bank(input logic beat);
+    return beat ? LAST_BANK : 3'(BANKS - 2);
+  endfunction
+
+  // Next transmit ring position: the ring wraps after bank N-3 of the last row.
+  function automatic logic [6:0] ring_next(input logic [2:0] bank, input logic [3:0] row);
+    if (bank == LAST_BANK)
+      return {3'd0, row + 4'd1};
+    if (bank == RING_END && row == SLOT_ROW)
+      return 7'd0;
+    return {bank + 3'd1, row};
+  endfunction
 
   initial begin
     assert (STAGE_BANKS >= 6 && STAGE_BANKS <= 8)
@@ -142,24 +164,37 @@ module stage_ctrl #(
   assign rxr_access = rxr_take && !port_flush[rxr_port];
 
   // TRANSMIT WRITE
-  // Beats for a port that is being flushed or aborted are taken and dropped, so the
-  // emulator queue never waits on one port.
-  logic txw_hit;
-  logic txw_take;
-  logic txw_access;
+  // Ring beats for a port that is being flushed or aborted are taken and dropped, so the
+  // emulator queue never waits on one port. A slot write is never dropped, because the
+  // slot has no pointers to clear and the sequencer alone decides whether the FIS is sent.
+  logic       txw_hit;
+  logic       txw_take;
+  logic       txw_access;
+  logic       txw_ring;
+  logic [2:0] txw_bank;
+  logic [3:0] txw_row;
 
-  assign txw_hit    = tx_write_bank[txw_port] == owned_bank[2] && tx_occupancy[txw_port] != 8'(REGION_BEATS);
-  assign txw_ready  = tx_drop[txw_port] || txw_hit;
+  assign txw_bank   = txw_slot ? slot_bank(txw_slot_beat) : tx_write_bank[txw_port];
+  assign txw_row    = txw_slot ? SLOT_ROW : tx_write_row[txw_port];
+  assign txw_hit    = txw_bank == owned_bank[2] &&
+                      (txw_slot || tx_occupancy[txw_port] != 8'(RING_BEATS));
+  assign txw_ready  = (tx_drop[txw_port] && !txw_slot) || txw_hit;
   assign txw_take   = txw_valid && txw_ready;
-  assign txw_access = txw_take && !tx_drop[txw_port];
+  assign txw_access = txw_take && (txw_slot || !tx_drop[txw_port]);
+  assign txw_ring   = txw_access && !txw_slot;
 
   // TRANSMIT READ ARBITRATION
-  logic [7:0] tx_read_candidate;
-  logic [7:0] tx_read_mask;
+  logic [7:0]      tx_read_candidate;
+  logic [7:0]      tx_read_mask;
+  logic [7:0][2:0] tx_request_bank;
+  logic [7:0][3:0] tx_request_row;
 
   for (genvar p = 0; p < 8; p++) begin : g_tx_read_candidate
-    assign tx_read_candidate[p] = tx_beat_req[p] && !tx_drop[p] && tx_occupancy[p] != 8'd0 &&
-                                  tx_read_bank[p] == owned_bank[3];
+    assign tx_request_bank[p]   = tx_slot_req[p] ? slot_bank(tx_slot_beat[p]) : tx_read_bank[p];
+    assign tx_request_row[p]    = tx_slot_req[p] ? SLOT_ROW : tx_read_row[p];
+    assign tx_read_candidate[p] = tx_beat_req[p] && !tx_drop[p] &&
+                                  (tx_slot_req[p] || tx_occupancy[p] != 8'd0) &&
+                                  tx_request_bank[p] == owned_bank[3];
   end
 
   assign tx_beat_grant = pick_round_robin(tx_read_candidate, tx_read_mask);
@@ -185,7 +220,7 @@ module stage_ctrl #(
       rx_beat_ready <= rx_write_grant;
       rxr_issue     <= rxr_take;
       tx_read_issue <= |tx_beat_grant;
-      tx_beat_freed <= tx_beat_grant;
+      tx_beat_freed <= tx_beat_grant & ~tx_slot_req;
       if (rx_write_grant != 8'd0)
         rx_write_mask <= mask_after(rx_write_grant);
       if (tx_beat_grant != 8'd0)
@@ -197,8 +232,8 @@ module stage_ctrl #(
     bank_index    <= owned_bank;
     bank_row[0]   <= {rx_write_index, 1'b0, rx_write_row[rx_write_index]};
     bank_row[1]   <= {rxr_port, 1'b0, rx_read_row[rxr_port]};
-    bank_row[2]   <= {txw_port, 1'b1, tx_write_row[txw_port]};
-    bank_row[3]   <= {tx_read_index, 1'b1, tx_read_row[tx_read_index]};
+    bank_row[2]   <= {txw_port, 1'b1, txw_row};
+    bank_row[3]   <= {tx_read_index, 1'b1, tx_request_row[tx_read_index]};
     rx_write_port <= rx_write_index;
     tx_read_port  <= tx_read_index;
   end
@@ -212,8 +247,8 @@ module stage_ctrl #(
 
     assign rx_write = rx_write_grant[p];
     assign rx_read  = rxr_access && rxr_port == p;
-    assign tx_write = txw_access && txw_port == p;
-    assign tx_read  = tx_beat_grant[p];
+    assign tx_write = txw_ring && txw_port == p;
+    assign tx_read  = tx_beat_grant[p] && !tx_slot_req[p];
 
     always_ff @(posedge clk) begin
       if (!rst_n || port_flush[p]) begin
@@ -247,16 +282,10 @@ module stage_ctrl #(
         tx_read_row[p]   <= '0;
         tx_occupancy[p]  <= '0;
       end else begin
-        if (tx_write) begin
-          tx_write_bank[p] <= (tx_write_bank[p] == LAST_BANK) ? 3'd0 : tx_write_bank[p] + 3'd1;
-          if (tx_write_bank[p] == LAST_BANK)
-            tx_write_row[p] <= tx_write_row[p] + 4'd1;
-        end
-        if (tx_read) begin
-          tx_read_bank[p] <= (tx_read_bank[p] == LAST_BANK) ? 3'd0 : tx_read_bank[p] + 3'd1;
-          if (tx_read_bank[p] == LAST_BANK)
-            tx_read_row[p] <= tx_read_row[p] + 4'd1;
-        end
+        if (tx_write)
+          {tx_write_bank[p], tx_write_row[p]} <= ring_next(tx_write_bank[p], tx_write_row[p]);
+        if (tx_read)
+          {tx_read_bank[p], tx_read_row[p]} <= ring_next(tx_read_bank[p], tx_read_row[p]);
         tx_occupancy[p] <= tx_occupancy[p] + {7'd0, tx_write} - {7'd0, tx_read};
       end
     end
@@ -279,37 +308,45 @@ module stage_ctrl #(
 
     assign rx_distance = 8'((int'(rx_write_row[p]) * BANKS + int'(rx_write_bank[p]) + REGION_BEATS -
                              int'(rx_read_row[p]) * BANKS - int'(rx_read_bank[p])) % REGION_BEATS);
-    assign tx_distance = 8'((int'(tx_write_row[p]) * BANKS + int'(tx_write_bank[p]) + REGION_BEATS -
-                             int'(tx_read_row[p]) * BANKS - int'(tx_read_bank[p])) % REGION_BEATS);
+    assign tx_distance = 8'((int'(tx_write_row[p]) * BANKS + int'(tx_write_bank[p]) + RING_BEATS -
+                             int'(tx_read_row[p]) * BANKS - int'(tx_read_bank[p])) % RING_BEATS);
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (rx_occupancy[p] <= 8'(REGION_BEATS))
           else $error("stage_ctrl: receive region %0d holds %0d beats", p, rx_occupancy[p]);
-        assert (tx_occupancy[p] <= 8'(REGION_BEATS))
-          else $error("stage_ctrl: transmit region %0d holds %0d beats", p, tx_occupancy[p]);
+        assert (tx_occupancy[p] <= 8'(RING_BEATS))
+          else $error("stage_ctrl: transmit ring %0d holds %0d beats", p, tx_occupancy[p]);
         assert (rx_distance == 8'(rx_occupancy[p] % REGION_BEATS))
           else $error("stage_ctrl: receive region %0d pointers disagree with its occupancy", p);
-        assert (tx_distance == 8'(tx_occupancy[p] % REGION_BEATS))
-          else $error("stage_ctrl: transmit region %0d pointers disagree with its occupancy", p);
+        assert (tx_distance == 8'(tx_occupancy[p] % RING_BEATS))
+          else $error("stage_ctrl: transmit ring %0d pointers disagree with its occupancy", p);
+        assert (int'(tx_write_row[p]) * BANKS + int'(tx_write_bank[p]) < RING_BEATS &&
+                int'(tx_read_row[p]) * BANKS + int'(tx_read_bank[p]) < RING_BEATS)
+          else $error("stage_ctrl: transmit ring pointer of port %0d inside the FIS slot", p);
         assert ({1'b0, rx_write_bank[p]} < 4'(BANKS) && {1'b0, rx_read_bank[p]} < 4'(BANKS) &&
                 {1'b0, tx_write_bank[p]} < 4'(BANKS) && {1'b0, tx_read_bank[p]} < 4'(BANKS))
           else $error("stage_ctrl: bank index of port %0d out of range", p);
         if (rx_write)
           assert (rx_occupancy[p] < 8'(REGION_BEATS))
             else $error("stage_ctrl: receive region %0d overflow", p);
-        if (tx_read)
+        if (tx_beat_grant[p])
           assert (tx_beat_req[p])
             else $error("stage_ctrl: transmit beat granted to port %0d without a request", p);
+        // Both paths reach the macro in the same number of cycles, so a slot read granted
+        // while a write of the same beat still waits would return the old FIS.
+        if (tx_beat_grant[p] && tx_slot_req[p])
+          assert (!(txw_valid && txw_slot && txw_port == 3'(p) && txw_slot_beat == tx_slot_beat[p]))
+            else $error("stage_ctrl: FIS slot read of port %0d overtakes its write", p);
       end
     end
   end
 
-  // The emulator's beat credit never lets a write meet a full transmit region.
+  // The emulator's beat credit never lets a write meet a full transmit ring.
   always_ff @(posedge clk) begin
-    if (rst_n && txw_valid && !tx_drop[txw_port])
-      assert (tx_occupancy[txw_port] != 8'(REGION_BEATS))
-        else $error("stage_ctrl: transmit write to the full region of port %0d", txw_port);
+    if (rst_n && txw_valid && !txw_slot && !tx_drop[txw_port])
+      assert (tx_occupancy[txw_port] != 8'(RING_BEATS))
+        else $error("stage_ctrl: transmit write to the full ring of port %0d", txw_port);
   end
 
 endmodule

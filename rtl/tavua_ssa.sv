@@ -177,12 +177,15 @@ module tavua_ssa #(
 
   logic [7:0]        tx_job_valid;
   logic [7:0]        tx_job_data_fis;
+  logic [7:0]        tx_job_slot;
   logic [7:0][11:0]  tx_job_dwords;
   logic [7:0][255:0] tx_job_fis;
   logic [7:0]        tx_job_ready;
   logic [7:0]        tx_job_done;
   logic [7:0][7:0]   tx_staged_beats;
   logic [7:0]        tx_beat_req;
+  logic [7:0]        tx_slot_req;
+  logic [7:0]        tx_slot_beat;
   logic [7:0]        tx_beat_grant;
   logic [7:0]        tx_beat_rvalid;
   logic [127:0]      tx_beat_rdata;
@@ -261,12 +264,15 @@ module tavua_ssa #(
       .port_abort   (port_abort[p]),
       .job_valid    (tx_job_valid[p]),
       .job_data_fis (tx_job_data_fis[p]),
+      .job_slot     (tx_job_slot[p]),
       .job_dwords   (tx_job_dwords[p]),
       .job_fis      (tx_job_fis[p]),
       .job_ready    (tx_job_ready[p]),
       .job_done     (tx_job_done[p]),
       .staged_beats (tx_staged_beats[p]),
       .beat_req     (tx_beat_req[p]),
+      .beat_slot    (tx_slot_req[p]),
+      .beat_second  (tx_slot_beat[p]),
       .beat_grant   (tx_beat_grant[p]),
       .beat_rvalid  (tx_beat_rvalid[p]),
       .beat_rdata   (tx_beat_rdata),
@@ -323,6 +329,8 @@ module tavua_ssa #(
   logic [127:0]      rxr_rdata;
   logic              txw_valid;
   logic [2:0]        txw_port;
+  logic              txw_slot;
+  logic              txw_slot_beat;
   logic [127:0]      txw_data;
   logic              txw_ready;
 
@@ -350,9 +358,13 @@ module tavua_ssa #(
     .rxr_ready       (rxr_ready),
     .txw_valid       (txw_valid),
     .txw_port        (txw_port),
+    .txw_slot        (txw_slot),
+    .txw_slot_beat   (txw_slot_beat),
     .txw_ready       (txw_ready),
     .tx_staged_beats (tx_staged_beats),
     .tx_beat_req     (tx_beat_req),
+    .tx_slot_req     (tx_slot_req),
+    .tx_slot_beat    (tx_slot_beat),
     .tx_beat_grant   (tx_beat_grant),
     .tx_beat_freed   (tx_beat_freed),
     .bank_request    (bank_request),
@@ -395,7 +407,6 @@ module tavua_ssa #(
   logic [11:0]       evt_dwords;
   logic [7:0]        evt_status;
   logic [31:0]       evt_offset;
-  logic [255:0]      evt_fis;
   logic              evt_ready;
   logic              msg_valid;
   logic [3:0]        msg_type;
@@ -404,6 +415,7 @@ module tavua_ssa #(
   logic [11:0]       msg_dwords;
   logic [7:0]        msg_status;
   logic [255:0]      msg_fis;
+  logic              msg_start;
   logic              msg_ready;
   logic [7:0]        port_drop;
   logic [7:0][4:0]   write_tag;
@@ -431,6 +443,7 @@ module tavua_ssa #(
     .rx_staged_beats     (rx_staged_beats),
     .job_valid           (tx_job_valid),
     .job_data_fis        (tx_job_data_fis),
+    .job_slot            (tx_job_slot),
     .job_dwords          (tx_job_dwords),
     .job_fis             (tx_job_fis),
     .job_ready           (tx_job_ready),
@@ -442,7 +455,6 @@ module tavua_ssa #(
     .evt_dwords          (evt_dwords),
     .evt_status          (evt_status),
     .evt_offset          (evt_offset),
-    .evt_fis             (evt_fis),
     .evt_ready           (evt_ready),
     .msg_valid           (msg_valid),
     .msg_type            (msg_type),
@@ -451,6 +463,7 @@ module tavua_ssa #(
     .msg_dwords          (msg_dwords),
     .msg_status          (msg_status),
     .msg_fis             (msg_fis),
+    .msg_start           (msg_start),
     .msg_ready           (msg_ready),
     .port_drop           (port_drop),
     .write_tag           (write_tag),
@@ -484,10 +497,11 @@ module tavua_ssa #(
     .evt_dwords          (evt_dwords),
     .evt_status          (evt_status),
     .evt_offset          (evt_offset),
-    .evt_fis             (evt_fis),
     .evt_ready           (evt_ready),
     .txw_valid           (txw_valid),
     .txw_port            (txw_port),
+    .txw_slot            (txw_slot),
+    .txw_slot_beat       (txw_slot_beat),
     .txw_data            (txw_data),
     .txw_ready           (txw_ready),
     .port_drop           (port_drop),
@@ -498,6 +512,7 @@ module tavua_ssa #(
     .msg_dwords          (msg_dwords),
     .msg_status          (msg_status),
     .msg_fis             (msg_fis),
+    .msg_start           (msg_start),
     .msg_ready           (msg_ready),
     .port_flush          (port_flush),
     .port_abort          (port_abort),

@@ -14,6 +14,7 @@ module emu_if_tb;
   localparam logic [3:0] MSG_COMPLETE   = 4'hD;
   localparam logic [3:0] MSG_ABORT_ACK  = 4'hE;
   localparam int         REGION_BEATS   = 128;
+  localparam int         RING_BEATS     = REGION_BEATS - 2;
 
   logic core_clk = 1'b0;
   logic emu_clk = 1'b0;
@@ -40,10 +41,11 @@ module emu_if_tb;
   logic [11:0]       evt_dwords;
   logic [7:0]        evt_status;
   logic [31:0]       evt_offset;
-  logic [255:0]      evt_fis;
   logic              evt_ready = 1'b0;
   logic              txw_valid;
   logic [2:0]        txw_port;
+  logic              txw_slot;
+  logic              txw_slot_beat;
   logic [127:0]      txw_data;
   logic              txw_ready = 1'b0;
   logic [7:0]        port_drop = '0;
@@ -54,6 +56,7 @@ module emu_if_tb;
   logic [11:0]       msg_dwords = '0;
   logic [7:0]        msg_status = '0;
   logic [255:0]      msg_fis = '0;
+  logic              msg_start;
   logic              msg_ready;
   logic [7:0]        port_flush = '0;
   logic [7:0]        port_abort = '0;
@@ -97,10 +100,11 @@ module emu_if_tb;
     .evt_dwords          (evt_dwords),
     .evt_status          (evt_status),
     .evt_offset          (evt_offset),
-    .evt_fis             (evt_fis),
     .evt_ready           (evt_ready),
     .txw_valid           (txw_valid),
     .txw_port            (txw_port),
+    .txw_slot            (txw_slot),
+    .txw_slot_beat       (txw_slot_beat),
     .txw_data            (txw_data),
     .txw_ready           (txw_ready),
     .port_drop           (port_drop),
@@ -111,6 +115,7 @@ module emu_if_tb;
     .msg_dwords          (msg_dwords),
     .msg_status          (msg_status),
     .msg_fis             (msg_fis),
+    .msg_start           (msg_start),
     .msg_ready           (msg_ready),
     .port_flush          (port_flush),
     .port_abort          (port_abort),
@@ -191,7 +196,7 @@ module emu_if_tb;
         link_resets_seen = link_resets_seen + (emulator_up ? 1 : 0);
         send_words.delete();
         for (int p = 0; p < 8; p++)
-          emulator_credit[p] = REGION_BEATS;
+          emulator_credit[p] = RING_BEATS;
       end
       emulator_up     <= 1'b0;
       emu_in_link_ack <= 1'b1;
@@ -317,11 +322,11 @@ module emu_if_tb;
     int           dwords;
     int           status;
     logic [31:0]  offset;
-    logic [255:0] fis;
   } event_t;
 
   event_t       events [$];
   logic [127:0] written [8][$];
+  logic [128:0] slot_written [8][$];     // beat number, beat
   int           core_ready_percent = 60;
   int           core_seed = 7;
 
@@ -334,10 +339,14 @@ module emu_if_tb;
       event_record.dwords = evt_dwords;
       event_record.status = evt_status;
       event_record.offset = evt_offset;
-      event_record.fis    = evt_fis;
       events.push_back(event_record);
     end
-    if (txw_valid && txw_ready)
+    // The sequencer may see a DEV_FIS only once its slot beats have been taken.
+    if (evt_valid && evt_type == MSG_DEV_FIS && txw_valid && txw_slot && txw_port == evt_port)
+      fail($sformatf("DEV_FIS of port %0d offered while its slot write waits", evt_port));
+    if (txw_valid && txw_ready && txw_slot)
+      slot_written[txw_port].push_back({txw_slot_beat, txw_data});
+    else if (txw_valid && txw_ready)
       written[txw_port].push_back(txw_data);
     evt_ready <= ($urandom(core_seed) % 100) < core_ready_percent;
     txw_ready <= ($urandom(core_seed + 1) % 100) < core_ready_percent;
@@ -552,6 +561,29 @@ module emu_if_tb;
     end
   endtask
 
+  // A DEV_FIS is written to the slot as whole beats, the high word of a last odd word zero.
+  task automatic expect_slot(input int port, input logic [255:0] fis, input int dwords);
+    int           words;
+    int           beats;
+    logic [255:0] expected;
+    words    = (dwords + 1) / 2;
+    beats    = (dwords + 3) / 4;
+    expected = '0;
+    for (int i = 0; i < words; i++)
+      expected[64*i +: 64] = fis[64*i +: 64];
+    if (slot_written[port].size() != beats) begin
+      fail($sformatf("port %0d: %0d FIS slot beats written, expected %0d", port, slot_written[port].size(), beats));
+    end else begin
+      for (int b = 0; b < beats; b++) begin
+        logic [128:0] entry;
+        entry = slot_written[port].pop_front();
+        if (entry !== {b == 1, expected[128*b +: 128]})
+          fail($sformatf("port %0d: FIS slot write %0d is beat %0d %032h, expected %032h",
+                         port, b, entry[128], entry[127:0], expected[128*b +: 128]));
+      end
+    end
+  endtask
+
   // Pins must be quiet while the emulator domain is in reset.
   logic emu_reset_seen = 1'b0;
 
@@ -584,16 +616,38 @@ module emu_if_tb;
     emulator_data(6, 3, 16);
     emulator_send(header(MSG_ABORT_ACK, 0, 0, 0, 0, 0), payload);
     next_event(event_record);
-    if (event_record.kind != MSG_DEV_FIS || event_record.port != 2 || event_record.dwords != 6 ||
-        event_record.fis !== fis)
-      fail($sformatf("DEV_FIS arrived as %0h port %0d dwords %0d fis %064h",
-                     event_record.kind, event_record.port, event_record.dwords, event_record.fis));
+    if (event_record.kind != MSG_DEV_FIS || event_record.port != 2 || event_record.dwords != 6)
+      fail($sformatf("DEV_FIS arrived as %0h port %0d dwords %0d",
+                     event_record.kind, event_record.port, event_record.dwords));
+    expect_slot(2, fis, 6);
     expect_event(MSG_READ_SETUP, 1, 7, 2048, 0, 32'h0000_2000);
     expect_event(4'hB, 3, 9, 512, 0, 32'h1234_0000);
     expect_event(4'hC, 4, 0, 100, 0, 0);
     expect_event(MSG_COMPLETE, 5, 31, 0, 1, 0);
     expect_event(MSG_ABORT_ACK, 0, 0, 0, 0, 0);
     expect_written(6, 19, 0);
+  endtask
+
+  // DEV_FIS of eight and of one dword, the second over the old second beat, while
+  // DATA for the same port goes to the ring.
+  task automatic test_dev_fis();
+    logic [63:0]  payload [$];
+    logic [255:0] fis;
+    $display("test: DEV_FIS to the FIS slot");
+    fis = {32'h8888_0008, 32'h7777_0007, 32'h6666_0006, 32'h5555_0005,
+           32'h4444_0004, 32'h3333_0003, 32'h2222_0002, 32'h0000_00A1};
+    payload = '{fis[63:0], fis[127:64], fis[191:128], fis[255:192]};
+    emulator_data(4, 5, 300);
+    emulator_send(header(MSG_DEV_FIS, 4, 0, 8, 0, 0), payload);
+    emulator_data(4, 3, 305);
+    expect_event(MSG_DEV_FIS, 4, 0, 8, 0, 0);
+    expect_slot(4, fis, 8);
+    fis = {192'h0, 32'hDEAD_BEEF, 32'h0040_0034};
+    payload = '{fis[63:0]};
+    emulator_send(header(MSG_DEV_FIS, 4, 0, 1, 0, 0), payload);
+    expect_event(MSG_DEV_FIS, 4, 0, 1, 0, 0);
+    expect_slot(4, fis, 1);
+    expect_written(4, 8, 300);
   endtask
 
   task automatic test_outbound();
@@ -664,28 +718,29 @@ module emu_if_tb;
     message_t message;
     int       returned;
     $display("test: beat credit round trip");
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 7; i++)
       emulator_data(5, 16, 16 * i);
-    expect_written(5, 128, 0);
+    emulator_data(5, RING_BEATS - 112, 112);
+    expect_written(5, RING_BEATS, 0);
     if (emulator_credit[5] != 0)
       fail("bench: emulator credit not used up");
-    for (int i = 0; i < 128; i++) begin
+    for (int i = 0; i < RING_BEATS; i++) begin
       tx_beat_freed[5] <= 1'b1;
       @(posedge core_clk);
     end
     tx_beat_freed[5] <= 1'b0;
     returned = 0;
-    while (returned < 128) begin
+    while (returned < RING_BEATS) begin
       next_received(message);
       if (message.head == '0)
         break;
       returned += message.head[51:40];
     end
     emu_cycles(4);
-    if (emulator_credit[5] != REGION_BEATS)
+    if (emulator_credit[5] != RING_BEATS)
       fail($sformatf("emulator credit %0d after the round trip", emulator_credit[5]));
-    emulator_data(5, 16, 128);
-    expect_written(5, 16, 128);
+    emulator_data(5, 16, RING_BEATS);
+    expect_written(5, 16, RING_BEATS);
   endtask
 
   task automatic test_drop();
@@ -708,8 +763,10 @@ module emu_if_tb;
     expect_event(MSG_COMPLETE, 3, 6, 0, 0, 0);
     if (written[3].size() != 0)
       fail("DATA of a dropped port reached the transmit region");
+    if (slot_written[3].size() != 0)
+      fail("DEV_FIS of a dropped port reached the FIS slot");
     // Credits restart with ABORT_ACK.
-    emulator_credit[3] = REGION_BEATS;
+    emulator_credit[3] = RING_BEATS;
   endtask
 
   // A link reset in the middle of messages both ways. The frame in progress on
@@ -753,7 +810,7 @@ module emu_if_tb;
           emu_in_link_ack <= 1'b1;
           send_words.delete();
           for (int p = 0; p < 8; p++)
-            emulator_credit[p] = REGION_BEATS;
+            emulator_credit[p] = RING_BEATS;
         end
       end
     join
@@ -781,7 +838,7 @@ module emu_if_tb;
 
   initial begin
     for (int p = 0; p < 8; p++)
-      emulator_credit[p] = REGION_BEATS;
+      emulator_credit[p] = RING_BEATS;
     if ($test$plusargs("overrun"))
       emulator_overrun = 1'b1;
     core_cycles(10);
@@ -802,6 +859,7 @@ module emu_if_tb;
     end
 
     test_inbound();
+    test_dev_fis();
     test_outbound();
     test_credit_loop();
     test_drop();

@@ -31,6 +31,7 @@ module fis_seq_tb;
   logic [7:0][7:0]   rx_staged_beats = '0;
   logic [7:0]        job_valid;
   logic [7:0]        job_data_fis;
+  logic [7:0]        job_slot;
   logic [7:0][11:0]  job_dwords;
   logic [7:0][255:0] job_fis;
   logic [7:0]        job_ready;
@@ -42,7 +43,6 @@ module fis_seq_tb;
   logic [11:0]       evt_dwords = '0;
   logic [7:0]        evt_status = '0;
   logic [31:0]       evt_offset = '0;
-  logic [255:0]      evt_fis = '0;
   logic              evt_ready;
   logic              msg_valid;
   logic [3:0]        msg_type;
@@ -78,6 +78,7 @@ module fis_seq_tb;
     .rx_staged_beats     (rx_staged_beats),
     .job_valid           (job_valid),
     .job_data_fis        (job_data_fis),
+    .job_slot            (job_slot),
     .job_dwords          (job_dwords),
     .job_fis             (job_fis),
     .job_ready           (job_ready),
@@ -89,7 +90,6 @@ module fis_seq_tb;
     .evt_dwords          (evt_dwords),
     .evt_status          (evt_status),
     .evt_offset          (evt_offset),
-    .evt_fis             (evt_fis),
     .evt_ready           (evt_ready),
     .msg_valid           (msg_valid),
     .msg_type            (msg_type),
@@ -98,6 +98,7 @@ module fis_seq_tb;
     .msg_dwords          (msg_dwords),
     .msg_status          (msg_status),
     .msg_fis             (msg_fis),
+    .msg_start           (msg_valid && msg_ready),
     .msg_ready           (msg_ready),
     .port_drop           (port_drop),
     .write_tag           (write_tag),
@@ -128,8 +129,9 @@ module fis_seq_tb;
   // TRANSMIT MODEL
   // Each accepted job finishes four cycles later unless its port is aborted.
   typedef struct {
-    logic        data_fis;
-    int          dwords;
+    logic         data_fis;
+    logic         slot;
+    int           dwords;
     logic [255:0] fis;
   } job_t;
 
@@ -152,6 +154,7 @@ module fis_seq_tb;
       if (job_valid[p] && job_ready[p]) begin
         job_t job;
         job.data_fis = job_data_fis[p];
+        job.slot     = job_slot[p];
         job.dwords   = job_dwords[p];
         job.fis      = job_fis[p];
         jobs[p].push_back(job);
@@ -186,6 +189,7 @@ module fis_seq_tb;
   int fis_credits [8];
   int evt_ready_cycles [$];
   int abort_high [8];
+  int fis_releases [8];
 
   always @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
@@ -195,6 +199,8 @@ module fis_seq_tb;
         fis_credits[p] = fis_credits[p] + 1;
       if (port_abort[p])
         abort_high[p] = abort_high[p] + 1;
+      if (fis_ready[p])
+        fis_releases[p] = fis_releases[p] + 1;
     end
     if (evt_ready)
       evt_ready_cycles.push_back(cycle);
@@ -253,7 +259,6 @@ module fis_seq_tb;
     evt_dwords <= 12'(dwords);
     evt_status <= 8'(status);
     evt_offset <= offset;
-    evt_fis    <= {8{32'hD0D0_0000 | 32'(port)}};
     evt_valid  <= 1'b1;
     do @(posedge clk); while (!evt_ready);
     evt_valid <= 1'b0;
@@ -298,7 +303,7 @@ module fis_seq_tb;
   task automatic expect_d2h(input int port);
     job_t job;
     next_job(port, job);
-    if (job.data_fis || job.dwords != 5 || job.fis[31:0] != 32'h0040_0034 || job.fis[159:32] != '0)
+    if (job.data_fis || job.slot || job.dwords != 5 || job.fis[31:0] != 32'h0040_0034 || job.fis[159:32] != '0)
       fail($sformatf("port %0d: expected Register D2H, got %08h (%0d dwords)", port, job.fis[31:0], job.dwords));
   endtask
 
@@ -308,7 +313,7 @@ module fis_seq_tb;
     logic [31:0] dword0;
     next_job(port, job);
     dword0 = {16'b0, auto_activate, 1'b0, device_to_host, 5'b0, 8'h41};
-    if (job.data_fis || job.dwords != 7 || job.fis[31:0] != dword0 || job.fis[63:32] != 32'(tag) ||
+    if (job.data_fis || job.slot || job.dwords != 7 || job.fis[31:0] != dword0 || job.fis[63:32] != 32'(tag) ||
         job.fis[127:64] != '0 || job.fis[159:128] != 32'(offset) || job.fis[191:160] != 32'(count) ||
         job.fis[223:192] != '0)
       fail($sformatf("port %0d: expected DMA Setup %08h tag %0d offset %0d count %0d, got %08h tag %0d offset %0d count %0d",
@@ -319,14 +324,14 @@ module fis_seq_tb;
   task automatic expect_activate(input int port);
     job_t job;
     next_job(port, job);
-    if (job.data_fis || job.dwords != 1 || job.fis[31:0] != 32'h0000_0039)
+    if (job.data_fis || job.slot || job.dwords != 1 || job.fis[31:0] != 32'h0000_0039)
       fail($sformatf("port %0d: expected DMA Activate, got %08h", port, job.fis[31:0]));
   endtask
 
   task automatic expect_data(input int port, input int dwords);
     job_t job;
     next_job(port, job);
-    if (!job.data_fis || job.dwords != dwords)
+    if (!job.data_fis || job.slot || job.dwords != dwords)
       fail($sformatf("port %0d: expected Data FIS of %0d dwords, got data %0b %0d dwords",
                      port, dwords, job.data_fis, job.dwords));
   endtask
@@ -336,7 +341,7 @@ module fis_seq_tb;
     logic [31:0] dword0;
     next_job(port, job);
     dword0 = {error ? 8'h04 : 8'h00, error ? 8'h41 : 8'h40, 8'h40, 8'hA1};
-    if (job.data_fis || job.dwords != 2 || job.fis[31:0] != dword0 || job.fis[63:32] != bits)
+    if (job.data_fis || job.slot || job.dwords != 2 || job.fis[31:0] != dword0 || job.fis[63:32] != bits)
       fail($sformatf("port %0d: expected Set Device Bits %08h %08h, got %08h %08h",
                      port, dword0, bits, job.fis[31:0], job.fis[63:32]));
   endtask
@@ -344,8 +349,9 @@ module fis_seq_tb;
   task automatic expect_dev_fis(input int port, input int dwords);
     job_t job;
     next_job(port, job);
-    if (job.data_fis || job.dwords != dwords || job.fis != {8{32'hD0D0_0000 | 32'(port)}})
-      fail($sformatf("port %0d: expected DEV_FIS of %0d dwords, got %0d dwords %064h", port, dwords, job.dwords, job.fis));
+    if (job.data_fis || !job.slot || job.dwords != dwords || job.fis != '0)
+      fail($sformatf("port %0d: expected DEV_FIS of %0d dwords from the slot, got slot %0b %0d dwords %064h",
+                     port, dwords, job.slot, job.dwords, job.fis));
   endtask
 
   task automatic expect_message(input logic [3:0] kind, input int port, input logic [31:0] dword0);
@@ -627,6 +633,16 @@ module fis_seq_tb;
     expect_dev_fis(7, 2);
     expect_sdb(7, 32'h0000_0018, 1'b0);
 
+    // The longest and the shortest DEV_FIS, each once its credit is back.
+    event_send(EVT_DEV_FIS, 7, 0, 8, 0, 0);
+    expect_dev_fis(7, 8);
+    wait_cycles(6);
+    event_send(EVT_DEV_FIS, 7, 0, 1, 0, 0);
+    expect_dev_fis(7, 1);
+    wait_cycles(6);
+    if (fis_credits[7] != 4)
+      fail($sformatf("port 7: %0d FIS credits returned, expected 4", fis_credits[7]));
+
     // PIO data-in needs no DMA Setup.
     event_send(EVT_DATA_FIS, 7, 0, 64, 0, 0);
     expect_data(7, 64);
@@ -710,12 +726,72 @@ module fis_seq_tb;
     expect_sdb(5, 32'h0000_0008, 1'b0);
   endtask
 
+  // The HOST_FIS message is read from the port's FIS buffer, which stays taken until the
+  // message has gone. A flush drops a message that the emulator link has not begun.
+  task automatic test_forward();
+    logic [255:0] fis;
+    int           released;
+    int           waited;
+    $display("test: HOST_FIS read from the port's FIS buffer");
+    fis = device_control(1'b0);
+    fis[159:32] = 128'h4444_0004_3333_0003_2222_0002_1111_0001;
+    released = fis_releases[2];
+    msg_ready <= 1'b0;
+    fis_data[2]   <= fis;
+    fis_dwords[2] <= 4'd5;
+    fis_valid[2]  <= 1'b1;
+    waited = 0;
+    while (!msg_valid && waited < 50) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (!msg_valid || msg_fis[159:0] !== fis[159:0] || fis_releases[2] != released)
+      fail($sformatf("port 2: HOST_FIS waiting with valid %0b, fis %040h, buffer released %0d times",
+                     msg_valid, msg_fis[159:0], fis_releases[2] - released));
+    msg_ready <= 1'b1;
+    do @(posedge clk); while (!fis_ready[2]);
+    fis_valid[2] <= 1'b0;
+    if (messages.size() == 0 || messages[0].fis[159:0] !== fis[159:0])
+      fail("port 2: buffer released before its HOST_FIS had gone");
+    expect_message(MSG_HOST_FIS, 2, fis[31:0]);
+
+    // Flush while the message waits: the port_rx model drops its FIS and takes a new one.
+    wait_cycles(2);
+    released = fis_releases[2];
+    msg_ready <= 1'b0;
+    fis_valid[2] <= 1'b1;
+    waited = 0;
+    while (!msg_valid && waited < 50) begin
+      @(posedge clk);
+      waited++;
+    end
+    port_flush[2] <= 1'b1;
+    fis_valid[2]  <= 1'b0;
+    wait_cycles(3);
+    if (msg_valid && msg_type == MSG_HOST_FIS)
+      fail("port 2: HOST_FIS still offered after its port was flushed");
+    wait_cycles(17);
+    port_flush[2] <= 1'b0;
+    fis_data[2]   <= '1;
+    msg_ready     <= 1'b1;
+    expect_message(MSG_PORT_ABORT, 2, 0);
+    if (fis_releases[2] != released)
+      fail("port 2: flushed FIS buffer released");
+    event_send(EVT_ABORT_ACK, 2, 0, 0, 0, 0);
+    wait_cycles(4);
+    accept_command(2, 1'b0, 9, 1);
+    event_send(EVT_COMPLETE, 2, 9, 0, 1, 0);
+    expect_sdb(2, 32'h0000_0200, 1'b1);
+  endtask
+
   // SEQUENCE
   initial begin
     for (int p = 0; p < 8; p++) begin
       chunk_credits[p] = 0;
       fis_credits[p]   = 0;
       abort_high[p]    = 0;
+      fis_releases[p]  = 0;
       done_count[p]    = 0;
     end
     wait_cycles(5);
@@ -734,6 +810,7 @@ module fis_seq_tb;
     test_order();
     test_srst();
     test_flush_and_link();
+    test_forward();
 
     wait_cycles(20);
     for (int p = 0; p < 8; p++)

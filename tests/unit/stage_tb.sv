@@ -6,6 +6,13 @@ module stage_tb #(
 
   localparam int REGION_BEATS  = 16 * STAGE_BANKS;
   localparam int REGION_DWORDS = 4 * REGION_BEATS;
+  localparam int RING_BEATS    = REGION_BEATS - 2;
+
+  // transmit job kinds
+  localparam int JOB_DATA   = 0;
+  localparam int JOB_INLINE = 1;
+  localparam int JOB_SLOT   = 2;
+  localparam int JOB_PAIR   = 3;               // Data FIS, then a device FIS staged beside it
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -52,12 +59,15 @@ module stage_tb #(
   logic [7:0][7:0]   rx_credit_gray;
   logic [7:0]        tx_job_valid;
   logic [7:0]        tx_job_data_fis;
+  logic [7:0]        tx_job_slot;
   logic [7:0][11:0]  tx_job_dwords;
   logic [7:0][255:0] tx_job_fis;
   logic [7:0]        tx_job_ready;
   logic [7:0]        tx_job_done;
   logic [7:0][7:0]   tx_staged_beats;
   logic [7:0]        tx_beat_req;
+  logic [7:0]        tx_slot_req;
+  logic [7:0]        tx_slot_beat;
   logic [7:0]        tx_beat_grant;
   logic [7:0]        tx_beat_rvalid;
   logic [127:0]      tx_beat_rdata;
@@ -73,6 +83,8 @@ module stage_tb #(
   logic [127:0]      rxr_rdata;
   logic              txw_valid;
   logic [2:0]        txw_port;
+  logic              txw_slot;
+  logic              txw_slot_beat;
   logic [127:0]      txw_data;
   logic              txw_ready;
   logic [3:0]        bank_request;
@@ -138,12 +150,15 @@ module stage_tb #(
       .port_abort   (port_abort[p]),
       .job_valid    (tx_job_valid[p]),
       .job_data_fis (tx_job_data_fis[p]),
+      .job_slot     (tx_job_slot[p]),
       .job_dwords   (tx_job_dwords[p]),
       .job_fis      (tx_job_fis[p]),
       .job_ready    (tx_job_ready[p]),
       .job_done     (tx_job_done[p]),
       .staged_beats (tx_staged_beats[p]),
       .beat_req     (tx_beat_req[p]),
+      .beat_slot    (tx_slot_req[p]),
+      .beat_second  (tx_slot_beat[p]),
       .beat_grant   (tx_beat_grant[p]),
       .beat_rvalid  (tx_beat_rvalid[p]),
       .beat_rdata   (tx_beat_rdata),
@@ -170,9 +185,13 @@ module stage_tb #(
     .rxr_ready       (rxr_ready),
     .txw_valid       (txw_valid),
     .txw_port        (txw_port),
+    .txw_slot        (txw_slot),
+    .txw_slot_beat   (txw_slot_beat),
     .txw_ready       (txw_ready),
     .tx_staged_beats (tx_staged_beats),
     .tx_beat_req     (tx_beat_req),
+    .tx_slot_req     (tx_slot_req),
+    .tx_slot_beat    (tx_slot_beat),
     .tx_beat_grant   (tx_beat_grant),
     .tx_beat_freed   (tx_beat_freed),
     .bank_request    (bank_request),
@@ -482,10 +501,17 @@ module stage_tb #(
     // write it, and the words the link must see.
     logic [63:0]  expect_words[$];
     logic [127:0] emulator_beats[$];
+    logic [127:0] slot_beats[$];         // device FIS beats still to write, beat 0 first
+    bit           slot_beat_index[$];
     int           job_queue_dwords[$];
     bit           job_queue_data[$];
+    bit           job_queue_slot[$];
     logic [255:0] job_queue_fis[$];
-    int           tx_credit = REGION_BEATS;
+    int           directed_kind[$];
+    int           directed_length[$];
+    int           directed_slot_length[$];
+    int           slot_jobs_taken = 0;
+    int           tx_credit = RING_BEATS;
     int           tx_errors = 0;
     int           jobs_done = 0;
     int           jobs_issued = 0;
@@ -529,16 +555,15 @@ module stage_tb #(
       end
     end
 
-    task automatic plan_job();
-      int           length;
+    // A slot FIS leaves junk in the dwords past its end, which must never be sent.
+    task automatic plan_job(input int kind, input int length);
       bit           data_fis;
       logic [31:0]  dword;
       logic [127:0] beat;
       logic [255:0] fis;
-      data_fis = $urandom_range(0, 99) >= fis_percent;
+      data_fis = kind == JOB_DATA;
       tx_frame_number++;
       if (data_fis) begin
-        length = ($urandom_range(0, 99) < long_percent) ? $urandom_range(REGION_DWORDS, 2048) : $urandom_range(1, 400);
         expect_words.push_back({2'd0, 1'b1, 29'd0, 32'h0000_0046});
         beat = '0;
         for (int i = 0; i < length; i++) begin
@@ -552,17 +577,51 @@ module stage_tb #(
         end
         fis = '0;
       end else begin
-        length = $urandom_range(1, 8);
-        fis = '0;
+        fis = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         for (int i = 0; i < length; i++) begin
           dword = payload_dword(p + 8, tx_frame_number, i);
           fis[32*i +: 32] = dword;
           expect_words.push_back({(i == length - 1) ? 2'd1 : 2'd0, i == 0, 29'd0, dword});
         end
+        if (kind == JOB_SLOT) begin
+          for (int b = 0; b < (length + 3) / 4; b++) begin
+            slot_beats.push_back(fis[128*b +: 128]);
+            slot_beat_index.push_back(b == 1);
+          end
+          fis = '0;
+        end else begin
+          for (int i = length; i < 8; i++)
+            fis[32*i +: 32] = '0;
+        end
       end
       job_queue_dwords.push_back(length);
       job_queue_data.push_back(data_fis);
+      job_queue_slot.push_back(kind == JOB_SLOT);
       job_queue_fis.push_back(fis);
+    endtask
+
+    // A pair stages the device FIS while the Data FIS payload is still in the ring.
+    task automatic plan_group(input int kind, input int length, input int slot_length);
+      if (kind == JOB_PAIR) begin
+        plan_job(JOB_DATA, length);
+        plan_job(JOB_SLOT, slot_length);
+      end else begin
+        plan_job(kind, length);
+      end
+    endtask
+
+    task automatic plan_random();
+      int kind;
+      int length;
+      if ($urandom_range(0, 99) >= fis_percent)
+        kind = ($urandom_range(0, 9) == 0) ? JOB_PAIR : JOB_DATA;
+      else
+        kind = ($urandom_range(0, 1) == 0) ? JOB_INLINE : JOB_SLOT;
+      if (kind == JOB_DATA || kind == JOB_PAIR)
+        length = ($urandom_range(0, 99) < long_percent) ? $urandom_range(REGION_DWORDS, 2048) : $urandom_range(1, 400);
+      else
+        length = $urandom_range(1, 8);
+      plan_group(kind, length, $urandom_range(1, 8));
     endtask
 
     logic txq_pop = 1'b0;
@@ -579,23 +638,49 @@ module stage_tb #(
         if (job_valid && tx_job_ready[p]) begin
           job_valid <= 1'b0;
           jobs_issued++;
+          if (job_queue_slot[0])
+            slot_jobs_taken++;
           void'(job_queue_dwords.pop_front());
           void'(job_queue_data.pop_front());
+          void'(job_queue_slot.pop_front());
           void'(job_queue_fis.pop_front());
-        end else if (!job_valid && !aborting && !port_flush[p] && !port_abort[p] && tx_traffic &&
+        end else if (!job_valid && !aborting && !port_flush[p] && !port_abort[p] &&
                      job_queue_dwords.size() == 0 && expect_words.size() == 0) begin
-          plan_job();
+          if (directed_kind.size() > 0)
+            plan_group(directed_kind.pop_front(), directed_length.pop_front(),
+                       directed_slot_length.pop_front());
+          else if (tx_traffic)
+            plan_random();
         end
-        if (!aborting && job_queue_dwords.size() > 0 && !(job_valid && tx_job_ready[p])) begin
+        // A slot job is offered only once its beats have been taken, as the emulator
+        // link hands the sequencer a DEV_FIS only after its slot write.
+        if (!aborting && job_queue_dwords.size() > 0 && !(job_valid && tx_job_ready[p]) &&
+            !(job_queue_slot[0] && slot_beats.size() > 0)) begin
           job_valid <= 1'b1;
           tx_job_dwords[p]   <= 12'(job_queue_dwords[0]);
           tx_job_data_fis[p] <= job_queue_data[0];
+          tx_job_slot[p]     <= job_queue_slot[0];
           tx_job_fis[p]      <= job_queue_fis[0];
         end
 
         // emulator beat credit
         if (tx_beat_freed[p] && !aborting)
           tx_credit++;
+        if (tx_credit > RING_BEATS) begin
+          $error("port %0d: beat credit %0d above the ring of %0d", p, tx_credit, RING_BEATS);
+          tx_errors++;
+        end
+
+        // slot beats taken by the crossbar
+        if (txw_valid && txw_ready && txw_slot && txw_port == 3'(p)) begin
+          if (slot_beats.size() == 0 || txw_slot_beat != slot_beat_index[0]) begin
+            $error("port %0d: unexpected FIS slot write", p);
+            tx_errors++;
+          end else begin
+            void'(slot_beats.pop_front());
+            void'(slot_beat_index.pop_front());
+          end
+        end
 
         if (tx_job_done[p])
           jobs_done++;
@@ -627,8 +712,11 @@ module stage_tb #(
           open_at_abort   <= frame_open;
           job_valid       <= 1'b0;
           emulator_beats   = {};
+          slot_beats       = {};
+          slot_beat_index  = {};
           job_queue_dwords = {};
           job_queue_data   = {};
+          job_queue_slot   = {};
           job_queue_fis    = {};
         end else if (aborting) begin
           if (port_abort[p] || port_flush[p])
@@ -651,7 +739,7 @@ module stage_tb #(
             aborting     <= 1'b0;
             frame_open   <= 1'b0;
             expect_words  = {};
-            tx_credit     = REGION_BEATS;
+            tx_credit     = RING_BEATS;
           end
         end
       end
@@ -687,7 +775,8 @@ module stage_tb #(
   end
 
   // EMULATOR TRANSMIT WRITER
-  // One beat per cycle over the port with payload pending and beat credit left.
+  // One beat per cycle over the port with payload pending and beat credit left. A port's
+  // device FIS beats go ahead of its ring beats and take no beat credit.
   int txw_next_port = 0;
   int txw_beats = 0;
   bit txw_valid_next_set = 1'b0;
@@ -712,6 +801,8 @@ module stage_tb #(
       // The emulator drops a port's data between its abort and the acknowledge.
       if (txw_valid && aborting_of(int'(txw_port))) begin
         txw_valid <= 1'b0;
+      end else if (txw_valid && txw_ready && txw_slot) begin
+        txw_beats++;
       end else if (txw_valid && txw_ready) begin
         txw_beats++;
         case (txw_port)
@@ -733,8 +824,22 @@ module stage_tb #(
           logic [127:0] beat;
           int pending;
           int credit_left;
+          int slot_pending;
+          bit slot_beat;
           p = (txw_next_port + step) % 8;
+          pending     = 0;
+          credit_left = 0;
           case (p)
+            0: begin slot_pending = g_port[0].slot_beats.size(); if (slot_pending > 0) begin beat = g_port[0].slot_beats[0]; slot_beat = g_port[0].slot_beat_index[0]; end end
+            1: begin slot_pending = g_port[1].slot_beats.size(); if (slot_pending > 0) begin beat = g_port[1].slot_beats[0]; slot_beat = g_port[1].slot_beat_index[0]; end end
+            2: begin slot_pending = g_port[2].slot_beats.size(); if (slot_pending > 0) begin beat = g_port[2].slot_beats[0]; slot_beat = g_port[2].slot_beat_index[0]; end end
+            3: begin slot_pending = g_port[3].slot_beats.size(); if (slot_pending > 0) begin beat = g_port[3].slot_beats[0]; slot_beat = g_port[3].slot_beat_index[0]; end end
+            4: begin slot_pending = g_port[4].slot_beats.size(); if (slot_pending > 0) begin beat = g_port[4].slot_beats[0]; slot_beat = g_port[4].slot_beat_index[0]; end end
+            5: begin slot_pending = g_port[5].slot_beats.size(); if (slot_pending > 0) begin beat = g_port[5].slot_beats[0]; slot_beat = g_port[5].slot_beat_index[0]; end end
+            6: begin slot_pending = g_port[6].slot_beats.size(); if (slot_pending > 0) begin beat = g_port[6].slot_beats[0]; slot_beat = g_port[6].slot_beat_index[0]; end end
+            default: begin slot_pending = g_port[7].slot_beats.size(); if (slot_pending > 0) begin beat = g_port[7].slot_beats[0]; slot_beat = g_port[7].slot_beat_index[0]; end end
+          endcase
+          if (slot_pending == 0) case (p)
             0: begin pending = g_port[0].emulator_beats.size(); credit_left = g_port[0].tx_credit; if (pending > 0) beat = g_port[0].emulator_beats[0]; end
             1: begin pending = g_port[1].emulator_beats.size(); credit_left = g_port[1].tx_credit; if (pending > 0) beat = g_port[1].emulator_beats[0]; end
             2: begin pending = g_port[2].emulator_beats.size(); credit_left = g_port[2].tx_credit; if (pending > 0) beat = g_port[2].emulator_beats[0]; end
@@ -745,12 +850,14 @@ module stage_tb #(
             default: begin pending = g_port[7].emulator_beats.size(); credit_left = g_port[7].tx_credit; if (pending > 0) beat = g_port[7].emulator_beats[0]; end
           endcase
           // A beat just taken is still counted above, so skip that port for a cycle.
-          ready_port = pending > 0 && credit_left > 0 && !(txw_valid && txw_ready && txw_port == 3'(p)) &&
-                       !aborting_of(p);
+          ready_port = (slot_pending > 0 || (pending > 0 && credit_left > 0)) &&
+                       !(txw_valid && txw_ready && txw_port == 3'(p)) && !aborting_of(p);
           if (ready_port && !txw_valid_next_set) begin
-            txw_valid <= 1'b1;
-            txw_port  <= 3'(p);
-            txw_data  <= beat;
+            txw_valid     <= 1'b1;
+            txw_port      <= 3'(p);
+            txw_slot      <= slot_pending > 0;
+            txw_slot_beat <= slot_pending > 0 && slot_beat;
+            txw_data      <= beat;
             txw_next_port <= (p + 1) % 8;
             txw_valid_next_set = 1'b1;
           end
@@ -886,6 +993,7 @@ module stage_tb #(
   int total_fis;
   int total_jobs;
   int total_queue_full;
+  int total_slot_jobs;
 
   task automatic collect();
     total_errors     = rx_read_errors;
@@ -894,6 +1002,9 @@ module stage_tb #(
     total_fis        = 0;
     total_jobs       = 0;
     total_queue_full = 0;
+    total_slot_jobs  = g_port[0].slot_jobs_taken + g_port[1].slot_jobs_taken + g_port[2].slot_jobs_taken +
+                       g_port[3].slot_jobs_taken + g_port[4].slot_jobs_taken + g_port[5].slot_jobs_taken +
+                       g_port[6].slot_jobs_taken + g_port[7].slot_jobs_taken;
     total_errors += g_port[0].rx_errors + g_port[0].tx_errors; total_frames += g_port[0].frames_checked; total_fis += g_port[0].fis_checked; total_jobs += g_port[0].jobs_done; total_queue_full += g_port[0].queue_full_events;
     total_errors += g_port[1].rx_errors + g_port[1].tx_errors; total_frames += g_port[1].frames_checked; total_fis += g_port[1].fis_checked; total_jobs += g_port[1].jobs_done; total_queue_full += g_port[1].queue_full_events;
     total_errors += g_port[2].rx_errors + g_port[2].tx_errors; total_frames += g_port[2].frames_checked; total_fis += g_port[2].fis_checked; total_jobs += g_port[2].jobs_done; total_queue_full += g_port[2].queue_full_events;
@@ -960,6 +1071,34 @@ module stage_tb #(
       rx_read_errors++;
     end
 
+    // Device FIS through the slot on every port: 8 dwords, then 1 dword over the old
+    // second beat, then slot FIS staged beside a Data FIS that wraps the ring, and
+    // beside short ones.
+    for (int step = 0; step < 5; step++) begin
+      int kind;
+      int length;
+      int slot_length;
+      kind        = (step < 2) ? JOB_SLOT : JOB_PAIR;
+      length      = (step == 0) ? 8 : (step == 1) ? 1 : (step == 2) ? REGION_DWORDS + 100 : (step == 3) ? 13 : 2048;
+      slot_length = (step == 2) ? 8 : (step == 3) ? 1 : 5;
+      g_port[0].directed_kind.push_back(kind); g_port[0].directed_length.push_back(length); g_port[0].directed_slot_length.push_back(slot_length);
+      g_port[1].directed_kind.push_back(kind); g_port[1].directed_length.push_back(length); g_port[1].directed_slot_length.push_back(slot_length);
+      g_port[2].directed_kind.push_back(kind); g_port[2].directed_length.push_back(length); g_port[2].directed_slot_length.push_back(slot_length);
+      g_port[3].directed_kind.push_back(kind); g_port[3].directed_length.push_back(length); g_port[3].directed_slot_length.push_back(slot_length);
+      g_port[4].directed_kind.push_back(kind); g_port[4].directed_length.push_back(length); g_port[4].directed_slot_length.push_back(slot_length);
+      g_port[5].directed_kind.push_back(kind); g_port[5].directed_length.push_back(length); g_port[5].directed_slot_length.push_back(slot_length);
+      g_port[6].directed_kind.push_back(kind); g_port[6].directed_length.push_back(length); g_port[6].directed_slot_length.push_back(slot_length);
+      g_port[7].directed_kind.push_back(kind); g_port[7].directed_length.push_back(length); g_port[7].directed_slot_length.push_back(slot_length);
+    end
+    #(100);
+    drain("directed slot FIS");
+    collect();
+    if (total_slot_jobs != 40 || total_errors != 0) begin
+      $error("directed slot FIS: %0d slot jobs sent, expected 40", total_slot_jobs);
+      rx_read_errors++;
+    end
+    $display("stage_tb: directed slot FIS, %0d slot jobs", total_slot_jobs);
+
     // Mixed traffic on all ports in both directions.
     fis_percent  = 20;
     bad_percent  = 10;
@@ -991,9 +1130,9 @@ module stage_tb #(
     collect();
     $display("stage_tb: whole run, longest beat wait %0d cycles, deepest receive queue %0d words",
              max_beat_wait, max_queue_depth);
-    $display("stage_tb: banks %0d, staged beats read %0d, frames %0d, FIS %0d, jobs %0d, emulator beats %0d",
-             STAGE_BANKS, total_beats, total_frames, total_fis, total_jobs, txw_beats);
-    if (total_errors == 0 && total_queue_full == 0 && total_beats > 1000 && total_jobs > 100)
+    $display("stage_tb: banks %0d, staged beats read %0d, frames %0d, FIS %0d, jobs %0d, slot jobs %0d, emulator beats %0d",
+             STAGE_BANKS, total_beats, total_frames, total_fis, total_jobs, total_slot_jobs, txw_beats);
+    if (total_errors == 0 && total_queue_full == 0 && total_beats > 1000 && total_jobs > 100 && total_slot_jobs > 60)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
