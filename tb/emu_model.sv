@@ -141,7 +141,7 @@ module emu_model
   endfunction
 
   function automatic void reset_credits(int port);
-    beat_credit[port] = REGION_BEATS;
+    beat_credit[port] = TX_RING_BEATS;
     fis_credit[port] = 1;
     chunk_credit[port] = 1;
   endfunction
@@ -371,9 +371,9 @@ module emu_model
     if (aborting[port])
       return;
     beat_credit[port] += beats;
-    if (beat_credit[port] > REGION_BEATS)
+    if (beat_credit[port] > TX_RING_BEATS)
       fail($sformatf("TX_CREDIT on port %0d returns %0d beats, credit now %0d of %0d",
-                     port, beats, beat_credit[port], REGION_BEATS));
+                     port, beats, beat_credit[port], TX_RING_BEATS));
     if (flags[0]) begin
       if (fis_credit[port])
         fail($sformatf("FIS credit returned on port %0d with no DEV_FIS outstanding", port));
