@@ -141,7 +141,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The mutant that writes a DEV_FIS of any other port into the DEV_FIS buffer of port 3 survived. No bench step kept a DEV_FIS waiting in the sequencer while DEV_FIS of other ports passed, because the transmitter takes each one within a few cycles
      - minor
      - None in the design. The specification now says that a DEV_FIS arriving while the transmitter waits in a Data FIS it has taken is sent after it, unchanged (interface specification, Queued commands)
-     - ``seq_events`` (ports 1, 3, 5 and 7, then ports 0, 2, 4 and 6, wait in a PIO Data FIS whose data the emulator holds back, with a DEV_FIS of each waiting in the sequencer, while DEV_FIS of the other ports pass and each held port's host sends a FIS. Every held DEV_FIS must then reach its host whole). It fails on the mutant
+     - ``seq_events`` (ports 1, 3, 5 and 7, then ports 0, 2, 4 and 6, wait in a PIO Data FIS whose data the emulator holds back, with a DEV_FIS of each waiting in the sequencer, while DEV_FIS of the other ports pass and each held port's host sends a FIS. Every held DEV_FIS must then reach its host whole). It fails on the mutant. Since pass 23 the DEV_FIS waits in the port's FIS slot in the staging banks, not in the sequencer, and the step is kept for the slot
    * - M5
      - The mutant that loads the DEV_FIS buffer of port 1 whenever any sequencer entry of port 1 is in stage 1 survived. A host FIS or an emulator event of the port then overwrites a waiting DEV_FIS with the last FIS and dword count that the emulator interface parsed
      - minor
@@ -165,10 +165,20 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - M9
      - The proof of the M1 mutant (``align_second_q``, port 3) rested on hand-edited copies that were not kept
      - none
-     - ``make mutant-proof`` now rebuilds the proof from the RTL. A script writes every clock gate of ``sata_link`` and of its scramblers and CRC as a load enable, ties ``scan_en`` low as in functional operation, applies the mutant to a copy and compares its register as ``align_second_q`` XOR ``tx_phase_q``. ``tx_align`` and the dword it selects are left out of the comparison, because nothing reads them outside select cycles. Yosys pairs the other 1,385 signals of the pass 22 RTL, outputs included, and proves them all by induction, so the copies agree from any start in which they hold the same values, such as zeros. The same proof leaves ``align_second_q`` unproven on a copy that never toggles it, which splits ALIGN pairs
+     - ``make mutant-proof`` now rebuilds the proof from the RTL. A script writes every clock gate of ``sata_link`` and of its scramblers and CRC as a load enable, ties ``scan_en`` low as in functional operation, applies the mutant to a copy and compares its register as ``align_second_q`` XOR ``tx_phase_q``. ``tx_align`` and the dword it selects are left out of the comparison, because nothing reads them outside select cycles. Yosys pairs the other 1,385 signals of the pass 22 RTL (1,382 in pass 23, whose link reads its transmit queue head in place), outputs included, and proves them all by induction, so the copies agree from any start in which they hold the same values, such as zeros. The same proof leaves ``align_second_q`` unproven on a copy that never toggles it, which splits ALIGN pairs
      - ``make mutant-proof`` (outside CI, about 25 s for each of the two proofs). Its result is read from the Yosys log, where only "0 are unproven" passes
    * - V3
      - No test sent a READ_SETUP or WRITE_SETUP while the port's previous chunk was still in progress. The specification ends such a command with the error status and returns the chunk credit of the setup, and the chunk in progress must finish as usual
      - minor
      - None in the design
      - ``seq_events`` (port 6: the read chunk of tag 9 is held at both ends with 64 dwords of its Data FIS at the host, and a READ_SETUP arrives for the open read of tag 10. Tag 10 must fail alone, with its chunk credit back before the chunk ends, and tag 9 must then complete with its own data). It fails on a copy of the RTL that takes the setup and on one that refuses it without the error status
+   * - V4
+     - With the device FIS slot in the last two beats of each transmit region, the data ring holds 94 beats at six banks, no longer a multiple of the 16-beat DATA message. A read Data FIS longer than the ring still waited for a full ring, which an emulator that sends whole 16-beat messages never reaches (it stops at 80 beats with 14 credits left), so the port hung
+     - blocker
+     - A Data FIS longer than the ring starts once the ring holds 15 beats less than its size, which an emulator that sends DATA whenever its credit allows has staged by then (interface specification, Queued commands)
+     - ``long_frames`` and ``seq_events``, which hung at seed 1 with the full-ring start and pass with the new one
+   * - V5
+     - Once ``fis_seq`` reads the HOST_FIS message straight from the ``port_rx`` buffer, a port flush frees that buffer, and the next FIS of the port can be written into it before a waiting message is read, so the emulator would get the new FIS under the old message
+     - major
+     - A forward whose port is flushed before the emulator link begins its message is dropped, also one already offered; a message that has begun is read out within four cycles, while the flush still holds the buffer
+     - ``fis_seq_tb`` (a flush while the HOST_FIS message waits). It fails on a copy without the drop, where the message carried the new FIS. The top-level bench never flushes a port while its HOST_FIS waits, so only the unit bench covers it

@@ -183,7 +183,7 @@ Link layer
 The device follows the SATA link layer state machine on both directions, with the host having priority.
 
 - Idle: the device sends SYNC.
-- Receive: on X_RDY the device answers R_RDY if the port's non-data FIS buffer is free, the port is not being flushed and its receive credit is not held below the HOLD release level (see Receive flow control), and SYNC otherwise (the host waits). The buffer is taken by every non-data FIS, good or bad, until the core has passed it on. During a frame it sends R_IP, and HOLD while it cannot take data. On EOF it sends R_IP until it has checked the frame, then R_OK or R_ERR until it receives SYNC.
+- Receive: on X_RDY the device answers R_RDY if the port's non-data FIS buffer is free, the port is not being flushed and its receive credit is not held below the HOLD release level (see Receive flow control), and SYNC otherwise (the host waits). The buffer is taken by every non-data FIS, good or bad, until the core has passed it on. A FIS forwarded as HOST_FIS holds it until the message has been sent to the emulator. During a frame it sends R_IP, and HOLD while it cannot take data. On EOF it sends R_IP until it has checked the frame, then R_OK or R_ERR until it receives SYNC.
 - R_ERR is sent for a CRC error and for a non-data FIS (first dword's type not 0x46) longer than 8 dwords. Such a frame is dropped (Data FIS payload that was already forwarded is marked bad, see WRITE_END).
 - A frame ended by the host with SYNC before EOF (SYNC escape) is dropped like an R_ERR frame, and the device returns to idle.
 - Transmit: the device sends X_RDY until R_RDY, then SOF, the scrambled FIS and CRC, EOF, and WTRM until it receives R_OK, R_ERR or SYNC. If it receives X_RDY while sending X_RDY, it drops its request, receives the host's frame and then sends its own. A frame answered with R_ERR is not sent again, and is counted in ``TX_ERRORS``.
@@ -348,7 +348,7 @@ A tag is open on its port from the forwarding of its command until its COMPLETE,
 - A COMPLETE for an open tag whose bytes have not all been set up in chunks ends the command with the error status, as a COMPLETE with status bit 0 set does.
 - A COMPLETE for a tag that is not open sends a Set Device Bits FIS with the error status and no tag bit, or sets the error status of the one that the port sends next.
 
-PORT_ABORT is sent for COMRESET, for a software reset, for a port that is disabled, and for every port after a phy reset. From then until ABORT_ACK the block forwards no command of that port, drops that port's emulator messages, and answers the host's new commands only after ABORT_ACK. At most one PORT_ABORT is open for a port: an abort while one is open sends no further message. Data of an aborted command never reaches the host, and a FIS of an aborted command that is still waiting in the port's transmit queue is discarded. The abort discards every FIS in that queue, a DEV_FIS included, also one whose X_RDY the host has not yet answered with R_RDY.
+PORT_ABORT is sent for COMRESET, for a software reset, for a port that is disabled, and for every port after a phy reset. A HOST_FIS of the port that the emulator link has not begun to send when the port is flushed (COMRESET, disable, phy reset) is dropped, and one already begun is sent whole. From then until ABORT_ACK the block forwards no command of that port, drops that port's emulator messages, and answers the host's new commands only after ABORT_ACK. At most one PORT_ABORT is open for a port: an abort while one is open sends no further message. Data of an aborted command never reaches the host, and a FIS of an aborted command that is still waiting in the port's transmit queue is discarded. The abort discards every FIS in that queue, a DEV_FIS included, also one whose X_RDY the host has not yet answered with R_RDY.
 
 PORT_ABORT is not ordered against the host link coming back up, nor against WRITE_DATA already queued for the emulator. The emulator drops WRITE_DATA and WRITE_END for commands that it no longer holds, which can follow a PORT_ABORT or a link reset.
 
