@@ -275,6 +275,36 @@ puts "macro clock pins hung on the register tree: $hung, parent buffers upsized:
 detailed_placement
 estimate_parasitics -placement
 
+# SYNCHRONIZER LEAVES
+# A synchronizer's second stage takes its scan input straight from the first stage, and nothing may sit
+# between the two, so hold repair cannot pad that input. Where the clusters put the two stages on different
+# leaves, the first stage moves beside the second and joins its leaf, so both are clocked together. Pass 23a
+# missed shift hold there by 5.7 ps at FF, with the second stage clocked 38 ps after the first. Joining the
+# leaf without the move left a first stage that placement had put near its source 60 ps down a long leaf
+# wire. The first stage's data input comes from another domain under a 1 ns bound, and its scan input is
+# an ordinary chain input that repair can pad.
+set leaves_joined 0
+foreach second [$block getInsts] {
+    set name [$second getName]
+    if {![string match *sync_stage2* $name]} continue
+    set first [$block findInst [string map {sync_stage2 sync_stage1} $name]]
+    if {$first eq "NULL"} {
+        error "no first stage for synchronizer register $name"
+    }
+    set leaf [[$second findITerm CLK] getNet]
+    set first_clock [$first findITerm CLK]
+    if {[$first_clock getNet] eq $leaf} continue
+    lassign [$second getLocation] x y
+    $first setLocation $x $y
+    $first setPlacementStatus PLACED
+    $first_clock disconnect
+    $first_clock connect $leaf
+    incr leaves_joined
+}
+puts "synchronizer first stages moved beside their second stage and onto its clock leaf: $leaves_joined"
+detailed_placement
+estimate_parasitics -placement
+
 # TRUNK RULES
 # Every clock net above the leaves gets double spacing on the clock layers. A double width is not taken:
 # the router cannot land the vias of a wide wire on these layers and writes it back as a plain taper.
