@@ -160,7 +160,7 @@ Size
 
 The first synthesis, at N = 8, gave 83,572 cells and 26,203 flip-flops (13,457 um2 of cells), against the plan's estimate of about 50,000 cells and 12,700 flops. Placed, that was 105,071 instances with taps and repair buffers. Most of the difference is in wide registers that the plan's estimate did not count: the 8-dword FIS buffers in ``port_rx`` and ``fis_seq``, the inline FIS and two-beat buffers in ``port_tx``, and the two-entry prefetch of each pair FIFO queue. The crossbar holds 2,565 flops at N = 8, so the bank count moves the size by only a few percent. We set ``STAGE_BANKS`` to 6, the value of the accepted range nearest to 50,000 instances, which leaves 19 macros. The record of the first synthesis (runs/) has the figures by unit.
 
-The flop count also exceeded what 16 scan chains of 1,200 hold (19,200), with chains of up to 1,814 flops through pass 20. Pass 21 takes out the second copies of the inline FIS, the second beat registers of ``port_tx`` and ``port_rx`` and one prefetch entry of each receive queue (see Scan). Pass 21 synthesized to 73,146 cells and 21,340 flops (82,893 and 25,740 in pass 20). Pass 22, with the link's abort count fixed, gives 73,598 cells and 21,348 flops, and its final netlist 96,821 cells with taps (110,592 in pass 20). The chains are stitched at up to 1,556 flops, which stays an open item.
+The flop count also exceeded what 16 scan chains of 1,200 hold (19,200), with chains of up to 1,814 flops through pass 20. Pass 21 takes out the second copies of the inline FIS, the second beat registers of ``port_tx`` and ``port_rx`` and one prefetch entry of each receive queue (see Scan). Pass 21 synthesized to 73,146 cells and 21,340 flops (82,893 and 25,740 in pass 20). Pass 22, with the link's abort count fixed, gives 73,598 cells and 21,348 flops, and its final netlist 96,821 cells with taps (110,592 in pass 20). Its chains held up to 1,556 flops. Pass 23 moves the device FIS into the staging banks and takes out four more copies (see Scan), which gives 67,056 cells and 17,112 flops, and chains of at most 1,180 flops.
 
 Clocks and modes
 ----------------
@@ -284,27 +284,33 @@ The RTL of the freeze (pass 16 to pass 20) had 19,953 core, 5,112 phy, 274 emu a
    * - the receive pair FIFOs keep one prefetch entry on their core side in place of two
      - 280 core
 
-Pass 22, which adds eight flops to the link's abort count (see RTL freeze), has 15,553 core, 5,120 phy, 274 emu and 381 apb scan flops (21,348 flops with the 20 unscanned OCC and reset-synchronizer flops, from the register report of synthesis). The stitch gives the core ten chains of up to 1,556 flops and the phy side four of 1,280, so the chain length is still an open item, 30% over on the core side and 7% on the phy side. Sixteen chains need the core at or below 12,000 flops and the phy side at or below 4,800 (ten and four chains), or the core at or below 10,800 with five phy chains.
+Pass 22, which adds eight flops to the link's abort count (see RTL freeze), had 15,553 core, 5,120 phy, 274 emu and 381 apb scan flops (21,348 flops with the 20 unscanned OCC and reset-synchronizer flops, from the register report of synthesis). The stitch gave the core ten chains of up to 1,556 flops and the phy side four of 1,280. Sixteen chains need the core at or below 12,000 flops and the phy side at or below 4,800 (ten and four chains, with one each for emu and apb).
 
-A later change, made for the same reason, moves each port's device FIS out of flops and into the FIS slot of its transmit region (see Staging), and drops the sequencer's copy of a host FIS that it forwards. The register report of synthesis gives the savings against pass 22:
+Pass 23 makes six more RTL changes, with the chain length as their reason. The register report of synthesis gives the savings against pass 22:
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Flops taken out
-   * - the device FIS waits in the FIS slot in place of the 8-dword buffers of ``fis_seq`` (less a job flag per port) and the assembly lanes of ``emu_if`` (less the slot write's flags and one parser state)
-     - 2,294 core
-   * - ``port_tx`` adds a slot state and a flag for the second slot beat
-     - 8 added, core
+   * - each port's device FIS waits in the FIS slot of its transmit region (see Staging), in place of the 8-dword buffers of ``fis_seq`` and the FIS lanes of ``emu_if`` (less a job flag a port, the slot write's flags, one parser state, and a slot state and beat flag in ``port_tx``)
+     - 2,286 core
    * - ``fis_seq`` reads the HOST_FIS message straight from the ``port_rx`` buffer, which stays taken until the message has gone, in place of its own 8-dword copy (less two flags)
      - 254 core
+   * - the first four dwords of the ``port_rx`` FIS buffer are its beat assembly lanes. A non-data FIS is taken only after the last beat of the frame before it has left, and the link accepts no frame while the buffer is taken, so the two are never in use together
+     - 1,024 core
+   * - the link uses the transmit queue's own prefetch entries as its head register
+     - 288 phy
+   * - each pair FIFO side converts the other side's synchronized Gray pointer without a register copy
+     - 96 core, 96 phy
+   * - each pair FIFO pointer is kept only in Gray code, and its binary count is decoded
+     - 96 core, 96 phy
 
-This leaves 18,808 flops in synthesis, 2,540 fewer than pass 22 and all of them on core_clk. The core then has 13,013 scan flops and still needs eleven chains of 1,200, so the chain length stays open.
+Holding the ``port_rx`` buffer has two effects. The link withholds R_RDY for the port's next frame until the HOST_FIS message has left, not only until the sequencer has taken the FIS. And a flush of the port drops a forward that the emulator link has not yet begun, even one already offered to it, because ``port_rx`` may take a new FIS into the same buffer once the flush ends (design review V5). A message that has begun is read out within four cycles, while the flush still holds the buffer.
 
-Holding the ``port_rx`` buffer has two effects. The link withholds R_RDY for the port's next non-data FIS until the HOST_FIS message has left, not only until the sequencer has taken the FIS. And a flush of the port drops a forward that the emulator link has not yet begun, even one already offered to it, because ``port_rx`` may take a new FIS into the same buffer once the flush ends. A message that has begun is read out within four cycles, while the flush still holds the buffer.
+Pass 23 synthesizes to 67,056 cells and 17,112 flops: 11,797 core, 4,640 phy, 274 emu and 381 apb scan flops and the 20 unscanned ones. The stitch gives the core ten chains of 1,179 to 1,180 flops, the phy side four of 1,160, and apb and emu one each (381 and 274), so every chain holds at most 1,200 flops (``make check-floorplan``).
 
-What remains is mostly storage that the plan itself asks for. Its buffers alone come to about 6,600 core flops, close to the first estimate of 7,500 for the whole domain:
+What remains is mostly storage that the plan asks for, about 5,600 core flops:
 
 .. list-table::
    :header-rows: 1
@@ -312,11 +318,11 @@ What remains is mostly storage that the plan itself asks for. Its buffers alone 
    * - Registers
      - Core flops
      - Where the plan asks for them
-   * - ``port_rx`` non-data FIS buffers, 8 dwords a port
+   * - ``port_rx`` non-data FIS buffers, 8 dwords a port, of which the first four are the beat lanes
      - 2,048
-     - Receive path
-   * - ``port_rx`` assembly lanes and ``port_tx`` beat, 128 bits each a port
-     - 2,048
+     - Receive path, Crossbar (128-bit beats)
+   * - ``port_tx`` beat, 128 bits a port
+     - 1,024
      - Crossbar (128-bit beats)
    * - crossbar bank input and output registers and master read registers
      - 1,968
@@ -325,14 +331,14 @@ What remains is mostly storage that the plan itself asks for. Its buffers alone 
      - 576
      - Pass-through (two stages of 288 bits)
 
-The rest, about 6,400 core flops, is the control of the sequencer (pipeline, tag bitmaps and chunk state, about 3,000), of ``emu_if`` (about 950 on core_clk), of ``stage_ctrl`` (588), the read sides of the receive pair FIFOs (about 580) and the ports' counters and output words. Reaching 12,000 would take either a sixth of that control or moving the receive FIS buffer out of flops as well, for example a non-data FIS waiting in its receive queue until the sequencer takes it, which changes the sequencer's arbitration, since it reads the command's tag and type from the buffer before it grants. No such change is made. The phy side needs 320 fewer flops: one prefetch entry on the transmit queues' phy side would save 280, but the plan keeps two there because the link reads a dword every second phy_clk cycle.
+The rest, about 6,200 core flops, is the control of the sequencer (pipeline, tag bitmaps and chunk state, about 2,800), of ``emu_if`` (about 950 on core_clk), of ``stage_ctrl`` (588), the read sides of the receive pair FIFOs and the ports' counters and output words. The core has 203 flops to spare under ten chains and the phy side 160 under four, so an RTL change that adds registers must be counted against them.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit f7faf4f. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit names it. Three changes have followed. Commit 63df680 keeps frames that the emulator interface drops from counting toward a write chunk (finding V1 of the design review), because the stale-frame step of the ``reset_emu`` run failed on the frozen RTL. Pass 21 takes 4,376 flops out of ``port_tx``, ``port_rx`` and the receive pair FIFOs (see Scan), because the scan chain report of every pass from 16 to 20 showed chains over 1,200 flops; Pass 22 (commit 5ca4c34) fixes the link's count of abort flips and words, which a flush cleared too early, because a new step of the ``abort_cases`` run failed (design review M7). The unit benches, the top-level bench, the equivalence proof and a whole sign-off run were run again on pass 22. The last two changes before the freeze came from sign-off reports: the reset synchronizer's test bypass is built from instantiated cells, because synthesis had joined the raw reset to the synchronized one (crossings), and the crossbar's reads past the last of six banks read zero, because the equivalence proof could not settle them.
+The RTL is frozen at commit f7faf4f. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit names it. Four changes have followed. Commit 63df680 keeps frames that the emulator interface drops from counting toward a write chunk (finding V1 of the design review), because the stale-frame step of the ``reset_emu`` run failed on the frozen RTL. Pass 21 takes 4,376 flops out of ``port_tx``, ``port_rx`` and the receive pair FIFOs (see Scan), because the scan chain report of every pass from 16 to 20 showed chains over 1,200 flops; Pass 22 (commit 5ca4c34) fixes the link's count of abort flips and words, which a flush cleared too early, because a new step of the ``abort_cases`` run failed (design review M7). Pass 23 (commits 2c17e3e, 69723e1 and c495631) moves each port's device FIS into the FIS slot of its transmit region, forwards a host FIS from the receive buffer, shares the receive FIS buffer with the beat lanes and takes out three pointer and head copies (see Scan), because the scan chain report of pass 22 still showed chains of 1,556 flops. The unit benches, the top-level bench, the equivalence proof and a whole sign-off run were run again on pass 22 and on pass 23. The last two changes before the freeze came from sign-off reports: the reset synchronizer's test bypass is built from instantiated cells, because synthesis had joined the raw reset to the synchronized one (crossings), and the crossbar's reads past the last of six banks read zero, because the equivalence proof could not settle them.
 
-The floorplan step derives the outline from the synthesized netlist at 52% utilization and 1.4 to 1, so it follows the RTL. The outline of the freeze came from pass 14 (flow commit 66ef9a6); pass 22, with 4,400 fewer flops, gives a smaller one:
+The floorplan step derives the outline from the synthesized netlist at 52% utilization and 1.4 to 1, so it follows the RTL. The outline of the freeze came from pass 14 (flow commit 66ef9a6). Pass 22, with 4,400 fewer flops, and pass 23, with 4,200 fewer again, give smaller ones:
 
 .. list-table::
    :header-rows: 1
@@ -340,26 +346,33 @@ The floorplan step derives the outline from the synthesized netlist at 52% utili
    * - Item
      - Pass 14
      - Pass 22
+     - Pass 23
    * - Standard cells, synthesized
      - 13,295 um2
      - 11,630 um2
+     - 10,129 um2
    * - Scan flop growth
      - 1,875 um2 (25,722 flops)
      - 1,556 um2 (21,338 flops)
+     - 1,247 um2 (17,102 flops)
    * - Taps, estimated
      - 171 um2
      - 165 um2
+     - 160 um2
    * - Macros (19 at six banks)
+     - 13,226 um2
      - 13,226 um2
      - 13,226 um2
    * - Core, at 52%
      - 277.45 x 198.18 um (ratio 1.400)
      - 267.62 x 191.16 um (ratio 1.400, utilization 0.519)
+     - 258.55 x 184.68 um (ratio 1.400, utilization 0.519)
    * - Die, 2.16 um margin
      - 281.77 x 202.50 um
      - 271.94 x 195.48 um
+     - 262.87 x 189.00 um
 
-The core is above the least height of 184.16 um that two bank rows and the middle channel need, so utilization sets it. Placed and routed, pass 14 filled 55.4% of the core as sign-off measures it (16,958 um2 of standard cells and 13,226 um2 of macros).
+The core of pass 23 is 0.5 um above the least height of 184.16 um that two bank rows and the middle channel need, so utilization still sets it, but a smaller netlist would be held at that height. Placed and routed, pass 14 filled 55.4% of the core as sign-off measures it (16,958 um2 of standard cells and 13,226 um2 of macros).
 
 Verification
 ------------
