@@ -3,12 +3,14 @@ Tavua-SSA integration notes
 
 Tavua-SSA is one flat ASAP7 block, ``tavua_ssa``, that sits between the eight SATA PHY lanes on its west edge, the emulator link and APB on its east edge, and the pass-through bus that runs north to south across it. These notes give what the chip's top level needs from the block: outline, pins, supplies, clocks, resets, port budgets, test access, constraints and hand-off views. Port behaviour and registers are in the Tavua-SSA interface specification, and the floorplan and clocking are derived in the Tavua-SSA plan.
 
-The block is not signed off. Every figure below comes from the build of 2026-12-20 and is named with the run it comes from. Figures that rest on the SRAM and register-file models are estimates, because those models have typical timing only and no layout.
+These notes describe pass 23, the RTL and flow of commit 4236485 with ``STAGE_BANKS`` at 6, laid out in ``build/tavua_ssa`` on 2026-12-21 (floorplan to placement at 06:08, clock tree to GDS from 06:25 to 06:32). Pass 23 changes the RTL of pass 22 so that every scan chain holds at most 1,200 flops, which was the one target that pass 22 missed (run record "Pass 23: scan chains within 1,200 flops"). The whole sign-off run of pass 23 (``signoff run signoff/tavua_ssa.toml -j 6 --record`` on a clean checkout of 4236485 with this layout) ran from 06:35 to 08:01 and ended in SIGNOFF PASS, 28 checks passed, with func, shift and capture timed at SS, TT and FF. Its worst setup slack is +22.7 ps (func and capture at SS, inside ``u_emu_if``) and its worst hold slack +2.2 ps (capture at FF, from ``apb_pwdata[0]``). Its logs are under ``build/signoff/tavua_ssa`` of that checkout, and ``report.json`` there holds every item.
+
+Every figure below names the report and the run it comes from. Figures that rest on the SRAM and register-file models are estimates, because those models have typical timing only and no layout.
 
 Outline and pins
 ----------------
 
-The latest floorplan run (``build/tavua_ssa/floorplan/outline.rpt``, 2026-12-20 06:35) derives the outline from 52% utilization with a width-to-height ratio of 1.4. The routed database in ``build/tavua_ssa/final`` (06:46) has the same die.
+The floorplan step of pass 23 (``build/tavua_ssa/floorplan/outline.rpt``, 06:08) derives the outline from the synthesized netlist at 52% utilization with a width-to-height ratio of 1.4. The routed database in ``build/tavua_ssa/final`` (06:31) and the abstract have the same die.
 
 .. list-table::
    :header-rows: 1
@@ -16,17 +18,17 @@ The latest floorplan run (``build/tavua_ssa/floorplan/outline.rpt``, 2026-12-20 
    * - Item
      - Value
    * - Die
-     - 296.136 x 212.760 um, origin at the lower left corner
+     - 262.872 x 189.000 um, origin at the lower left corner
    * - Core
-     - 291.82 x 208.44 um, inset 2.16 um on every side
+     - 258.55 x 184.68 um, inset 2.16 um on every side
    * - Utilization at floorplan
-     - 0.519 (13,457 um2 of cells, 1,907 um2 of scan growth, 180 um2 of taps, 16,034 um2 of macros)
+     - 0.519 (10,129 um2 of cells, 1,247 um2 of scan growth for 17,102 flops, 160 um2 of taps, 13,226 um2 of macros)
    * - Routing layers used by the block
-     - M1 to M7 for signals and clocks, M8 and M9 for the supply straps
+     - M2 to M7 for signals (M1 only inside the cells), M4 to M7 for clocks, M8 and M9 for the supply pins
 
 The abstract blocks every layer from M1 to M9 over the whole outline, so the top routes nothing across the block.
 
-Signal pins are 24 nm wide, on M4 on the west and east edges and on M5 on the north and south edges. Positions are from ``build/tavua_ssa/views/tavua_ssa.lef`` (06:48). Ranges give the pin centres along the edge, measured from the die origin.
+Signal pins are 24 nm wide, on M4 on the west and east edges and on M5 on the north and south edges. Positions are from ``build/tavua_ssa/views/tavua_ssa.lef`` (06:31). Ranges give the pin centres along the edge, measured from the die origin and rounded to 10 nm.
 
 .. list-table::
    :header-rows: 1
@@ -38,42 +40,42 @@ Signal pins are 24 nm wide, on M4 on the west and east edges and on M5 on the no
    * - West
      - ``phy_rx_*``, ``phy_tx_*`` of ports 0 to 7 (328 pins), port 0 northmost, one band of 41 pins per port
      - M4
-     - y 2.75 to 209.39
+     - y 2.70 to 185.77
    * - West
-     - ``phy_clk``, ``phy_rst_n``
+     - ``phy_clk``, ``phy_rst_n``, between the bands of ports 3 and 4
      - M4
-     - y 106.62, 106.14
+     - y 94.76, 94.24
    * - North
      - ``pass_in[287:0]``, bit 0 westmost
      - M5
-     - x 100.72 to 195.37
+     - x 84.06 to 178.72
    * - South
      - ``pass_out[287:0]``, bit i at the same x as ``pass_in[i]``
      - M5
-     - x 100.72 to 195.37
+     - x 84.06 to 178.72
    * - South
      - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``
      - M5
-     - x 199.55, 200.56, 201.52, 202.52, 203.53
+     - x 182.89, 183.90, 184.91, 185.92, 186.92
    * - South
      - ``scan_in[15:0]``, then ``scan_out[15:0]``
      - M5
-     - x 204.54 to 235.55
+     - x 187.88 to 218.89
    * - East
-     - ``emu_clk``, ``emu_rst_n``, then the emulator link (136 pins)
+     - ``emu_clk``, ``emu_rst_n``, then the emulator link (134 pins)
      - M4
-     - y 72.64 to 209.58
+     - y 64.62 to 185.96
    * - East
      - ``apb_clk``, ``apb_rst_n``, then APB (81 pins)
      - M4
-     - y 2.99 to 70.81
+     - y 2.89 to 62.99
 
 Because ``pass_in[i]`` and ``pass_out[i]`` share one x, the host controller and the trace memory controller should be placed north and south of the bank field so that the bus stays straight on both sides.
 
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal (sign-off at SS, 0.63 V). The grid inside is M1 rails with M2 followers, M5 and M6 straps over the rows, M5 straps across each macro's M4 supply pins, M7 straps, and M8 and M9 straps that are the block's supply pins.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal (sign-off at SS, 0.63 V). The supply pins below are those of ``build/tavua_ssa/views/tavua_ssa.lef``. The grid inside is M1 rails with M2 followers, M5 and M6 straps over the rows, M5 straps across each macro's M4 supply pins, M7 straps, and M8 and M9 straps that are the block's supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -88,18 +90,35 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal (sign-off at SS, 0.
      - vertical
      - 1.6 um
      - 21.6 um, VSS 3.2 um west of VDD
-     - 14
-     - y 2.151 to 210.609
+     - 12
+     - y 2.151 to 186.849
    * - M8
      - horizontal
      - 1.6 um
      - 21.6 um, VSS 3.2 um south of VDD
-     - 10
-     - x 2.16 to 293.976
+     - 9
+     - x 2.160 to 260.712
 
-The top's grid must join every M9 strap of both nets, by M9 straps of its own over the block or by bump connections, and should not rely on the M8 straps alone. Note that the kit gives M8 and M9 no resistance in the flow's technology data, so the flow's own drop analysis cannot judge these layers and sign-off uses its own figures.
+The top's grid must join every M9 strap of both nets, by M9 straps of its own over the block or by bump connections, and should not rely on the M8 straps alone. Note that the kit's LEF gives M8, M9 and V9 no resistance. Sign-off's drop analysis sets its own values for them (M8 and M9 at the sheet resistance of M7), so the drop across these layers rests on that assumption.
 
-The static IR drop limit is 3% per rail. Block sign-off counts the whole 3% from the block's M8 and M9 pins, so any drop in the top's grid comes on top of it and has not been budgeted yet. The block's drop has not been measured yet.
+The static IR drop limit is 3% per rail. Block sign-off places ideal supplies on the 12 M9 pin shapes of each net and counts the whole 3% from there, so any drop in the top's grid comes on top of it and has not been budgeted yet.
+
+The whole sign-off run of pass 23 measured the drop at SS, 0.63 V, for 49.73 mW of block power (34.05 mW of it in the macros), with the activity of the bench's ``workload`` run and the macros at the powers given under Macros (``build/signoff/tavua_ssa/ir/VDD.log`` and ``VSS.log`` of that run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst static drop
+     - Share of 0.63 V
+   * - VDD
+     - 5.66 mV
+     - 0.90%
+   * - VSS
+     - 4.80 mV
+     - 0.76%
+
+These figures are estimates, because the memory views are typical only and the activity comes from a simulation without cell delays. Pass 22 measured 1.11% on VDD and 0.91% on VSS at 50.08 mW (README, Status).
 
 Clocks
 ------
@@ -117,30 +136,30 @@ Every functional clock is asynchronous to the others, and none is divided inside
    * - ``core_clk``
      - 1.000 ns
      - chip PLL
-     - south, x 199.55
+     - south, x 182.89
      - OCC ``u_occ_core`` beside the pin
    * - ``phy_clk``
      - 3.333 ns
      - PHY transmit PLL
-     - west, y 106.62
+     - west, y 94.76
      - OCC ``u_occ_phy`` beside the pin
    * - ``emu_clk``
      - 5.000 ns
      - emulator cable controller
-     - east, y 209.58
+     - east, y 185.96
      - test clock mux ``u_tcm_emu``
    * - ``apb_clk``
      - 10.000 ns
      - control fabric
-     - east, y 70.81
+     - east, y 62.99
      - test clock mux ``u_tcm_apb``
    * - ``scan_clk``
      - 10.000 ns
      - tester
-     - south, x 201.52
+     - south, x 184.91
      - feeds all four roots, test modes only
 
-The block consumes up to 350 ps of insertion delay from its pin to its registers on core_clk and phy_clk at SS, OCC included, with at most 80 ps of skew. Before the tree is built the constraints give every clock this 350 ps as ideal latency (400 ps for scan_clk). The tree of the routed database measured as follows after clock tree synthesis (``build/tavua_ssa/cts/clocks.rpt``, 06:14). These figures were not measured again after routing.
+The block consumes up to 350 ps of insertion delay from its pin to its registers on core_clk and phy_clk at SS, OCC included, with at most 80 ps of skew. Before the tree is built the constraints give every clock this 350 ps as ideal latency (400 ps for scan_clk). The figures below are those of the final database of pass 23, measured by the ECO stage on the flow's extraction of the routed wires (``build/tavua_ssa/eco/clocks.rpt``, 06:31). Insertion counts from the clock pin to every register and macro clock pin of the tree, the OCC included but not its own flops, with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -151,34 +170,36 @@ The block consumes up to 350 ps of insertion delay from its pin to its registers
      - Insertion at FF (ps)
      - Skew at FF (ps)
    * - ``core_clk``
-     - 314.7 to 348.2
-     - 33.5
-     - 194.6 to 217.0
-     - 22.4
+     - 257.6 to 288.9
+     - 31.3
+     - 167.5 to 193.7
+     - 26.2
    * - ``phy_clk``
-     - 258.1 to 284.3
-     - 26.1
-     - 164.4 to 182.1
-     - 17.6
+     - 206.1 to 222.8
+     - 16.7
+     - 129.4 to 148.4
+     - 19.0
    * - ``emu_clk``
-     - 140.6 to 152.8
-     - 12.2
-     - 88.9 to 95.8
-     - 6.9
+     - 140.5 to 146.0
+     - 5.5
+     - 88.6 to 93.5
+     - 4.9
    * - ``apb_clk``
-     - 202.8 to 214.6
-     - 11.8
-     - 130.8 to 136.1
-     - 5.4
+     - 120.6 to 130.8
+     - 10.3
+     - 75.6 to 82.1
+     - 6.4
 
-In shift mode the four trees run from scan_clk and are balanced to within 20 ps of the slowest mean latency at SS (``build/tavua_ssa/cts/scan_balance.rpt``: 331.5 to 351.5 ps at SS, 234.5 to 238.9 ps at FF).
+At the tree stage, on placement estimates of the wires, the same measure read core_clk 287.4 to 307.7 ps (skew 20.3 ps) and phy_clk 235.3 to 252.4 ps (skew 17.1 ps) at SS (``build/tavua_ssa/cts/clocks.rpt``, 06:28). Sign-off does not measure insertion delay.
+
+In shift mode the four trees run from scan_clk. The tree stage adds delay cells on the scan_clk branches of the faster trees (13 in pass 23) until each tree's mean latency is within 20 ps of the slowest tree's at SS or at FF. That left the means at 293.3 to 311.7 ps at SS and 179.8 to 204.8 ps at FF (``build/tavua_ssa/cts/scan_balance.rpt``, 06:26, placement estimates).
 
 Each OCC contains a clock gate on the functional clock and an AO22 mux that selects scan_clk while ``test_mode`` and ``scan_en`` are both high. The two test clock muxes select scan_clk whenever ``test_mode`` is high. The SRAM and register-file clock pins hang on the register trees, so they are clocked with the registers around them.
 
 Resets
 ------
 
-Each domain has its own active-low reset pin, asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) on the domain's tree root. Every other flop has a synchronous reset. Cross-domain effects of a reset go through synchronizers inside the block, and the effect of each reset alone is given in the Tavua-SSA interface specification (Resets).
+Each domain has its own active-low reset pin, asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) on the domain's tree root. The synchronized core reset also enters the emu_clk domain through a second ``reset_sync`` (``u_emu_if.u_sync_core_reset``), so that the emulator link drops ready and valid at the first emu_clk edge of a core reset. The ten flops of these five synchronizers are the only ones with an asynchronous reset in the final netlist. Cross-domain effects of a reset go through synchronizers inside the block, and the effect of each reset alone is given in the Tavua-SSA interface specification (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -204,12 +225,12 @@ Each domain has its own active-low reset pin, asserted asynchronously and releas
      - ``u_rst_apb``
      - as above
 
-While ``test_mode`` is high each synchronizer is bypassed and the reset pin drives its domain directly, so that ATPG controls it. The chip must therefore hand the four reset pins to the tester in test mode. The tester drives them like ``scan_in`` during shift and holds them high (released) through capture. ``pass_pipe`` has no reset, so a core reset never disturbs the pass-through.
+While ``test_mode`` is high each of the four pin synchronizers is bypassed and the reset pin drives its domain directly, so that ATPG controls it. The chip must therefore hand the four reset pins to the tester in test mode. The tester drives them like ``scan_in`` during shift and holds them high (released) through capture. The bypass of ``u_emu_if.u_sync_core_reset`` follows ``scan_en`` instead of ``test_mode``, so it is bypassed in shift only. ``pass_pipe`` has no reset, so a core reset never disturbs the pass-through.
 
 Port budgets
 ------------
 
-External delays count from the mean clock arrival at the block's own port registers, not from the clock pin, at every corner. The constraints express this with ``at_mean_arrival``, which adds a reference pin once the tree is built. A top that times the block's Liberty view must place its own launch and capture clocks on the same basis. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 4 fF. Every ``-min`` delay is 0.
+External delays count from the mean clock arrival at the block's own port registers, not from the clock pin, at every corner. The constraints express this with ``at_mean_arrival``, which adds a reference pin once the tree is built. A top that times the block's Liberty view must place its own launch and capture clocks on the same basis. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 4 fF. Every ``-min`` delay is 0. With these budgets the least hold slack of the whole sign-off run of pass 23 is at an APB input (``apb_pwdata[0]`` to ``u_apb_regs.cfg_port_enable[0]``, +2.2 ps in capture at FF).
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +307,28 @@ Test interface
      - scan_clk
      - ``constraints/capture.sdc``
 
-The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain, stitched by location. The OCC flops and the reset synchronizers are not scanned. Scan flops have only an inverted output, so a chain may invert end to end, and the pattern generator must take each chain's polarity from the hand-off netlist.
+The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain, stitched by location. Pass 23 has 17,092 scan flops. The 20 flops of the OCCs and the reset synchronizers are not scanned (``build/tavua_ssa/scan_swap/unscanned.rpt``). The chain lengths are those of ``build/tavua_ssa/scan_stitch/chains.rpt`` (06:08):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops per chain
+   * - 0 to 9
+     - core_clk
+     - 1,179 or 1,180
+   * - 10 to 13
+     - phy_clk
+     - 1,160
+   * - 14
+     - apb_clk
+     - 381
+   * - 15
+     - emu_clk
+     - 274
+
+Scan flops have only an inverted output, so the stitch puts an inverter before ``scan_out`` on every chain of odd length (chains 1, 5, 8 and 14). Every chain then shifts its input out unchanged, but inside a chain every second flop holds its value inverted. The pattern generator must take each flop's position and polarity from ``build/tavua_ssa/scan_stitch/chains.tsv`` or from the hand-off netlist. The scan shift simulation of the final netlist (``make checks``, pass 23) shifted a pattern through every chain and saw it leave after exactly the chain's length.
 
 The capture protocol is as follows:
 
@@ -330,40 +372,40 @@ Hand-off views
 
    * - View
      - Path
-     - State on 2026-12-20
+     - State of pass 23 (2026-12-21)
    * - GDS
      - ``build/tavua_ssa/final/final.gds``
-     - built 06:46. The 21 memories are black boxes without layout
+     - built 06:32. The 19 memories are black boxes without layout
    * - LEF abstract
      - ``build/tavua_ssa/views/tavua_ssa.lef``
-     - built 06:48
+     - built 06:31
    * - Liberty, SS and FF
      - ``build/tavua_ssa/views/tavua_ssa_SS.lib``, ``tavua_ssa_FF.lib``
-     - built 06:48, func mode only. No typical corner
+     - built 06:31, func mode only. No typical corner
    * - Netlist
      - ``build/tavua_ssa/views/tavua_ssa.v``
-     - built 06:48, a copy of the routed netlist
+     - built 06:31, identical to the final netlist ``build/tavua_ssa/final/final.v``
    * - SPEF, SS and FF
      - ``build/tavua_ssa/views/tavua_ssa_SS.spef``, ``tavua_ssa_FF.spef``
-     - built 06:48. ASAP7 has one set of extraction rules, so both hold the same parasitics
+     - built 06:31. ASAP7 has one set of extraction rules, so both are extracted with the same rules and differ in about a thousand of their 4.2 million lines
    * - SDC
      - ``build/tavua_ssa/views/func.sdc``, ``shift.sdc``, ``capture.sdc`` and the three ``.tcl`` files
-     - copies of ``constraints/``
+     - identical to ``constraints/`` of commit 4236485
    * - Layout picture
      - ``build/tavua_ssa/final/layout.png``
-     - built 06:47
+     - built 06:32
 
 Note the following about the present views:
 
-- They come from the first routed database, which was built from an earlier synthesis (26,203 registers) than the current one (26,162 registers). They will change when the block is routed again.
-- In the view sessions, with coupling capacitance in the extraction, hold in func mode is -7.57 ps at SS and -15.07 ps at FF. Setup is +6.97 ps at SS. The routing flow's own extraction reported +0.57 ps of hold. A top must not read the FF view as hold-clean until this is closed.
+- They come from the routed database of pass 23, the same one that the whole sign-off run of pass 23 reads.
+- In the view sessions, with coupling capacitance in the extraction, func mode has +12.46 ps of setup and +18.53 ps of hold at SS and +6.22 ps of hold at FF (``build/tavua_ssa/views/views_SS.log`` and ``views_FF.log``). The ECO stage read +12.5 ps of setup and +6.2 ps of hold on the same database (``build/tavua_ssa/runs.txt``).
 - The timing model leaves out exceptions given with ``-through`` or ``-to``, so it may be tighter than the block.
 - No view for shift or capture exists yet. Test-mode timing at the top must use the netlist and SPEF.
 
 Macros
 ------
 
-The block contains 21 memories, all behind wrappers so that a memory compiler's views can replace the kit's abstracts. Their power is given by the specification, not by the models, and sign-off reads copies of their Liberty without power groups so that only these figures count.
+The block contains 19 memories at six staging banks (``build/tavua_ssa/final/final.def``), all behind wrappers so that a memory compiler's views can replace the kit's abstracts. Their power is given by the specification, not by the models, and sign-off reads copies of their Liberty without power groups so that only these figures count.
 
 .. list-table::
    :header-rows: 1
@@ -374,10 +416,10 @@ The block contains 21 memories, all behind wrappers so that a memory compiler's 
      - Power each
      - Power in all
    * - ``fakeram_256x128``
-     - 9
-     - 8 staging banks, tag command context
+     - 7
+     - 6 staging banks, tag command context
      - 3 mW
-     - 27 mW
+     - 21 mW
    * - ``fakeram_256x64``
      - 1
      - tag state
@@ -390,11 +432,11 @@ The block contains 21 memories, all behind wrappers so that a memory compiler's 
      - 1.5 mW
    * - ``fakeregfile_64x64``
      - 10
-     - 8 pair FIFOs, 2 emulator FIFOs
+     - receive and transmit FIFOs of the 4 port pairs, 2 emulator FIFOs
      - 1 mW
      - 10 mW
 
-That is 40 mW of macro power. The memories have typical timing views only, so every timing figure through them is an estimate, and the GDS has no layout for them.
+That is 34 mW of macro power. The memories have typical timing views only, so every timing figure through them is an estimate, and the GDS has no layout for them.
 
 What integration must not do
 ----------------------------
@@ -407,11 +449,11 @@ What integration must not do
 - Route signals over the block, or join its supplies on M8 alone.
 - Use clock groups or full false paths between the block's clocks at the top. Crossings inside the block keep their bounds, and those at the top need the same kind.
 
-Not yet available
------------------
+Open items
+----------
 
-- Sign-off of the block. A full sign-off run is in progress, and its bench does not build yet.
-- A routed database of the current RTL. The current RTL has uncommitted changes that are synthesized and placed (06:36) but not routed.
-- Scan chains within 1,200 flops. The current placement needs chains of up to 1,861 core flops and 1,675 phy flops, because 26,162 flops do not fit in 16 chains of 1,200.
-- IR drop, power and DRC figures of the block.
-- Memory layouts, and timing views of the memories beyond the typical one.
+- DRC of pass 23 covers part of the die only. The deck of the whole sign-off run checked 103 of the die's 513 windows and passed (3 of 3 items), with 67,961 markers in 17 rules that stock blocks break too. Two more draws on the same layout (``--only drc --seed 2`` and ``--seed 3``, 06:59 to 07:47) passed on 103 windows each. Their overlap was not counted, so at most 309 of the 513 windows were checked and the rest were not.
+- Memory layouts, and timing views of the memories beyond the typical one. The GDS holds the 19 memories as black boxes, and every timing, power and IR figure through them is an estimate.
+- Timing views for shift and capture (see Hand-off views).
+- Insertion delay is measured by the flow only, and sign-off does not check it. Pass 23 meets 350 ps on core_clk by 61 ps after the ECO.
+- The block has 19 memories where the specification counts 21, because the staging field has six banks (Tavua-SSA plan, Size).
