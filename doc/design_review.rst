@@ -172,6 +172,11 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - None in the design
      - ``seq_events`` (port 6: the read chunk of tag 9 is held at both ends with 64 dwords of its Data FIS at the host, and a READ_SETUP arrives for the open read of tag 10. Tag 10 must fail alone, with its chunk credit back before the chunk ends, and tag 9 must then complete with its own data). It fails on a copy of the RTL that takes the setup and on one that refuses it without the error status
+   * - M10
+     - The control-draw mutant that lets a FIS slot write of a port under flush or abort be taken at once, like a dropped ring write, instead of waiting for its bank (``stage_ctrl``, ``txw_ready``) survived in the whole sign-off run of pass 23. The beat is then written into whatever bank the transmit write master owns in that cycle, at the slot's row of the same port's transmit region
+     - none
+     - None, because no outcome changes. ``tx_drop`` is the port's flush or abort. While it is high the sequencer either already drops the port's events (``port_drop``, raised one cycle after the abort starts and held until ABORT_ACK) or, in the first cycle, the event of a slot write is offered only after the write has been taken, when ``port_drop`` is up. So the DEV_FIS of such a write is always discarded, and its beat lands in the slot or in the ring of its own port, whose pointers the flush or abort clears. Without the emulator link there are no messages, so no slot write. The only trace is the emulator queue moving a few cycles sooner
+     - This argument. No test can kill it
    * - V4
      - With the device FIS slot in the last two beats of each transmit region, the data ring holds 94 beats at six banks, no longer a multiple of the 16-beat DATA message. A read Data FIS longer than the ring still waited for a full ring, which an emulator that sends whole 16-beat messages never reaches (it stops at 80 beats with 14 credits left), so the port hung
      - blocker

@@ -398,6 +398,46 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 0
      - 27,626
      - 73,598 cells and 21,348 flops synthesized; same outline as pass 21; core_clk 282.7 to 315.0 ps (328.9 to 353.7 at the tree stage, before extraction); placed netlist proved equal to the RTL; the layout of the whole sign-off run (02:23 to 04:33, SIGNOFF PASS, setup +30.2 ps, hold +4.3 ps) and of the README
+   * - pass 23a, 2026-12-21 05:56 to 06:05
+     - 69723e1 (receive FIS buffer on the beat lanes, link head and FIFO pointer copies out), flow 7eafcc3
+     - ECO, final, views, GDS
+     - +28.6
+     - 0
+     - -5.7
+     - 0
+     - 0
+     - 27,036
+     - 70,925 cells and 19,652 flops synthesized; phy chains of 1,160 flops, core chains still of 1,434; the hold miss is the shift-mode scan input of a receive FIFO synchronizer's second stage, clocked 38 ps after its first stage. See the record "Pass 23"
+   * - pass 23, first layout, 2026-12-21 06:07 to 06:14
+     - c495631 (device FIS in the staging banks, HOST_FIS from the receive buffer), flow 7eafcc3
+     - ECO, final, views, GDS
+     - +6.3
+     - 0
+     - +1.0
+     - 4
+     - 0
+     - 25,697
+     - 67,056 cells and 17,112 flops synthesized; every chain at or below 1,180 flops; outline 258.55 x 184.68 um; the worst hold is again a synchronizer second stage's scan input (+1.0)
+   * - pass 23, leaf join only, 2026-12-21 06:16 to 06:22
+     - c495631, flow with synchronizer first stages on their second stage's leaf (not committed)
+     - ECO, final, views, GDS
+     - +1.9
+     - 0
+     - +6.3
+     - 2
+     - 0
+     - 25,682
+     - 157 first stages joined their second stage's leaf; phy_clk skew 84.5 ps, because first stages left near their source hung 60 ps down a long leaf wire. Rejected
+   * - pass 23, 2026-12-21 06:25 to 06:32
+     - c495631, flow c78eed6 (first stages moved beside their second stage and onto its leaf)
+     - ECO, final, views, GDS
+     - +12.5
+     - 0
+     - +6.2
+     - 2
+     - 0
+     - 25,684
+     - core_clk 257.6 to 288.9 ps, phy_clk 206.1 to 222.8 ps; final netlist 88,541 cells, SLVT 5.3%; placed netlist proved equal to the RTL; every own check passes; the layout of the whole sign-off run of pass 23
 
 The routed, ECO and final rows share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
 
