@@ -28,6 +28,8 @@ The FIS slot shortens the transmit data ring to 94 beats at six banks. The full-
 
 The unit benches, and the twelve bench runs in the simulator at seeds 1, 2 and 3, pass on every step; the line rate stays at 98.46%.
 
+The new and changed assertions were each seen to fail on a broken copy of the RTL. With the receive queue no longer stalled while the last beat of a Data FIS waits (``closing`` left out of ``rxq_ready`` in ``port_rx``), the assertion that a FIS dword finds the lanes empty fired 119 times in ``stage_tb`` at six, seven and eight banks, which failed. The top-level bench did not notice that copy, because its frames are always far enough apart. With a pair FIFO's full flag held low, the pointer assertions, which now wait for the other side's reset flags to be quiet, reported every overflow in ``pair_fifo_tb``. The slot and forward checks of ``c495631`` failed on their own broken copies in the unit benches (design review V5).
+
 .. list-table::
    :header-rows: 1
 
