@@ -452,7 +452,7 @@ What integration must not do
 Open items
 ----------
 
-- DRC of pass 23 covers part of the die only. The deck of the whole sign-off run checked 103 of the die's 513 windows and passed (3 of 3 items), with 67,961 markers in 17 rules that stock blocks break too. Two more draws on the same layout (``--only drc --seed 2`` and ``--seed 3``, 06:59 to 07:47) passed on 103 windows each. Their overlap was not counted, so at most 309 of the 513 windows were checked and the rest were not.
+- DRC of pass 23 covers part of the die only. The deck of the whole sign-off run checked 103 of the die's 513 windows and passed (3 of 3 items), with 67,961 markers in 17 rules that stock blocks break too. Eight more draws on the same layout (``--only drc --seed 2`` to ``--seed 9``, 06:59 to 10:09) passed on 103 windows each. Together the nine runs checked 336 distinct windows of the 513 (``flow/drc_windows.py``), and the other 177 were not checked.
 - Memory layouts, and timing views of the memories beyond the typical one. The GDS holds the 19 memories as black boxes, and every timing, power and IR figure through them is an estimate.
 - Timing views for shift and capture (see Hand-off views).
 - Insertion delay is measured by the flow only, and sign-off does not check it. Pass 23 meets 350 ps on core_clk by 61 ps after the ECO.

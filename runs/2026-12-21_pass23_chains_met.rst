@@ -123,6 +123,6 @@ Pass 23 was judged by one whole sign-off run, ``signoff run signoff/tavua_ssa.to
      - 98.46%
      - 98.46%
 
-The surviving mutants are those of design review M2 (``fis_seq.sv:250``), M1 and M9 (``align_second_q``, proven equivalent by ``make mutant-proof`` on the pass 23 RTL) and M8 (``closing`` in ``port_rx``), and one new control-draw mutant in ``stage_ctrl`` that lets a FIS slot write of a port under flush or abort be taken at once. Design review M10 gives the argument why no outcome changes; no test kills it. DRC also passed with seeds 2 and 3 (``--only drc --seed N``, 2,710 s and 2,893 s), so at most 309 of the 513 windows were checked and the rest of the die was not. The hold figure of +2.2 ps is a port budget at an APB input in capture mode, 2.1 ps less than pass 22's worst.
+The surviving mutants are those of design review M2 (``fis_seq.sv:250``), M1 and M9 (``align_second_q``, proven equivalent by ``make mutant-proof`` on the pass 23 RTL) and M8 (``closing`` in ``port_rx``), and one new control-draw mutant in ``stage_ctrl`` that lets a FIS slot write of a port under flush or abort be taken at once. Design review M10 gives the argument why no outcome changes; no test kills it. DRC also passed with seeds 2 to 9 (``--only drc --seed N -j 2``, 2,710 to 3,381 s each). The nine runs' window clips name 336 distinct windows of the 513 (``flow/drc_windows.py``; the first three runs alone, 209), so 177 windows of the die were not checked. The hold figure of +2.2 ps is a port budget at an APB input in capture mode, 2.1 ps less than pass 22's worst.
 
-``runs/signoff.csv`` holds the figures that the run recorded. ``make ci`` on a clean clone of 4236485 with an empty HOME passed in 877 s (``ci: 5 passed, 0 failed``).
+``runs/signoff.csv`` holds the figures that the run recorded. ``make ci`` on a clean clone with an empty HOME passed in 877 s on 4236485 and in 816 s on f6a5392 (``ci: 5 passed, 0 failed``).
