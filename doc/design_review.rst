@@ -161,7 +161,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The mutant that leaves ``closing`` of the port 0 receive packer out of the reset and flush clear survived
      - none
      - None, because the mutant is equivalent on two-state start values. While ``port_flush`` is high no queue word is taken, and its first cycle clears the assembly fill and the frame record, so ``closing`` clears in the second cycle through its own end condition. A flush lasts at least nine core cycles and a core reset holds ``port_flush`` high, so the port leaves either one in the same state as without the mutant. Only a four-state simulation tells them apart, because the register then stays unknown from power-up and the port hangs
-     - ``abort_cases`` (COMRESET with a write frame staged behind a stalled emulator, after which the next write and read of the tag must carry only their own data). No test can kill it
+     - ``make mutant-xstate`` (outside CI, about 30 s) runs the workload in the four-state simulator on the RTL and on a copy whose port 0 packer has the mutant. The RTL passes, and the copy ends in BENCH FAIL on the watchdog at 200 us, because port 0 never takes a word. The sign-off mutant check runs two-state, so it still counts the mutant as a survivor. ``abort_cases`` (COMRESET with a write frame staged behind a stalled emulator, after which the next write and read of the tag must carry only their own data) covers the flush itself
    * - M9
      - The proof of the M1 mutant (``align_second_q``, port 3) rested on hand-edited copies that were not kept
      - none

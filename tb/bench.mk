@@ -84,3 +84,21 @@ bench-sim: $(BENCH_MODELS)
 		printf '%-14s %s\n' $$test $$verdict; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-sim: failed:$$failed (logs in $(BENCH_DIR)/sim)"; exit 1; fi
+
+# FOUR-STATE MUTANT RUN
+# The M8 mutant of the design review leaves closing of port 0's receive packer out of its clear. It
+# survives the two-state runs, because the flag then starts at 0. In four states it stays unknown from
+# power-up, so the workload must fail on it and pass on the RTL.
+MUTANT_XSTATE_DIR := build/mutant_xstate
+
+.PHONY: mutant-xstate
+mutant-xstate:
+	@mkdir -p $(MUTANT_XSTATE_DIR)
+	python3 tb/closing_mutant.py --out $(MUTANT_XSTATE_DIR)/rtl
+	@$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(MUTANT_XSTATE_DIR)/original BENCH_TESTS=workload
+	@if $(MAKE) --no-print-directory bench-sim BENCH_DIR=$(MUTANT_XSTATE_DIR)/mutant BENCH_TESTS=workload \
+	    BENCH_RTL="$$(cat $(MUTANT_XSTATE_DIR)/rtl/rtl.list)"; then \
+	  echo "the workload passed on the closing mutant"; exit 1; fi
+	@grep -qx 'BENCH FAIL' $(MUTANT_XSTATE_DIR)/mutant/sim/workload.log || \
+	  { echo "the closing mutant run ended without a bench verdict"; exit 1; }
+	@echo "closing mutant killed: $$(grep -m1 'CHECK FAILED' $(MUTANT_XSTATE_DIR)/mutant/sim/workload.log | cut -c1-120)"
