@@ -189,11 +189,13 @@ set_case_analysis 0 $test_controls
 # REPAIR
 # Only cells on failing paths change, so that the routed neighbourhood stays as it is. Without
 # -hold_missed_only the hold repair also pads ends that already meet, which cost 2,982 buffers for 16
-# failing ends on the first routed database. Ends under 6 ps of hold are padded too, because sign-off's
-# own extraction read the pass_in ports' hold at FF 6 ps below this stage's.
+# failing ends on the first routed database. Ends under 14 ps of hold are padded too. Sign-off's own
+# extraction read hold at FF up to 4 ps below this stage's, and its capture-mode port budgets take their
+# reference from a register whose clock arrives about 4 ps later than the one this flow finds (pass 23:
+# apb_pwdata[0] at +2.2 ps in sign-off against +6.6 ps here). A margin of 10 left +4.7 ps at sign-off.
 repair_design
 repair_timing -setup -few_cells
-repair_timing -hold -few_cells -hold_missed_only -hold_margin 6
+repair_timing -hold -few_cells -hold_missed_only -hold_margin 14
 
 # SYNCHRONIZER SCAN INPUTS
 # A synchronizer's second stage takes its scan input straight from the first stage, whose output may feed
