@@ -175,3 +175,17 @@ reason = "core reset state, held low while the core is in reset and seen by the 
 scheme = "reset"
 from = ["u_rst_core.reset_stage2"]
 reason = "the core's synchronized reset enters the emulator side through a reset synchronizer of its own, asserted at once and released on emu_clk, so the emulator pins fall with the core reset"
+
+# PLANTED FAULTS
+# Each is a hazard of the design review, put back into a copy of the RTL. The bench must fail on it.
+[[fault]]
+patch = "tests/faults/credit_for_every_dword.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grant_every_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pass_through_reset.patch"
+fails = "bench"
