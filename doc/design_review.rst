@@ -1,7 +1,7 @@
 Tavua-SSA design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases came from a later reading of the plan and the requirements. Rows marked V were found by the testbench after the RTL freeze, and rows marked M by mutants that survived the sign-off mutant check. Each row gives the failing case, its severity, the fix now in the plan or the specification (or the reason for none), and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases came from a later reading of the plan and the requirements. Rows marked V were found after the RTL freeze, by the testbench or by faults planted in copies of the RTL, and rows marked M by mutants that survived the sign-off mutant check. Each row gives the failing case, its severity, the fix now in the plan or the specification (or the reason for none), and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -26,12 +26,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Credit fell for every accepted dword but came back only for drained payload, so each command's 5 dwords leaked and a port sat in HOLD after about 96 commands. A command FIS stuck behind a busy sequencer let the next Data FIS overflow the queue
      - major
      - Credit only for payload, rounded to beats, returned also for dropped payload; non-data FIS into an 8-dword buffer whose state gates R_RDY; ``port_rx`` never waits on the sequencer
-     - ``many_commands`` (200 or more commands on one port), ``long_frames`` (Data FIS of odd lengths, then a frame of the region less 32 dwords behind a stopped emulator, which must meet no HOLD) and the RTL assertion that no pair queue overflows
+     - ``many_commands`` (200 or more commands on one port), ``long_frames`` (Data FIS of odd lengths, then a frame of the region less 32 dwords behind a stopped emulator, which must meet no HOLD) and the RTL assertion that no pair queue overflows. The sign-off run plants credit taken for every queued dword (``credit_for_every_dword``), and ``long_frames`` fails on it
    * - R4
      - Event A granted in cycle 1 wrote back in cycle 5 while event B granted in cycle 4 read in cycle 5, on single-port macros
      - major
      - One grant in two cycles, on the even phase (see S4), plus the port and tag stall
-     - Sequencer pipeline model, ``seq_events``, and the RTL assertion on macro access
+     - Sequencer pipeline model, ``seq_events``, and the RTL assertion on macro access. The sign-off run plants grants in every cycle with the grant-phase assertion removed (``grant_every_cycle``), and the macro access assertion and ``seq_events`` fail on it
    * - R5
      - An 8 KB read chunk for port 0 filled its region and the rest blocked the single emulator queue for 10 us
      - major
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A synchronous reset zeroed pass-through beats for the reset and two cycles after
      - minor
      - ``pass_pipe`` has no reset
-     - The bench's pass-through assertion, across ``reset_core``
+     - The bench's pass-through assertion, across ``reset_core``. The sign-off run plants a reset in ``pass_pipe`` (``pass_through_reset``), and ``reset_core`` fails on it
    * - R13
      - A 10 um channel offered 364 tracks for 288 bits plus straps and the clock trunk
      - minor
@@ -187,3 +187,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - major
      - A forward whose port is flushed before the emulator link begins its message is dropped, also one already offered; a message that has begun is read out within four cycles, while the flush still holds the buffer
      - ``fis_seq_tb`` (a flush while the HOST_FIS message waits). It fails on a copy without the drop, where the message carried the new FIS. The top-level bench never flushes a port while its HOST_FIS waits, so only the unit bench covers it
+   * - V6
+     - A copy of the RTL whose write DMA Setup and DMA Activate wait for no room in the receive region (the fix of R2) passed every bench run, with the line rate unchanged at 98.46%
+     - none
+     - None. The emulator gets a write chunk's credit back only with the WRITE_END of its last Data FIS, which follows all of the chunk's data out of the region, and a setup while a chunk is in progress ends the command with the error status. We found no sequence in which the region still holds data when a write setup is taken, so the room test is a second line that no test can reach
+     - The planted fault ``setup_without_room`` (Planted faults), kept outside the sign-off configuration because no run fails on it
+   * - V7
+     - A copy that clears a port's returned receive credit count during a flush (against the fix of R6) passed every bench run
+     - none
+     - None. The link copies the count as its base while its flush request is up, and the request falls only after the flush has begun, so both ends agree again. The clear is a jump of several bits on a Gray-coded crossing, which a simulation at the register level cannot show; the RTL keeps the count through a flush
+     - The planted fault ``credit_cleared_by_flush`` (Planted faults), kept outside the sign-off configuration because no run fails on it
