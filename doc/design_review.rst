@@ -96,7 +96,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Eight ports starting a Data FIS together all wanted bank 0, and beats were overwritten because ``port_rx`` could not wait
      - major
      - ``port_rx`` stalls its queue while a beat waits for its slot; the queue absorbs the 64 ns worst case
-     - ``abort_cases`` (all eight ports start together) and the queue overflow assertion
+     - ``abort_cases`` (all eight ports start together), the queue overflow assertion, and the first step of ``long_frames``, where all eight hosts are let go in one phy_clk cycle with a Data FIS of 41 dwords and a FIS right behind it, so that eight one-dword last beats wait for one bank. The FIS that follows a waiting last beat must not take the lanes, but the frame handshake of 22 phy_clk cycles keeps the next FIS about 30 core cycles behind the last beat even on the port served last, so no run from the ports reaches that window. A copy that does not stall on the last beat passes the top-level bench; the staging unit bench ``stage_tb`` and the assertion in ``port_rx`` that a FIS dword finds the lanes empty catch it
    * - S4
      - Grants three cycles apart met the two-cycle rule, yet the later read fell on the earlier write-back
      - major
@@ -186,7 +186,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Once ``fis_seq`` reads the HOST_FIS message straight from the ``port_rx`` buffer, a port flush frees that buffer, and the next FIS of the port can be written into it before a waiting message is read, so the emulator would get the new FIS under the old message
      - major
      - A forward whose port is flushed before the emulator link begins its message is dropped, also one already offered; a message that has begun is read out within four cycles, while the flush still holds the buffer
-     - ``fis_seq_tb`` (a flush while the HOST_FIS message waits). It fails on a copy without the drop, where the message carried the new FIS. The top-level bench never flushes a port while its HOST_FIS waits, so only the unit bench covers it
+     - ``fis_seq_tb`` (a flush while the HOST_FIS message waits), and ``abort_cases`` (port 5 sends a FIS while the emulator takes nothing, takes a COMRESET and sends a shorter FIS, and the emulator must get only the new one, whole). Both fail on a copy without the drop; the bench run reports a HOST_FIS of 6 dwords for 3. The sign-off run plants that copy (``flush_keeps_forward``). The top-level step covers only a message not yet begun; one already begun must be sent whole, which would need a flush within four cycles of its start
    * - V6
      - A copy of the RTL whose write DMA Setup and DMA Activate wait for no room in the receive region (the fix of R2) passed every bench run, with the line rate unchanged at 98.46%
      - none

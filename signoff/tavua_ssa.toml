@@ -189,3 +189,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/pass_through_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_keeps_forward.patch"
+fails = "bench"

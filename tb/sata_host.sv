@@ -45,6 +45,7 @@ module sata_host
   int     tx_hold_pct         = 0;       // chance per sent data dword of a HOLD in our own frame
   int     tx_hold_dwords      = 8;
   bit     host_priority       = 1;       // keeps X_RDY when both sides want to send
+  bit     frames_held         = 0;       // starts no frame of its own, and answers the device's X_RDY
   int     r_rdy_delay         = 0;       // SYNC dwords before R_RDY
   int     check_dwords        = 2;       // R_IP dwords between EOF and R_OK
   int     max_data_fis_bytes  = 8192;
@@ -685,7 +686,7 @@ module sata_host
         // in its escape or in R_OK and R_ERR.
         if (host_now != P_SYNC)
           return send_prim(P_SYNC);
-        if (dev_now == P_X_RDY && !(host_priority && tx_queue.size() > 0)) begin
+        if (dev_now == P_X_RDY && !(host_priority && tx_queue.size() > 0 && !frames_held)) begin
           if (r_rdy_wait < r_rdy_delay) begin
             r_rdy_wait++;
             return send_prim(P_SYNC);
@@ -694,7 +695,7 @@ module sata_host
           lstate = L_RX_RDY;
           return send_prim(P_R_RDY);
         end
-        if (tx_queue.size() > 0) begin
+        if (tx_queue.size() > 0 && !frames_held) begin
           tx_frame = tx_queue.pop_front();
           lstate = L_TX_RDY;
           state_timer = 0;

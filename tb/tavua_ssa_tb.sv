@@ -475,7 +475,7 @@ module tavua_ssa_tb;
   // PORT AGENTS
   // Each port runs one operation at a time on its own host, started with agent_start.
   typedef enum int {OP_IDLE, OP_TRAFFIC, OP_FEATURES, OP_COMRESET, OP_WAIT_UP, OP_WAIT_IDLE, OP_ABORT, OP_COMPLETIONS,
-                    OP_SRST_QUEUED} op_t;
+                    OP_SRST_QUEUED, OP_WRITE_THEN_FIS} op_t;
 
   op_t    agent_op [PORTS];
   bit     agent_issuing [PORTS];
@@ -499,6 +499,10 @@ module tavua_ssa_tb;
   bit     round_error;                // the second command of each round fails
   int     round_held;                 // ports whose held read is under way
   bit     round_release;
+
+  // Data FIS and FIS back to back
+  int     write_tag [PORTS];
+  int     ports_ready;                // ports whose Data FIS and FIS wait at the host
 
   initial
     for (int port = 0; port < PORTS; port++) begin
@@ -655,6 +659,35 @@ module tavua_ssa_tb;
                              p, got[0], got.size()));
     endtask
 
+    // A one-sector write in Data FIS of 41 dwords, so that the last beat of each holds one dword.
+    // The first Data FIS and a FIS queued behind it wait at the host until the bench lets every
+    // port go, and the host then sends the FIS as early as the link allows.
+    task automatic write_then_fis();
+      logic [31:0]   fis [$];
+      bit            accepted;
+      int            seen;
+      frame_result_t result;
+      write_tag[p] = traffic_next_tag[p];
+      traffic_next_tag[p] = (write_tag[p] + 1) % TAGS;
+      fis = plain_fis(2 + p % 7, 8'h90 + 8'(p));
+      g_host[p].u_host.max_data_fis_bytes = 164;
+      g_host[p].u_host.ncq_issue(1, write_tag[p], traffic_lba[p], 512, accepted);
+      traffic_lba[p] += 64;
+      issued[p] += int'(accepted);
+      if (!accepted)
+        bench_fail($sformatf("port %0d: tag %0d not accepted", p, write_tag[p]));
+      while (!g_host[p].u_host.write_busy)
+        @(negedge phy_clk);
+      seen = u_emu.host_fis_seen[p];
+      ports_ready++;
+      g_host[p].u_host.send_fis(fis, result);
+      expect_result(result, FRAME_R_OK, $sformatf("port %0d: FIS right behind a Data FIS", p));
+      model.host_frame(p, fis[0], fis.size(), 1, 0);
+      wait_host_fis(p, seen + 1, fis);
+      g_host[p].u_host.wait_idle(int'(wait_idle_cycles));
+      g_host[p].u_host.max_data_fis_bytes = 8192;
+    endtask
+
     initial
       forever begin
         bit ok;
@@ -668,6 +701,7 @@ module tavua_ssa_tb;
           OP_ABORT:     g_host[p].u_host.abort_commands(1);
           OP_COMPLETIONS: completion_round();
           OP_SRST_QUEUED: srst_over_queued_fis();
+          OP_WRITE_THEN_FIS: write_then_fis();
           OP_FEATURES: begin
             g_host[p].u_host.set_feature(FEATURE_AA, want_aa[p], ok);
             if (ok)
@@ -1137,23 +1171,29 @@ module tavua_ssa_tb;
     int beats;
     int seen;
     int sent;
+    int dwords;
 
     u_emu.chunk_min_dwords = CHUNK_MAX_DWORDS;
     u_emu.chunk_max_dwords = CHUNK_MAX_DWORDS;
     bring_up();
     mark_traffic();
 
+    // Every receive region is still empty here, so the ports' beats fall into the same banks.
+    step("every port ends a Data FIS of 41 dwords at the same moment and sends a FIS right behind it");
+    fis_behind_data_fis();
+
     // 8 KB write with the host using all 20 dwords after HOLD
     step("8 KB write with the host using all 20 dwords after HOLD");
     g_host[5].u_host.hold_skid_dwords = HOST_SKID_DWORDS;
     u_emu.out_ready_pct = 30;
     holds = hold_sent[5];
+    dwords = u_emu.write_dwords_good[5];
     g_host[5].u_host.ncq_write(1, traffic_lba[5], 8192);
     issued[5]++;
     if (hold_sent[5] == holds)
       bench_fail("port 5: 8 KB write Data FIS met no HOLD");
-    if (u_emu.write_dwords_good[5] != 2048)
-      bench_fail($sformatf("port 5: emulator took %0d write dwords of 2048", u_emu.write_dwords_good[5]));
+    if (u_emu.write_dwords_good[5] != dwords + 2048)
+      bench_fail($sformatf("port 5: emulator took %0d write dwords of 2048", u_emu.write_dwords_good[5] - dwords));
 
     // 8 KB read with the emulator stopped once the frame is under way, so the device holds its own frame
     step("8 KB read with the emulator stopped once the frame is under way");
@@ -1174,11 +1214,12 @@ module tavua_ssa_tb;
     // 512-dword write, a full region, behind a slow emulator
     step("512-dword write behind a slow emulator");
     u_emu.out_ready_pct = 15;
+    dwords = u_emu.write_dwords_good[6];
     g_host[6].u_host.ncq_write(4, traffic_lba[6], 2048);
     issued[6]++;
     u_emu.out_ready_pct = 100;
-    if (u_emu.write_dwords_good[6] != 512)
-      bench_fail($sformatf("port 6: emulator took %0d write dwords of 512", u_emu.write_dwords_good[6]));
+    if (u_emu.write_dwords_good[6] != dwords + 512)
+      bench_fail($sformatf("port 6: emulator took %0d write dwords of 512", u_emu.write_dwords_good[6] - dwords));
 
     // Port 3 returns 32 beats and takes a COMRESET, which restarts its credit at the full region.
     // Its next write comes in Data FIS of 41, 41, 41 and 5 dwords, which take 35 whole beats.
@@ -1224,6 +1265,48 @@ module tavua_ssa_tb;
     g_host[2].u_host.wait_idle(100000);
     g_host[3].u_host.wait_idle(100000);
     check_traffic_done(8'h6C);
+  endtask
+
+  // All eight hosts hold a Data FIS of 41 dwords and a FIS behind it, and are let go in the same
+  // phy_clk cycle. The last beats of the eight Data FIS then wait together for one staging bank
+  // while each host sends its next FIS, and the emulator must still get every write dword and every
+  // FIS unchanged. Note that the last port's beat still leaves about 30 core cycles before its next
+  // FIS reaches port_rx, because the handshake between two frames takes longer than eight ports can
+  // keep one bank busy.
+  task automatic fis_behind_data_fis();
+    int seen [PORTS];
+    int chunk_min;
+    int chunk_max;
+
+    chunk_min = u_emu.chunk_min_dwords;
+    chunk_max = u_emu.chunk_max_dwords;
+    u_emu.chunk_min_dwords = SECTOR_DWORDS;
+    u_emu.chunk_max_dwords = SECTOR_DWORDS;
+    u_emu.setup_delay = 1000000;
+    ports_ready = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      seen[port] = u_emu.commands_seen[port];
+      agent_start(port, OP_WRITE_THEN_FIS);
+    end
+    for (int port = 0; port < PORTS; port++)
+      while (u_emu.commands_seen[port] == seen[port])
+        @(posedge emu_clk);
+
+    `ALL_HOSTS(frames_held, 1)
+    u_emu.setup_delay = 0;
+    for (int port = 0; port < PORTS; port++)
+      u_emu.release_command(port, write_tag[port]);
+    // The last DMA Setup handshakes end first, so that every host starts from idle.
+    while (ports_ready < PORTS)
+      @(posedge phy_clk);
+    repeat (100) @(posedge phy_clk);
+    `ALL_HOSTS(frames_held, 0)
+
+    for (int port = 0; port < PORTS; port++)
+      agent_wait(port);
+    u_emu.chunk_min_dwords = chunk_min;
+    u_emu.chunk_max_dwords = chunk_max;
+    check_traffic_done();
   endtask
 
   // MANY COMMANDS
@@ -1976,6 +2059,9 @@ module tavua_ssa_tb;
     step("software reset with a write frame staged behind a stalled emulator");
     abort_stale_frame(1);
 
+    step("COMRESET while a FIS of port 5 waits for the emulator link");
+    flush_waiting_fis();
+
     step("two software resets on every port after the COMRESET steps, each with a DEV_FIS waiting in the transmit queue");
     for (int port = 0; port < PORTS; port++)
       agent_start(port, OP_SRST_QUEUED);
@@ -2128,6 +2214,91 @@ module tavua_ssa_tb;
       bench_fail($sformatf("port 0: emulator took %0d write dwords in %0d frames after the abort, expected %0d in 2",
                            u_emu.write_dwords_good[0] - dwords_good, u_emu.write_frames_good[0] - frames_good,
                            2 * SECTOR_DWORDS));
+    check_status();
+  endtask
+
+  // Ports 1 and 2 read 1 KB each while the emulator takes nothing, and their TX_CREDIT messages
+  // fill the emulator queue, so a FIS of port 5 then waits for the emulator link. A COMRESET must
+  // drop that FIS. The FIS that the host sends after the COMRESET, shorter and with other contents,
+  // must reach the emulator once, whole and with its own dword count.
+  task automatic flush_waiting_fis();
+    int            port = 5;
+    dwords_t       old_fis;
+    dwords_t       new_fis;
+    frame_result_t result;
+    bit            accepted;
+    int            seen;
+    int            aborts;
+    int            acks;
+    int            commands [2];
+    int            read_dwords [2];
+    int            chunk_min;
+    int            chunk_max;
+
+    mark_traffic();
+    chunk_min = u_emu.chunk_min_dwords;
+    chunk_max = u_emu.chunk_max_dwords;
+    u_emu.chunk_min_dwords = 2 * SECTOR_DWORDS;
+    u_emu.chunk_max_dwords = 2 * SECTOR_DWORDS;
+    for (int index = 0; index < 2; index++) begin
+      commands[index] = u_emu.commands_seen[1 + index];
+      read_dwords[index] = host_read_dwords_checked(1 + index);
+    end
+    g_host[1].u_host.ncq_issue(0, 20, traffic_lba[1], 1024, accepted);
+    issued[1] += int'(accepted);
+    g_host[2].u_host.ncq_issue(0, 20, traffic_lba[2], 1024, accepted);
+    issued[2] += int'(accepted);
+    traffic_lba[1] += 64;
+    traffic_lba[2] += 64;
+    while (u_emu.commands_seen[1] == commands[0] || u_emu.commands_seen[2] == commands[1])
+      @(posedge emu_clk);
+    u_emu.out_stall = 1;
+    for (int cycle = 0; cycle < 4000 && (host_read_dwords_checked(1) < read_dwords[0] + 2 * SECTOR_DWORDS ||
+                                         host_read_dwords_checked(2) < read_dwords[1] + 2 * SECTOR_DWORDS); cycle++)
+      @(posedge emu_clk);
+    if (host_read_dwords_checked(1) < read_dwords[0] + 2 * SECTOR_DWORDS ||
+        host_read_dwords_checked(2) < read_dwords[1] + 2 * SECTOR_DWORDS)
+      bench_fail("ports 1 and 2: read data did not reach the hosts while the emulator took nothing");
+    repeat (100) @(posedge emu_clk);
+
+    // the FIS before the COMRESET waits for the emulator link
+    seen = u_emu.host_fis_seen[port];
+    old_fis = plain_fis(6, 8'hF0 + 8'(port));
+    host_send_fis(port, old_fis, result);
+    expect_result(result, FRAME_R_OK, "FIS before the COMRESET");
+    model.host_frame(port, old_fis[0], old_fis.size(), 1, 0);
+    repeat (200) @(posedge emu_clk);
+    if (u_emu.host_fis_seen[port] != seen)
+      bench_fail($sformatf("port %0d: FIS reached the emulator while the emulator took nothing", port));
+
+    // COMRESET, then a new FIS while the emulator still takes nothing
+    aborts = u_emu.aborts_seen[port];
+    acks = u_emu.abort_acks_sent[port];
+    agent_start(port, OP_COMRESET);
+    agent_wait(port);
+    model.comreset(port);
+    new_fis = plain_fis(3, 8'hF8 + 8'(port));
+    host_send_fis(port, new_fis, result);
+    expect_result(result, FRAME_R_OK, "FIS after the COMRESET");
+    model.host_frame(port, new_fis[0], new_fis.size(), 1, 0);
+    repeat (50) @(posedge emu_clk);
+    u_emu.out_stall = 0;
+
+    wait_host_fis(port, seen + 1, new_fis);
+    repeat (400) @(posedge emu_clk);
+    if (u_emu.host_fis_seen[port] != seen + 1)
+      bench_fail($sformatf("port %0d: %0d HOST_FIS after the COMRESET, expected 1", port, u_emu.host_fis_seen[port] - seen));
+    if (u_emu.aborts_seen[port] != aborts + 1 || u_emu.abort_acks_sent[port] != acks + 1)
+      bench_fail($sformatf("port %0d: %0d PORT_ABORT and %0d ABORT_ACK for one COMRESET", port,
+                           u_emu.aborts_seen[port] - aborts, u_emu.abort_acks_sent[port] - acks));
+
+    agent_start(port, OP_FEATURES);
+    agent_wait(port);
+    g_host[1].u_host.wait_idle(100000);
+    g_host[2].u_host.wait_idle(100000);
+    u_emu.chunk_min_dwords = chunk_min;
+    u_emu.chunk_max_dwords = chunk_max;
+    check_traffic_done(8'h06);
     check_status();
   endtask
 
