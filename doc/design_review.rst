@@ -177,6 +177,11 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - none
      - None, because no outcome changes. ``tx_drop`` is the port's flush or abort. While it is high the sequencer either already drops the port's events (``port_drop``, raised one cycle after the abort starts and held until ABORT_ACK) or, in the first cycle, the event of a slot write is offered only after the write has been taken, when ``port_drop`` is up. So the DEV_FIS of such a write is always discarded, and its beat lands in the slot or in the ring of its own port, whose pointers the flush or abort clears. Without the emulator link there are no messages, so no slot write. The only trace is the emulator queue moving a few cycles sooner
      - This argument. No test can kill it
+   * - M11
+     - The mutant that sets bit 1 of port 3's returned receive count before its Gray conversion (``stage_ctrl``, ``rx_credit_gray``) survived in the whole sign-off run of pass 24. Whenever the true count is 0 or 1 modulo 4 the link then sees up to two beats more than were returned, and sends HOLD up to 8 dwords late, which takes the synchronizer's 7-dword margin and a dword of the rounding margin out of the 32-dword threshold (Tavua-SSA plan, Flow control). No bench step checked when HOLD comes, only that a frame of the region less 32 dwords meets none and that a long one meets some
+     - minor
+     - None in the design. The bench must check the point at which HOLD starts
+     - Open: no bench step kills it yet
    * - V4
      - With the device FIS slot in the last two beats of each transmit region, the data ring holds 94 beats at six banks, no longer a multiple of the 16-beat DATA message. A read Data FIS longer than the ring still waited for a full ring, which an emulator that sends whole 16-beat messages never reaches (it stops at 80 beats with 14 credits left), so the port hung
      - blocker

@@ -3,14 +3,16 @@ Tavua-SSA integration notes
 
 Tavua-SSA is one flat ASAP7 block, ``tavua_ssa``, that sits between the eight SATA PHY lanes on its west edge, the emulator link and APB on its east edge, and the pass-through bus that runs north to south across it. These notes give what the chip's top level needs from the block: outline, pins, supplies, clocks, resets, port budgets, test access, constraints and hand-off views. Port behaviour and registers are in the Tavua-SSA interface specification, and the floorplan and clocking are derived in the Tavua-SSA plan.
 
-These notes describe pass 23, the RTL and flow of commit 4236485 with ``STAGE_BANKS`` at 6, laid out in ``build/tavua_ssa`` on 2026-12-21 (floorplan to placement at 06:08, clock tree to GDS from 06:25 to 06:32). Pass 23 changes the RTL of pass 22 so that every scan chain holds at most 1,200 flops, which was the one target that pass 22 missed (run record "Pass 23: scan chains within 1,200 flops"). The whole sign-off run of pass 23 (``signoff run signoff/tavua_ssa.toml -j 6 --record`` on a clean checkout of 4236485 with this layout) ran from 06:35 to 08:01 and ended in SIGNOFF PASS, 28 checks passed, with func, shift and capture timed at SS, TT and FF. Its worst setup slack is +22.7 ps (func and capture at SS, inside ``u_emu_if``) and its worst hold slack +2.2 ps (capture at FF, from ``apb_pwdata[0]``). Its logs are under ``build/signoff/tavua_ssa`` of that checkout, and ``report.json`` there holds every item.
+These notes describe pass 24, laid out on 2026-12-21 from an empty build folder in ``build/tavua_ssa`` of a clean checkout of commit f88c3e1 (``make all``, 13:46 to 13:55: floorplan at 13:46, placement by 13:47, clock tree at 13:50, routing at 13:52, ECO, views and GDS at 13:54 and 13:55). Its RTL is that of pass 23 (commit 4236485, ``STAGE_BANKS`` at 6), which keeps every scan chain within 1,200 flops (run record "Pass 23: scan chains within 1,200 flops"), and its stages from synthesis to routing give the same figures as those of pass 23. Pass 24 changes the ECO stage alone. Hold is now padded to a margin of 14 ps instead of 6 (commit c1e4600), because sign-off read hold up to 8 ps below the flow on pass 23, and this adds 1,449 hold buffers (84 um2) (run record "Pass 24: hold margin of 14 ps in the ECO").
+
+The whole sign-off run of pass 24 (``signoff run signoff/tavua_ssa.toml -j 8 --record`` in the same checkout) ran from 13:56 to 15:06 and ended in SIGNOFF PASS, 29 checks passed, with func, shift and capture timed at SS, TT and FF. Its worst setup slack is +22.7 ps (func and capture at SS, inside ``u_emu_if``) and its worst hold slack +7.9 ps (every mode at FF, at the scan input of the second stage of a synchronizer in the link of port 2). Its logs are under ``build/signoff/tavua_ssa`` of that checkout, and ``report.json`` there holds every item.
 
 Every figure below names the report and the run it comes from. Figures that rest on the SRAM and register-file models are estimates, because those models have typical timing only and no layout.
 
 Outline and pins
 ----------------
 
-The floorplan step of pass 23 (``build/tavua_ssa/floorplan/outline.rpt``, 06:08) derives the outline from the synthesized netlist at 52% utilization with a width-to-height ratio of 1.4. The routed database in ``build/tavua_ssa/final`` (06:31) and the abstract have the same die.
+The floorplan step of pass 24 (``build/tavua_ssa/floorplan/outline.rpt``, 13:46) derives the outline from the synthesized netlist at 52% utilization with a width-to-height ratio of 1.4. The routed database in ``build/tavua_ssa/final`` (13:54) and the abstract have the same die.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ The floorplan step of pass 23 (``build/tavua_ssa/floorplan/outline.rpt``, 06:08)
 
 The abstract blocks every layer from M1 to M9 over the whole outline, so the top routes nothing across the block.
 
-Signal pins are 24 nm wide, on M4 on the west and east edges and on M5 on the north and south edges. Positions are from ``build/tavua_ssa/views/tavua_ssa.lef`` (06:31). Ranges give the pin centres along the edge, measured from the die origin and rounded to 10 nm.
+Signal pins are 24 nm wide, on M4 on the west and east edges and on M5 on the north and south edges. Positions are from ``build/tavua_ssa/views/tavua_ssa.lef`` (13:54). Ranges give the pin centres along the edge, measured from the die origin and rounded to 10 nm.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +105,7 @@ The top's grid must join every M9 strap of both nets, by M9 straps of its own ov
 
 The static IR drop limit is 3% per rail. Block sign-off places ideal supplies on the 12 M9 pin shapes of each net and counts the whole 3% from there, so any drop in the top's grid comes on top of it and has not been budgeted yet.
 
-The whole sign-off run of pass 23 measured the drop at SS, 0.63 V, for 49.73 mW of block power (34.05 mW of it in the macros), with the activity of the bench's ``workload`` run and the macros at the powers given under Macros (``build/signoff/tavua_ssa/ir/VDD.log`` and ``VSS.log`` of that run):
+The whole sign-off run of pass 24 measured the drop at SS, 0.63 V, for 49.74 mW of block power (34.05 mW of it in the macros), with the activity of the bench's ``workload`` run and the macros at the powers given under Macros (``build/signoff/tavua_ssa/ir/VDD.log`` and ``VSS.log`` of that run):
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +120,7 @@ The whole sign-off run of pass 23 measured the drop at SS, 0.63 V, for 49.73 mW 
      - 4.80 mV
      - 0.76%
 
-These figures are estimates, because the memory views are typical only and the activity comes from a simulation without cell delays. Pass 22 measured 1.11% on VDD and 0.91% on VSS at 50.08 mW (README, Status).
+These figures are estimates, because the memory views are typical only and the activity comes from a simulation without cell delays. Pass 23 measured the same shares at 49.73 mW (run record "Pass 23: scan chains within 1,200 flops"), so the 1,449 hold buffers of pass 24 change neither figure.
 
 Clocks
 ------
@@ -159,7 +161,7 @@ Every functional clock is asynchronous to the others, and none is divided inside
      - south, x 184.91
      - feeds all four roots, test modes only
 
-The block consumes up to 350 ps of insertion delay from its pin to its registers on core_clk and phy_clk at SS, OCC included, with at most 80 ps of skew. Before the tree is built the constraints give every clock this 350 ps as ideal latency (400 ps for scan_clk). The figures below are those of the final database of pass 23, measured by the ECO stage on the flow's extraction of the routed wires (``build/tavua_ssa/eco/clocks.rpt``, 06:31). Insertion counts from the clock pin to every register and macro clock pin of the tree, the OCC included but not its own flops, with the 5% late derate.
+The block consumes up to 350 ps of insertion delay from its pin to its registers on core_clk and phy_clk at SS, OCC included, with at most 80 ps of skew. Before the tree is built the constraints give every clock this 350 ps as ideal latency (400 ps for scan_clk). The figures below are those of the final database of pass 24, measured by the ECO stage on the flow's extraction of the routed wires (``build/tavua_ssa/eco/clocks.rpt``, 13:54). Insertion counts from the clock pin to every register and macro clock pin of the tree, the OCC included but not its own flops, with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +172,8 @@ The block consumes up to 350 ps of insertion delay from its pin to its registers
      - Insertion at FF (ps)
      - Skew at FF (ps)
    * - ``core_clk``
-     - 257.6 to 288.9
-     - 31.3
+     - 257.6 to 289.0
+     - 31.4
      - 167.5 to 193.7
      - 26.2
    * - ``phy_clk``
@@ -185,14 +187,14 @@ The block consumes up to 350 ps of insertion delay from its pin to its registers
      - 88.6 to 93.5
      - 4.9
    * - ``apb_clk``
-     - 120.6 to 130.8
+     - 120.6 to 130.9
      - 10.3
      - 75.6 to 82.1
      - 6.4
 
-At the tree stage, on placement estimates of the wires, the same measure read core_clk 287.4 to 307.7 ps (skew 20.3 ps) and phy_clk 235.3 to 252.4 ps (skew 17.1 ps) at SS (``build/tavua_ssa/cts/clocks.rpt``, 06:28). Sign-off does not measure insertion delay.
+At the tree stage, on placement estimates of the wires, the same measure read core_clk 287.4 to 307.7 ps (skew 20.3 ps) and phy_clk 235.3 to 252.4 ps (skew 17.1 ps) at SS (``build/tavua_ssa/cts/clocks.rpt``, 13:50). Sign-off does not measure insertion delay.
 
-In shift mode the four trees run from scan_clk. The tree stage adds delay cells on the scan_clk branches of the faster trees (13 in pass 23) until each tree's mean latency is within 20 ps of the slowest tree's at SS or at FF. That left the means at 293.3 to 311.7 ps at SS and 179.8 to 204.8 ps at FF (``build/tavua_ssa/cts/scan_balance.rpt``, 06:26, placement estimates).
+In shift mode the four trees run from scan_clk. The tree stage adds delay cells on the scan_clk branches of the faster trees (13 in pass 24) until each tree's mean latency is within 20 ps of the slowest tree's at SS or at FF. That left the means at 293.3 to 311.7 ps at SS and 179.8 to 204.8 ps at FF (``build/tavua_ssa/cts/scan_balance.rpt``, 13:49, placement estimates).
 
 Each OCC contains a clock gate on the functional clock and an AO22 mux that selects scan_clk while ``test_mode`` and ``scan_en`` are both high. The two test clock muxes select scan_clk whenever ``test_mode`` is high. The SRAM and register-file clock pins hang on the register trees, so they are clocked with the registers around them.
 
@@ -230,7 +232,7 @@ While ``test_mode`` is high each of the four pin synchronizers is bypassed and t
 Port budgets
 ------------
 
-External delays count from the mean clock arrival at the block's own port registers, not from the clock pin, at every corner. The constraints express this with ``at_mean_arrival``, which adds a reference pin once the tree is built. A top that times the block's Liberty view must place its own launch and capture clocks on the same basis. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 4 fF. Every ``-min`` delay is 0. With these budgets the least hold slack of the whole sign-off run of pass 23 is at an APB input (``apb_pwdata[0]`` to ``u_apb_regs.cfg_port_enable[0]``, +2.2 ps in capture at FF).
+External delays count from the mean clock arrival at the block's own port registers, not from the clock pin, at every corner. The constraints express this with ``at_mean_arrival``, which adds a reference pin once the tree is built. A top that times the block's Liberty view must place its own launch and capture clocks on the same basis. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 4 fF. Every ``-min`` delay is 0. With these budgets the least hold slack at a port in pass 23 was +2.2 ps (``apb_pwdata[0]`` to ``u_apb_regs.cfg_port_enable[0]``, capture at FF). In pass 24 every port path has at least the run's worst hold slack of +7.9 ps, which lies at a synchronizer inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +309,7 @@ Test interface
      - scan_clk
      - ``constraints/capture.sdc``
 
-The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain, stitched by location. Pass 23 has 17,092 scan flops. The 20 flops of the OCCs and the reset synchronizers are not scanned (``build/tavua_ssa/scan_swap/unscanned.rpt``). The chain lengths are those of ``build/tavua_ssa/scan_stitch/chains.rpt`` (06:08):
+The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain, stitched by location. Pass 24 has 17,092 scan flops. The 20 flops of the OCCs and the reset synchronizers are not scanned (``build/tavua_ssa/scan_swap/unscanned.rpt``). The chain lengths are those of ``build/tavua_ssa/scan_stitch/chains.rpt`` (13:47):
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +330,7 @@ The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one
      - emu_clk
      - 274
 
-Scan flops have only an inverted output, so the stitch puts an inverter before ``scan_out`` on every chain of odd length (chains 1, 5, 8 and 14). Every chain then shifts its input out unchanged, but inside a chain every second flop holds its value inverted. The pattern generator must take each flop's position and polarity from ``build/tavua_ssa/scan_stitch/chains.tsv`` or from the hand-off netlist. The scan shift simulation of the final netlist (``make checks``, pass 23) shifted a pattern through every chain and saw it leave after exactly the chain's length.
+Scan flops have only an inverted output, so the stitch puts an inverter before ``scan_out`` on every chain of odd length (chains 1, 5, 8 and 14). Every chain then shifts its input out unchanged, but inside a chain every second flop holds its value inverted. The pattern generator must take each flop's position and polarity from ``build/tavua_ssa/scan_stitch/chains.tsv`` or from the hand-off netlist. The scan shift simulation of the final netlist (``make checks``, pass 24) shifted a pattern through every chain and saw it leave after exactly the chain's length.
 
 The capture protocol is as follows:
 
@@ -372,33 +374,33 @@ Hand-off views
 
    * - View
      - Path
-     - State of pass 23 (2026-12-21)
+     - State of pass 24 (2026-12-21)
    * - GDS
      - ``build/tavua_ssa/final/final.gds``
-     - built 06:32. The 19 memories are black boxes without layout
+     - built 13:55. The 19 memories are black boxes without layout
    * - LEF abstract
      - ``build/tavua_ssa/views/tavua_ssa.lef``
-     - built 06:31
+     - built 13:54
    * - Liberty, SS and FF
      - ``build/tavua_ssa/views/tavua_ssa_SS.lib``, ``tavua_ssa_FF.lib``
-     - built 06:31, func mode only. No typical corner
+     - built 13:54, func mode only. No typical corner
    * - Netlist
      - ``build/tavua_ssa/views/tavua_ssa.v``
-     - built 06:31, identical to the final netlist ``build/tavua_ssa/final/final.v``
+     - built 13:54, identical to the final netlist ``build/tavua_ssa/final/final.v``
    * - SPEF, SS and FF
      - ``build/tavua_ssa/views/tavua_ssa_SS.spef``, ``tavua_ssa_FF.spef``
-     - built 06:31. ASAP7 has one set of extraction rules, so both are extracted with the same rules and differ in about a thousand of their 4.2 million lines
+     - built 13:54. ASAP7 has one set of extraction rules, so both are extracted with the same rules and differ in about a thousand of their 4.2 million lines
    * - SDC
      - ``build/tavua_ssa/views/func.sdc``, ``shift.sdc``, ``capture.sdc`` and the three ``.tcl`` files
-     - identical to ``constraints/`` of commit 4236485
+     - identical to ``constraints/`` of commit f88c3e1
    * - Layout picture
      - ``build/tavua_ssa/final/layout.png``
-     - built 06:32
+     - built 13:55
 
 Note the following about the present views:
 
-- They come from the routed database of pass 23, the same one that the whole sign-off run of pass 23 reads.
-- In the view sessions, with coupling capacitance in the extraction, func mode has +12.46 ps of setup and +18.53 ps of hold at SS and +6.22 ps of hold at FF (``build/tavua_ssa/views/views_SS.log`` and ``views_FF.log``). The ECO stage read +12.5 ps of setup and +6.2 ps of hold on the same database (``build/tavua_ssa/runs.txt``).
+- They come from the routed database of pass 24, the same one that the whole sign-off run of pass 24 reads.
+- In the view sessions, with coupling capacitance in the extraction, func mode has +11.58 ps of setup and +18.52 ps of hold at SS and +7.93 ps of hold at FF (``build/tavua_ssa/views/views_SS.log`` and ``views_FF.log``). The ECO stage read +11.6 ps of setup and +7.9 ps of hold on the same database (``build/tavua_ssa/runs.txt``).
 - The timing model leaves out exceptions given with ``-through`` or ``-to``, so it may be tighter than the block.
 - No view for shift or capture exists yet. Test-mode timing at the top must use the netlist and SPEF.
 
@@ -452,8 +454,8 @@ What integration must not do
 Open items
 ----------
 
-- DRC of pass 23 covers part of the die only. The deck of the whole sign-off run checked 103 of the die's 513 windows and passed (3 of 3 items), with 67,961 markers in 17 rules that stock blocks break too. Eight more draws on the same layout (``--only drc --seed 2`` to ``--seed 9``, 06:59 to 10:09) passed on 103 windows each. Together the nine runs checked 336 distinct windows of the 513 (``flow/drc_windows.py``), and the other 177 were not checked.
+- DRC of pass 24 covers part of the die only. The deck of the whole sign-off run of pass 24 checked 103 of the die's 513 windows and passed (3 of 3 items), with 68,489 markers in 17 rules that stock blocks break too. Two more draws on the same layout (``--only drc --seed 2`` and ``--seed 3``, 13:58 to 14:53) passed on 103 windows each. Together the three runs checked 209 distinct windows of the 513 (``flow/drc_windows.py``), and the other 304 were not checked. The draws on pass 23 do not count for pass 24, because its ECO laid 3,260 nets anew.
 - Memory layouts, and timing views of the memories beyond the typical one. The GDS holds the 19 memories as black boxes, and every timing, power and IR figure through them is an estimate.
 - Timing views for shift and capture (see Hand-off views).
-- Insertion delay is measured by the flow only, and sign-off does not check it. Pass 23 meets 350 ps on core_clk by 61 ps after the ECO.
+- Insertion delay is measured by the flow only, and sign-off does not check it. Pass 24 meets 350 ps on core_clk by 61 ps after the ECO.
 - The block has 19 memories where the specification counts 21, because the staging field has six banks (Tavua-SSA plan, Size).

@@ -438,9 +438,29 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 0
      - 25,684
      - core_clk 257.6 to 288.9 ps, phy_clk 206.1 to 222.8 ps; final netlist 88,541 cells, SLVT 5.3%; placed netlist proved equal to the RTL; every own check passes; the layout of the whole sign-off run of pass 23
+   * - ECO hold margin 10 ps, trial on the routed database of pass 23, 2026-12-21
+     - 4236485, ECO with ``-hold_margin 10`` (not committed)
+     - ECO
+     - +12.5
+     - 0
+     - +7.9
+     - -
+     - 0
+     - -
+     - 168 hold buffers; sign-off's slack check alone read +4.7 ps of hold and +22.7 ps of setup. Not kept
+   * - pass 24, 2026-12-21 13:46 to 13:55
+     - 4236485, flow c1e4600 (ECO hold margin 14 ps), clean checkout of f88c3e1 from an empty build folder
+     - synthesis to GDS
+     - +11.6
+     - 0
+     - +7.9
+     - 2
+     - 0
+     - 25,768
+     - 1,449 hold buffers; core_clk 257.6 to 289.0 ps, phy_clk 206.1 to 222.8 ps; final netlist 89,972 cells, SLVT 5.2%; the stages up to routing give the figures of pass 23; the layout of the whole sign-off run of pass 24 (SIGNOFF PASS, hold +7.9 ps). See the record "Pass 24: hold margin of 14 ps in the ECO"
 
-The routed, ECO and final rows share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
+The routed, ECO and final rows of pass 23 share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
 
-Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 22, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
+Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 24, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
 
 From pass 12 on, the overflow column counts gcells over the derated layer capacity that the routability check found free tracks for; detailed routing then went on, and its violation count is the gate. The second session's runs started from a clean build on another machine and a clean checkout of each commit named.
