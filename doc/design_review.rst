@@ -180,8 +180,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - M11
      - The mutant that sets bit 1 of port 3's returned receive count before its Gray conversion (``stage_ctrl``, ``rx_credit_gray``) survived in the whole sign-off run of pass 24. Whenever the true count is 0 or 1 modulo 4 the link then sees up to two beats more than were returned, and sends HOLD up to 8 dwords late, which takes the synchronizer's 7-dword margin and a dword of the rounding margin out of the 32-dword threshold (Tavua-SSA plan, Flow control). No bench step checked when HOLD comes, only that a frame of the region less 32 dwords meets none and that a long one meets some
      - minor
-     - None in the design. The bench must check the point at which HOLD starts
-     - Open: no bench step kills it yet
+     - None in the design. The bench now checks the point at which HOLD starts
+     - ``long_frames`` (two rounds in which every port sends a Data FIS of 373 dwords into an empty region behind an emulator that takes nothing. The first HOLD must start with 353 to 358 payload dwords in, and each round moves the returned count by 2 modulo 4, so one of them meets the lead). Planted fault ``credit_return_lead``, the mutant with the link's credit range assertion removed as in the mutant runs, fails it on port 3 with HOLD at 364 dwords
    * - V4
      - With the device FIS slot in the last two beats of each transmit region, the data ring holds 94 beats at six banks, no longer a multiple of the 16-beat DATA message. A read Data FIS longer than the ring still waited for a full ring, which an emulator that sends whole 16-beat messages never reaches (it stops at 80 beats with 14 credits left), so the port hung
      - blocker

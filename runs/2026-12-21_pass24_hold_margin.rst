@@ -3,7 +3,7 @@ Pass 24: hold margin of 14 ps in the ECO
 
 Pass 23 signed off with +2.2 ps of hold at its worst end, ``apb_pwdata[0]`` to ``u_apb_regs.cfg_port_enable[0]`` in capture mode at FF, where the flow's ECO stage had read +6.6 ps on the same path. Two things separate the two figures. Sign-off extracts the wires itself, and read hold at FF up to 4 ps below the flow's extraction. In capture mode the port budgets take their reference from a port register whose clock arrives about 4 ps later than the one that the flow finds, so an input's hold is 4 ps tighter there. The ECO padded hold only to a margin of 6 ps, which left no room for either.
 
-Pass 24 keeps the RTL of pass 23 (commit 4236485, ``STAGE_BANKS`` = 6) and changes the ECO stage alone: ``repair_timing -hold`` now pads every end under 14 ps (commit c1e4600). Its databases from synthesis to routing are those of pass 23.
+Pass 24 keeps the RTL of pass 23 (commit 4236485, ``STAGE_BANKS`` = 6) and changes the ECO stage alone: ``repair_timing -hold`` now pads every end under 14 ps (commit c1e4600). The stages before the ECO are those of pass 23.
 
 Choice of the margin
 --------------------
@@ -35,7 +35,7 @@ At 14 ps the cell area after the ECO grows from 25,684 to 25,768 um2 and the fin
 The build
 ---------
 
-The layout that this record judges was rebuilt from an empty build folder on a clean checkout of commit f88c3e1 (``make all FLOW_THREADS=8``), on 2026-12-21 from 13:46 to 13:55: synthesis at 13:46, placement repair by 13:47, clock tree at 13:50, routing at 13:52, ECO at 13:54, views, GDS and picture at 13:55. The flow's figures equal those of the first build of pass 24 earlier that day, stage for stage (``build/tavua_ssa/runs.txt``):
+The layout that this record judges was rebuilt from an empty build folder on a clean checkout of commit f88c3e1 (``make all FLOW_THREADS=8``), on 2026-12-21 from 13:46 to 13:55: synthesis at 13:46, placement repair by 13:47, clock tree at 13:50, routing at 13:52, ECO at 13:54, views, GDS and picture at 13:55. Its clock tree figures equal those of pass 23, and its ECO figures and final cell count those of the first build of pass 24 earlier that day on another machine (``build/tavua_ssa/runs.txt``):
 
 .. list-table::
    :header-rows: 1

@@ -193,3 +193,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/flush_keeps_forward.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/credit_return_lead.patch"
+fails = "bench"

@@ -475,7 +475,7 @@ module tavua_ssa_tb;
   // PORT AGENTS
   // Each port runs one operation at a time on its own host, started with agent_start.
   typedef enum int {OP_IDLE, OP_TRAFFIC, OP_FEATURES, OP_COMRESET, OP_WAIT_UP, OP_WAIT_IDLE, OP_ABORT, OP_COMPLETIONS,
-                    OP_SRST_QUEUED, OP_WRITE_THEN_FIS} op_t;
+                    OP_SRST_QUEUED, OP_WRITE_THEN_FIS, OP_HOLD_POINT_WRITE} op_t;
 
   op_t    agent_op [PORTS];
   bit     agent_issuing [PORTS];
@@ -503,6 +503,11 @@ module tavua_ssa_tb;
   // Data FIS and FIS back to back
   int     write_tag [PORTS];
   int     ports_ready;                // ports whose Data FIS and FIS wait at the host
+
+  // HOLD point rounds
+  localparam int FILL_PORT = 0;
+  localparam int FILL_DWORDS = 81;             // 21 beats
+  localparam int HOLD_FRAME_DWORDS = 373;      // 94 beats
 
   initial
     for (int port = 0; port < PORTS; port++) begin
@@ -688,6 +693,26 @@ module tavua_ssa_tb;
       g_host[p].u_host.max_data_fis_bytes = 8192;
     endtask
 
+    // A write whose first Data FIS is measured at its HOLD, in three Data FIS of 373, 6 and 5
+    // dwords (98 beats), and on the fill port of 81, 373 and 58 dwords (130 beats). A Data FIS
+    // takes its size from the setting when it is queued.
+    task automatic hold_point_write();
+      bit accepted;
+      write_tag[p] = traffic_next_tag[p];
+      traffic_next_tag[p] = (write_tag[p] + 1) % TAGS;
+      g_host[p].u_host.max_data_fis_bytes = 4 * (p == FILL_PORT ? FILL_DWORDS : HOLD_FRAME_DWORDS);
+      g_host[p].u_host.ncq_issue(1, write_tag[p], traffic_lba[p], (p == FILL_PORT ? 4 : 3) * 512, accepted);
+      traffic_lba[p] += 64;
+      issued[p] += int'(accepted);
+      if (!accepted)
+        bench_fail($sformatf("port %0d: tag %0d not accepted", p, write_tag[p]));
+      while (!g_host[p].u_host.write_busy)
+        @(negedge phy_clk);
+      g_host[p].u_host.max_data_fis_bytes = 4 * (p == FILL_PORT ? HOLD_FRAME_DWORDS : 6);
+      g_host[p].u_host.wait_idle(int'(wait_idle_cycles));
+      g_host[p].u_host.max_data_fis_bytes = 8192;
+    endtask
+
     initial
       forever begin
         bit ok;
@@ -702,6 +727,7 @@ module tavua_ssa_tb;
           OP_COMPLETIONS: completion_round();
           OP_SRST_QUEUED: srst_over_queued_fis();
           OP_WRITE_THEN_FIS: write_then_fis();
+          OP_HOLD_POINT_WRITE: hold_point_write();
           OP_FEATURES: begin
             g_host[p].u_host.set_feature(FEATURE_AA, want_aa[p], ok);
             if (ok)
@@ -1165,6 +1191,74 @@ module tavua_ssa_tb;
       if (first_half_aa7c[port] && phy_tx_isk[2*port +: 2] == 2'b00 && phy_tx_data[16*port +: 16] == 16'hD5D5)
         hold_sent[port]++;
 
+  // HOLD point monitor
+  // Counts the payload dwords of each host frame as the device captures their second pair, and
+  // notes how many were in at the edge that launched the first pair of the device's first HOLD
+  // in the frame. A monitor edge sees phy_rx as captured there and phy_tx as launched one edge
+  // before, so a HOLD found by its second pair started two edges back.
+  typedef struct {
+    int payload;
+    int hold_at;                      // payload dwords in at the first HOLD, -1 for none
+  } frame_hold_t;
+
+  frame_hold_t frame_holds [PORTS][$];
+  bit          rx_in_frame [PORTS];
+  bit          rx_second [PORTS];
+  bit          rx_first_k [PORTS];
+  logic [15:0] rx_first_pair [PORTS];
+  int          rx_payload [PORTS];    // -1 while the FIS type dword is still to come
+  int          rx_hold_at [PORTS];
+  int          payload_back [PORTS][2];
+  bit          hold_first_half [PORTS];
+
+  initial
+    for (int port = 0; port < PORTS; port++) begin
+      rx_in_frame[port] = 0;
+      rx_second[port] = 0;
+      rx_payload[port] = -1;
+      rx_hold_at[port] = -1;
+      payload_back[port] = '{-1, -1};
+      hold_first_half[port] = 0;
+    end
+
+  always @(posedge phy_clk)
+    for (int port = 0; port < PORTS; port++) begin
+      logic [15:0] pair;
+      logic [31:0] value;
+      frame_hold_t frame;
+
+      if (rx_in_frame[port] && rx_hold_at[port] < 0 && hold_first_half[port] &&
+          phy_tx_isk[2*port +: 2] == 2'b00 && phy_tx_data[16*port +: 16] == 16'hD5D5)
+        rx_hold_at[port] = payload_back[port][1];
+      hold_first_half[port] = phy_tx_isk[2*port +: 2] == 2'b01 && phy_tx_data[16*port +: 16] == 16'hAA7C;
+
+      pair = phy_rx_data[16*port +: 16];
+      if (phy_rx_isk[2*port] || !rx_second[port]) begin
+        rx_first_pair[port] = pair;
+        rx_first_k[port] = phy_rx_isk[2*port];
+        rx_second[port] = 1;
+      end else begin
+        rx_second[port] = 0;
+        value = {pair, rx_first_pair[port]};
+        if (!rx_first_k[port]) begin
+          if (rx_in_frame[port])
+            rx_payload[port]++;
+        end else if (value == PRIM_SOF) begin
+          rx_in_frame[port] = 1;
+          rx_payload[port] = -1;
+          rx_hold_at[port] = -1;
+        end else if (rx_in_frame[port] && (value == PRIM_EOF || value == PRIM_SYNC)) begin
+          // the last data dword was the CRC
+          rx_in_frame[port] = 0;
+          frame.payload = rx_payload[port] - 1;
+          frame.hold_at = rx_hold_at[port];
+          frame_holds[port].push_back(frame);
+        end
+      end
+      payload_back[port][1] = payload_back[port][0];
+      payload_back[port][0] = rx_payload[port];
+    end
+
   task automatic test_long_frames();
     bit accepted;
     int holds;
@@ -1265,6 +1359,106 @@ module tavua_ssa_tb;
     g_host[2].u_host.wait_idle(100000);
     g_host[3].u_host.wait_idle(100000);
     check_traffic_done(8'h6C);
+
+    // Each round passes 2 beats modulo 4 through every region, so the returned count modulo 4
+    // differs by 2 between the rounds.
+    u_emu.chunk_min_dwords = 4 * SECTOR_DWORDS;
+    u_emu.chunk_max_dwords = 4 * SECTOR_DWORDS;
+    for (int round = 1; round <= 2; round++) begin
+      step($sformatf("every port meets its first HOLD in a Data FIS of %0d dwords at the credit threshold, round %0d",
+                     HOLD_FRAME_DWORDS, round));
+      hold_point_round(round);
+    end
+  endtask
+
+  // HOLD POINT
+  // The 353rd payload dword takes the credit of an empty region below 32, once the next dword shows
+  // that it is not the CRC. From the capture of that next dword the link takes two cycles to align
+  // and count it, four from the credit decision to the pins and up to three more behind an ALIGN
+  // pair in flight. In those nine cycles the host puts at most four more dwords in, so the first
+  // HOLD must start with 353 to 358 payload dwords in.
+  localparam int HOLD_EARLIEST_DWORDS = REGION_DWORDS - HOLD_BELOW_DWORDS + 1;
+  localparam int HOLD_LATEST_DWORDS = HOLD_EARLIEST_DWORDS + 5;
+
+  // The fill port's first Data FIS leaves as 21 WRITE_DATA of one beat each and a WRITE_END, the
+  // 64 words of the emulator queue, and the other ports start only then. So no beat leaves a region
+  // while the emulator takes nothing, and the fill port's region is empty again at its second Data FIS.
+  task automatic hold_point_round(int round);
+    int seen [PORTS];
+    int dwords [PORTS];
+    int frames [PORTS];
+    int hold_at [PORTS];
+    int sent;
+    int held;
+    int found;
+
+    u_emu.setup_delay = 1000000;
+    for (int port = 0; port < PORTS; port++) begin
+      seen[port] = u_emu.commands_seen[port];
+      dwords[port] = u_emu.write_dwords_good[port];
+      frames[port] = frame_holds[port].size();
+      agent_start(port, OP_HOLD_POINT_WRITE);
+    end
+    for (int port = 0; port < PORTS; port++)
+      while (u_emu.commands_seen[port] == seen[port])
+        @(posedge emu_clk);
+    u_emu.setup_delay = 0;
+
+    // fill the emulator queue
+    u_emu.out_stall = 1;
+    sent = g_host[FILL_PORT].u_host.write_dwords_sent;
+    u_emu.release_command(FILL_PORT, write_tag[FILL_PORT]);
+    while (g_host[FILL_PORT].u_host.write_dwords_sent < sent + FILL_DWORDS)
+      @(posedge phy_clk);
+    // time for the last beat and the WRITE_END to reach the queue
+    repeat (20) @(posedge phy_clk);
+
+    // every port into an empty region
+    for (int port = 0; port < PORTS; port++)
+      if (port != FILL_PORT)
+        u_emu.release_command(port, write_tag[port]);
+    held = 0;
+    for (int cycle = 0; cycle < 4000 && held < PORTS; cycle++) begin
+      @(posedge phy_clk);
+      held = 0;
+      for (int port = 0; port < PORTS; port++)
+        held += int'(rx_in_frame[port] && rx_hold_at[port] >= 0);
+    end
+    u_emu.out_stall = 0;
+    for (int port = 0; port < PORTS; port++)
+      agent_wait(port);
+
+    // all ports printed before the first check can end the run
+    for (int port = 0; port < PORTS; port++) begin
+      found = 0;
+      hold_at[port] = -1;
+      foreach (frame_holds[port][index])
+        if (index >= frames[port] && frame_holds[port][index].payload == HOLD_FRAME_DWORDS) begin
+          found++;
+          hold_at[port] = frame_holds[port][index].hold_at;
+        end
+      if (found != 1)
+        bench_fail($sformatf("port %0d: %0d Data FIS of %0d dwords in round %0d, expected 1", port, found,
+                             HOLD_FRAME_DWORDS, round));
+      $display("port %0d, round %0d: first HOLD with %0d of %0d payload dwords in", port, round, hold_at[port],
+               HOLD_FRAME_DWORDS);
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      if (hold_at[port] < 0)
+        bench_fail($sformatf("port %0d: Data FIS of %0d dwords into an empty region met no HOLD", port,
+                             HOLD_FRAME_DWORDS));
+      else if (hold_at[port] < HOLD_EARLIEST_DWORDS)
+        bench_fail($sformatf("port %0d: HOLD with %0d payload dwords in an empty region, before dword %0d", port,
+                             hold_at[port], HOLD_EARLIEST_DWORDS));
+      else if (hold_at[port] > HOLD_LATEST_DWORDS)
+        bench_fail($sformatf("port %0d: HOLD only with %0d payload dwords in an empty region, later than %0d", port,
+                             hold_at[port], HOLD_LATEST_DWORDS));
+      if (u_emu.write_dwords_good[port] != dwords[port] + (port == FILL_PORT ? 4 : 3) * SECTOR_DWORDS)
+        bench_fail($sformatf("port %0d: emulator took %0d write dwords of %0d", port,
+                             u_emu.write_dwords_good[port] - dwords[port], (port == FILL_PORT ? 4 : 3) * SECTOR_DWORDS));
+    end
+    check_traffic_done();
   endtask
 
   // All eight hosts hold a Data FIS of 41 dwords and a FIS behind it, and are let go in the same
