@@ -141,4 +141,4 @@ Our own checks (``make -k checks checks-selftest check-layout check-layout-selft
 DRC
 ---
 
-The deck samples 103 of the die's 513 windows in each run, and the draws on pass 23 do not count here, because the ECO of pass 24 laid 3,260 nets anew (``build/tavua_ssa/eco/eco.log``). Two more draws on the same layout, ``--only drc --seed 2 -j 2`` (13:58 to 14:50) and ``--seed 3 -j 2`` (13:58 to 14:53), passed on 103 windows each, with 68,163 and 69,007 markers in rules that stock blocks break too. The whole run and these two draws checked 209 distinct windows of the 513 (``flow/drc_windows.py``), the same number as the first three runs on pass 23, because the draws follow the seed and the die is unchanged. The other 304 windows of pass 24 were not checked.
+The deck samples 103 of the die's 513 windows in each run, and the draws on pass 23 do not count here, because the ECO of pass 24 laid 3,260 nets anew (``build/tavua_ssa/eco/eco.log``). Twelve more draws on the same layout, ``--only drc --seed N -j 2`` for seeds 2 to 13 (13:58 to 17:46, four at a time beside other work, 46 to 56 minutes each), passed on 103 windows each, with 64,703 to 70,503 markers in rules that stock blocks break too. The whole run and these draws checked 361 distinct windows of the 513 (``flow/drc_windows.py``). The first three runs alone checked 209, the same number as the first three on pass 23, because the draws follow the seed and the die is unchanged. The draws favour some windows, so the last ones added few: the first seven runs checked 313. The other 152 windows of pass 24 were not checked.
