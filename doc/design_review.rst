@@ -178,10 +178,10 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - None, because no outcome changes. ``tx_drop`` is the port's flush or abort. While it is high the sequencer either already drops the port's events (``port_drop``, raised one cycle after the abort starts and held until ABORT_ACK) or, in the first cycle, the event of a slot write is offered only after the write has been taken, when ``port_drop`` is up. So the DEV_FIS of such a write is always discarded, and its beat lands in the slot or in the ring of its own port, whose pointers the flush or abort clears. Without the emulator link there are no messages, so no slot write. The only trace is the emulator queue moving a few cycles sooner
      - This argument. No test can kill it
    * - M11
-     - The mutant that sets bit 1 of port 3's returned receive count before its Gray conversion (``stage_ctrl``, ``rx_credit_gray``) survived in the whole sign-off run of pass 24. Whenever the true count is 0 or 1 modulo 4 the link then sees up to two beats more than were returned, and sends HOLD up to 8 dwords late, which takes the synchronizer's 7-dword margin and a dword of the rounding margin out of the 32-dword threshold (Tavua-SSA plan, Flow control). No bench step checked when HOLD comes, only that a frame of the region less 32 dwords meets none and that a long one meets some
+     - The mutant that sets bit 1 of port 3's returned receive count before its Gray conversion (``stage_ctrl``, ``rx_credit_gray``) survived in the whole sign-off run of pass 24. Whenever the true count is 0 or 1 modulo 4 the link then sees up to two beats more than were returned, and sends HOLD up to 8 dwords late, more than the 4 dwords of margin in the 32-dword threshold (Tavua-SSA plan, Flow control, and V8). No bench step checked when HOLD comes, only that a frame of the region less 32 dwords meets none and that a long one meets some
      - minor
      - None in the design. The bench now checks the point at which HOLD starts
-     - ``long_frames`` (two rounds in which every port sends a Data FIS of 373 dwords into an empty region behind an emulator that takes nothing. The first HOLD must start with 353 to 358 payload dwords in, and each round moves the returned count by 2 modulo 4, so one of them meets the lead). Planted fault ``credit_return_lead``, the mutant with the link's credit range assertion removed as in the mutant runs, fails it on port 3 with HOLD at 364 dwords
+     - ``long_frames`` (two rounds in which every port sends a Data FIS of 373 dwords into an empty region behind an emulator that takes nothing. The first HOLD must start with 353 to 358 payload dwords in, and each round moves the returned count by 2 modulo 4, so one of them meets the lead). The RTL starts HOLD at 356 or 357 dwords on every port. The planted fault ``credit_return_lead``, the mutant with the link's credit range assertion removed as in the mutant runs, fails it on port 3 with HOLD at 364 dwords in the second round, and passes the bench without the step
    * - V4
      - With the device FIS slot in the last two beats of each transmit region, the data ring holds 94 beats at six banks, no longer a multiple of the 16-beat DATA message. A read Data FIS longer than the ring still waited for a full ring, which an emulator that sends whole 16-beat messages never reaches (it stops at 80 beats with 14 credits left), so the port hung
      - blocker
@@ -202,3 +202,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - none
      - None. The link copies the count as its base while its flush request is up, and the request falls only after the flush has begun, so both ends agree again. The clear is a jump of several bits on a Gray-coded crossing, which a simulation at the register level cannot show; the RTL keeps the count through a flush
      - The planted fault ``credit_cleared_by_flush`` (Planted faults), kept outside the sign-off configuration because no run fails on it
+   * - V8
+     - The plan's HOLD threshold counted 2 dwords of our own latency, from the credit decision to the pins. The bench step of M11 measures the first HOLD 3 to 4 dwords after the dword that takes the credit below 32, and up to 5 behind an ALIGN pair, because the link counts a dword only once the next one shows that it is not the CRC and takes two cycles to capture and align it
+     - minor
+     - None in the design. The threshold of 32 dwords still covers the host's 20 dwords, this latency and 3 dwords of rounding, with 4 dwords of margin left instead of 7 (Tavua-SSA plan, Flow control)
+     - ``long_frames`` (the first HOLD of a 373-dword Data FIS into an empty region must start with 353 to 358 payload dwords in; it starts with 356 or 357 on every port at seeds 1, 2 and 3). A copy whose port 5 sees its returned count two beats short fails it with HOLD at 349 dwords

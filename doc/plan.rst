@@ -137,9 +137,11 @@ Each link keeps a credit of free dwords in its receive region. Only Data FIS pay
 The link sends HOLD when the credit falls below 32 dwords and releases it at 64. The threshold covers:
 
 - 20 dwords that the host may still send after it sees HOLD,
-- 2 dwords of our own latency from the credit decision to the pins (decode and state, transmit select, dword boundary, output register: 4 phy_clk cycles),
+- up to 5 dwords of our own latency, from the dword that takes the credit below 32 to the first HOLD at the pins: the link counts a dword only once the next one shows that it is not the CRC, takes two cycles to capture and align it and four from the credit decision to the pins (decode and state, transmit select, dword boundary, output register), and up to three more behind an ALIGN pair in flight,
 - 3 dwords of rounding at the end of a FIS, and
-- 7 dwords of margin for the credit return's synchronizer.
+- 4 dwords of margin, which also covers the credit return's synchronizer.
+
+The bench measures the first HOLD with 356 or 357 payload dwords in an empty region (``long_frames``), 3 to 4 dwords after the 353rd, which takes the credit below 32. The first version of this budget counted only the 2 dwords from the decision to the pins and gave the margin 7 dwords (design review V8).
 
 The 32-dword hysteresis keeps HOLD from toggling on every returned beat.
 
