@@ -5,7 +5,7 @@ Tavua-SSA is one flat ASAP7 block, ``tavua_ssa``, that sits between the eight SA
 
 These notes describe pass 24, laid out on 2026-12-21 from an empty build folder in ``build/tavua_ssa`` of a clean checkout of commit f88c3e1 (``make all``, 13:46 to 13:55: floorplan at 13:46, placement by 13:47, clock tree at 13:50, routing at 13:52, ECO, views and GDS at 13:54 and 13:55). Its RTL is that of pass 23 (commit 4236485, ``STAGE_BANKS`` at 6), which keeps every scan chain within 1,200 flops (run record "Pass 23: scan chains within 1,200 flops"), and its stages from synthesis to routing give the same figures as those of pass 23. Pass 24 changes the ECO stage alone. Hold is now padded to a margin of 14 ps instead of 6 (commit c1e4600), because sign-off read hold up to 8 ps below the flow on pass 23, and this adds 1,449 hold buffers (84 um2) (run record "Pass 24: hold margin of 14 ps in the ECO").
 
-The whole sign-off run of pass 24 (``signoff run signoff/tavua_ssa.toml -j 8 --record`` in the same checkout) ran from 13:56 to 15:06 and ended in SIGNOFF PASS, 29 checks passed, with func, shift and capture timed at SS, TT and FF. Its worst setup slack is +22.7 ps (func and capture at SS, inside ``u_emu_if``) and its worst hold slack +7.9 ps (every mode at FF, at the scan input of the second stage of a synchronizer in the link of port 2). Its logs are under ``build/signoff/tavua_ssa`` of that checkout, and ``report.json`` there holds every item.
+The whole sign-off run of pass 24 (``signoff run signoff/tavua_ssa.toml -j 8 --record`` in the same checkout) ran from 13:56 to 15:06 and ended in SIGNOFF PASS, 29 checks passed, with func, shift and capture timed at SS, TT and FF. Its worst setup slack is +22.7 ps (func and capture at SS, inside ``u_emu_if``) and its worst hold slack +7.9 ps (every mode at FF, at the scan input of the second stage of a synchronizer in the link of port 2). Its logs are under ``build/signoff/tavua_ssa`` of that checkout, and ``report.json`` there holds every item. A second whole run on commit 993e1fd with the same layout (17:22 to 18:40), after a bench step that checks where HOLD starts, also passed with the same timing, power and IR figures.
 
 Every figure below names the report and the run it comes from. Figures that rest on the SRAM and register-file models are estimates, because those models have typical timing only and no layout.
 

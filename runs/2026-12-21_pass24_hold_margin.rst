@@ -108,7 +108,7 @@ The worst hold is now inside the block, at the synchronizer that the flow also n
 
    * - Figure
      - Pass 23
-     - Pass 24
+     - Pass 24, first whole run
    * - Worst setup (func and capture, SS)
      - +22.7 ps
      - +22.7 ps
@@ -136,7 +136,18 @@ The worst hold is now inside the block, at the synchronizer that the flow also n
 
 Coverage rose with the bench steps added since pass 23 (the RTL is the same). The planted faults of the design review (R3, R4, R12 and V5) were each caught by the bench. The mutant draw differs from that of pass 23. Its survivors are those of design review M2 (``fis_seq.sv:250``), M1 (``align_second_q``, proven equivalent by ``make mutant-proof``), M8 (``closing`` in ``port_rx``, killed by ``make mutant-xstate``) and M10 (``txw_ready`` in ``stage_ctrl``), and one new one, ``stage_ctrl.sv:301``, which sets bit 1 of the returned receive count of port 3 before its Gray conversion (design review M11).
 
-Our own checks (``make -k checks checks-selftest check-layout check-layout-selftest check-floorplan`` on the final netlist, 14:06 to 14:08) all passed, and each selftest failed on its broken input. ``make ci`` on a clean clone of f88c3e1 with an empty HOME passed in 927 s (``ci: 5 passed, 0 failed``).
+The mutant of M11 survived because no bench step checked where HOLD starts. A new ``long_frames`` step (commit 993e1fd) sends a 373-dword Data FIS from every port into an empty region while the emulator takes nothing, in two rounds that move the returned count by 2 modulo 4, and requires the first HOLD with 353 to 358 payload dwords in. The RTL starts it at 356 or 357 dwords on every port, at seeds 1, 2 and 3. The mutant, planted as ``tests/faults/credit_return_lead.patch`` with the link's credit range assertion removed as in the mutant runs, starts it at 364 dwords on port 3 in the second round, and passes the bench without the step. The step added about 26 us of simulated time to ``long_frames`` (64.1 to about 90 us). It also showed that the plan's HOLD budget had counted too little latency (design review V8).
+
+A second whole run on a clean checkout of 993e1fd, with the same layout (``make all`` rebuilt nothing), ran from 17:22 to 18:40 beside four DRC draws and the CI trial, and passed::
+
+   PASS  bench        18 of 18 items passed, 1491 s
+   PASS  mutants      2 of 2 items passed, 4062 s
+   PASS  faults       5 of 5 items passed, 481 s
+   SIGNOFF PASS tavua_ssa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its mutant draw is that of the first run, and 28 of 30 are now caught (control 18 of 20). The fault ``credit_return_lead`` was caught as ``long_frames: port 3: HOLD only with 364 payload dwords in an empty region, later than 358``. The bench's simulation time was 28.0 s, and every other figure, coverage included, equals the first run's. ``runs/signoff.csv`` holds the figures of both runs, which are the same.
+
+Our own checks (``make -k checks checks-selftest check-layout check-layout-selftest check-floorplan`` on the final netlist, 14:06 to 14:08) all passed, and each selftest failed on its broken input. ``make ci`` on a clean clone with an empty HOME passed in 927 s on f88c3e1 and in 1,172 s on b33a3e3 beside the second whole run (``ci: 5 passed, 0 failed``; the placed netlist proved EQUIVALENT).
 
 DRC
 ---
