@@ -16,15 +16,19 @@ include tests/unit/seq.mk
 include formal/model.mk
 include checks/checks.mk
 
-.PHONY: all ci signoff signoff-ci signoff-early units
+.PHONY: all ci signoff release signoff-ci signoff-early units
 
 all: views gds picture
 
 units: unit unit-link unit-core unit-seq
 
 # CONTINUOUS INTEGRATION
+# Coverage joins the bench and mutant checks since the RTL freeze. Two jobs let it run beside the mutant
+# check, which keeps CI near 20 minutes; the count is fixed so that runs repeat.
+CI_SIGNOFF_JOBS := 2
+
 signoff-ci: macro_views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci
 
 signoff-early: $(PLACED_DEF) macro_views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
@@ -37,11 +41,20 @@ ci: signoff-ci place equivalence signoff-early check-floorplan
 # Every own check runs on the final netlist, each selftest shows its check failing on a broken input, and
 # the sign-off command runs whatever the own checks found.
 SIGNOFF_CHECKS := checks checks-selftest check-layout check-layout-selftest check-floorplan
+SIGNOFF_JOBS := 8
 
 signoff: all
 	@status=0; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) XCHECK_NETLIST=$(CHECKS_FINAL_NETLIST) SCAN_NETLIST=$(CHECKS_FINAL_NETLIST) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
+# RELEASE
+# The same as the sign-off, with the release bars: any item still open fails the run.
+release: all
+	@status=0; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) XCHECK_NETLIST=$(CHECKS_FINAL_NETLIST) SCAN_NETLIST=$(CHECKS_FINAL_NETLIST) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release || status=1; \
 	exit $$status
 
 # README PICTURE
