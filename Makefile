@@ -23,7 +23,7 @@ all: views gds picture
 units: unit unit-link unit-core unit-seq
 
 # CONTINUOUS INTEGRATION
-# Coverage joins the bench and mutant checks since the RTL freeze. Two jobs let it run beside the mutant
+# Coverage joins the bench and mutant checks since the RTL freeze. Two jobs let it run beside the bench
 # check, which keeps CI near 20 minutes; the count is fixed so that runs repeat.
 CI_SIGNOFF_JOBS := 2
 

@@ -458,6 +458,16 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 0
      - 25,768
      - 1,449 hold buffers; core_clk 257.6 to 289.0 ps, phy_clk 206.1 to 222.8 ps; final netlist 89,972 cells, SLVT 5.2%; the stages up to routing give the figures of pass 23; the layout of the whole sign-off run of pass 24 (SIGNOFF PASS, hold +7.9 ps). See the record "Pass 24: hold margin of 14 ps in the ECO"
+   * - pass 24, release run, 2026-12-21 19:06 to 19:13
+     - 4236485, flow c1e4600, clean checkout of 49e76db from an empty build folder
+     - synthesis to GDS
+     - +11.6
+     - 0
+     - +7.9
+     - 2
+     - 0
+     - 25,768
+     - the same DEF as the 13:46 build, byte for byte; ``make release``: own checks pass, and the whole sign-off run with the release bars gives SIGNOFF PASS (30 checks, the record check included). See the record "Pass 24: release run from an empty build folder"
 
 The routed, ECO and final rows of pass 23 share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
 
