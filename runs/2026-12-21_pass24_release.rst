@@ -65,9 +65,14 @@ The report marks the run as a release run. The record check compared this run's 
 
 Every figure equals that of the second whole run of pass 24 (17:22), which ran on the same DEF: setup +22.7 ps (func and capture, SS, ``u_emu_if.frame_beats_read[13]`` to ``out_write_data[56]``), hold +7.9 ps (every mode at FF, the scan input of ``g_port[2].u_link.u_sync_port_enable.sync_stage2``), IR drop 0.90%, power 49.74 mW (34.05 mW of it the macros), coverage 98.06% of lines and 97.09% of branches, line rate 98.46%, mutants 28 of 30 (control 18 of 20) with the survivors of design review M2, M1, M8 and M10, and the five planted faults caught. The bench's twelve runs took 27.5 s of simulation (the limit is 40 s).
 
-What was not run or is not judged: the deck checked 103 of 513 windows in this run (the draws of the earlier runs, on this same DEF, are counted in the record of pass 24); the SRAM timing and power views are typical only, so the slack on their paths, the power and the IR drop are estimates; LVS traces metal to the cells' pins and extracts no devices, because the kit has no LVS deck.
+What was not run or is not judged: the deck checked 103 of 513 windows in this run, the same windows as the first whole run of pass 24 (see DRC below); the SRAM timing and power views are typical only, so the slack on their paths, the power and the IR drop are estimates; LVS traces metal to the cells' pins and extracts no devices, because the kit has no LVS deck.
 
 CI with the coverage check
 --------------------------
 
 ``make ci`` now runs sign-off's coverage check with the bench and mutant checks, with two jobs, so that coverage runs beside the bench. On a clean clone of 49e76db with an empty HOME, started at 19:06 beside this run, it passed in 2,129 s (``ci: 5 passed, 0 failed``): bench 640 s and coverage 635 s side by side, then mutants 1,581 s. Alone, on an otherwise idle machine, the coverage check took 214 s (19:01 to 19:05, ``--only coverage`` on commit 1cfe2c7, whose RTL and bench are those of 49e76db), about as long as the bench check, beside which it now runs. CI of the previous landing took 1,020 s, so CI should stay near 17 minutes; that is an estimate, not a run on an idle machine.
+
+DRC
+---
+
+The release run drew the same 103 windows as the first whole run of pass 24, whose DEF it shares. Six more draws on this layout, ``signoff run signoff/tavua_ssa.toml --only drc --seed N -j 2`` for seeds 14 to 19, ran side by side from 20:33 to 21:28 (51 to 54 minutes each) and passed on 103 windows each, with 64,430 to 69,875 markers in rules that stock blocks break too. With the whole run and the twelve draws of seeds 2 to 13 (record of pass 24), nineteen runs have checked 392 distinct windows of the die's 513 (``flow/drc_windows.py``). The six new seeds added 31 windows; the other 121 were not checked.
