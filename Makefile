@@ -23,12 +23,11 @@ all: views gds picture
 units: unit unit-link unit-core unit-seq
 
 # CONTINUOUS INTEGRATION
-# Coverage joins the bench and mutant checks since the RTL freeze. Two jobs let it run beside the bench
-# check, which keeps CI near 20 minutes; the count is fixed so that runs repeat.
-CI_SIGNOFF_JOBS := 2
-
+# Coverage joins the bench and mutant checks since the RTL freeze. The command picks its own number of
+# cores here: limited to two, the mutant check took 1,341 s instead of about 545 s. The checks' results do
+# not depend on it.
 signoff-ci: macro_views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 signoff-early: $(PLACED_DEF) macro_views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
