@@ -70,7 +70,33 @@ What was not run or is not judged: the deck checked 103 of 513 windows in this r
 CI with the coverage check
 --------------------------
 
-``make ci`` now runs sign-off's coverage check with the bench and mutant checks, with two jobs, so that coverage runs beside the bench. On a clean clone of 49e76db with an empty HOME, started at 19:06 beside this run, it passed in 2,129 s (``ci: 5 passed, 0 failed``): bench 640 s and coverage 635 s side by side, then mutants 1,581 s. Alone, on an otherwise idle machine, the coverage check took 214 s (19:01 to 19:05, ``--only coverage`` on commit 1cfe2c7, whose RTL and bench are those of 49e76db), about as long as the bench check, beside which it now runs. CI of the previous landing took 1,020 s, so CI should stay near 17 minutes; that is an estimate, not a run on an idle machine.
+``make ci`` now runs sign-off's coverage check with the bench and mutant checks. Three trials on clean clones with an empty HOME all passed (``ci: 5 passed, 0 failed``, the placed netlist proved EQUIVALENT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit, start
+     - Cores for sign-off's checks
+     - Beside
+     - Bench / coverage / mutants
+     - Whole ``make ci``
+   * - 49e76db, 19:06
+     - two (``-j 2``)
+     - this release run
+     - 640 / 635 / 1,581 s
+     - 2,129 s
+   * - 5d8f45b, 21:28
+     - two (``-j 2``)
+     - nothing
+     - 500 / 516 / 1,341 s
+     - 1,753 s
+   * - a13baa6, 21:59
+     - the command's own choice (no ``-j``), as before 49e76db
+     - nothing
+     - 182 / 198 / 416 s
+     - 883 s
+
+Two jobs had been meant to run coverage beside the bench. They did, but they also held the mutant check to two cores, and CI took 29 minutes on an idle machine. Commit a13baa6 takes ``-j`` out of the CI target again. The three trials drew the same mutants and found the same four survivors, so the core count does not change the result.
 
 DRC
 ---
