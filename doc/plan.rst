@@ -338,7 +338,7 @@ The rest, about 6,200 core flops, is the control of the sequencer (pipeline, tag
 RTL freeze
 ----------
 
-The RTL is frozen at commit f7faf4f. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit names it. Four changes have followed. Commit 63df680 keeps frames that the emulator interface drops from counting toward a write chunk (finding V1 of the design review), because the stale-frame step of the ``reset_emu`` run failed on the frozen RTL. Pass 21 takes 4,376 flops out of ``port_tx``, ``port_rx`` and the receive pair FIFOs (see Scan), because the scan chain report of every pass from 16 to 20 showed chains over 1,200 flops; Pass 22 (commit 5ca4c34) fixes the link's count of abort flips and words, which a flush cleared too early, because a new step of the ``abort_cases`` run failed (design review M7). Pass 23 (commits 2c17e3e, 69723e1 and c495631) moves each port's device FIS into the FIS slot of its transmit region, forwards a host FIS from the receive buffer, shares the receive FIS buffer with the beat lanes and takes out three pointer and head copies (see Scan), because the scan chain report of pass 22 still showed chains of 1,556 flops. The unit benches, the top-level bench, the equivalence proof and a whole sign-off run were run again on pass 22 and on pass 23. The last two changes before the freeze came from sign-off reports: the reset synchronizer's test bypass is built from instantiated cells, because synthesis had joined the raw reset to the synchronized one (crossings), and the crossbar's reads past the last of six banks read zero, because the equivalence proof could not settle them.
+The RTL is frozen at commit f7faf4f. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit names it. Sign-off's coverage check (at least 90% of lines and branches) runs in every whole sign-off run, and in CI from commit 49e76db on; before that commit CI left it out, which the freeze should already have changed. Four changes have followed. Commit 63df680 keeps frames that the emulator interface drops from counting toward a write chunk (finding V1 of the design review), because the stale-frame step of the ``reset_emu`` run failed on the frozen RTL. Pass 21 takes 4,376 flops out of ``port_tx``, ``port_rx`` and the receive pair FIFOs (see Scan), because the scan chain report of every pass from 16 to 20 showed chains over 1,200 flops; Pass 22 (commit 5ca4c34) fixes the link's count of abort flips and words, which a flush cleared too early, because a new step of the ``abort_cases`` run failed (design review M7). Pass 23 (commits 2c17e3e, 69723e1 and c495631) moves each port's device FIS into the FIS slot of its transmit region, forwards a host FIS from the receive buffer, shares the receive FIS buffer with the beat lanes and takes out three pointer and head copies (see Scan), because the scan chain report of pass 22 still showed chains of 1,556 flops. The unit benches, the top-level bench, the equivalence proof and a whole sign-off run were run again on pass 22 and on pass 23. The last two changes before the freeze came from sign-off reports: the reset synchronizer's test bypass is built from instantiated cells, because synthesis had joined the raw reset to the synchronized one (crossings), and the crossbar's reads past the last of six banks read zero, because the equivalence proof could not settle them.
 
 The floorplan step derives the outline from the synthesized netlist at 52% utilization and 1.4 to 1, so it follows the RTL. The outline of the freeze came from pass 14 (flow commit 66ef9a6). Pass 22, with 4,400 fewer flops, and pass 23, with 4,200 fewer again, give smaller ones:
 
