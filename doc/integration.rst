@@ -454,7 +454,7 @@ What integration must not do
 Open items
 ----------
 
-- DRC of pass 24 covers part of the die only. The deck of the whole sign-off run of pass 24 checked 103 of the die's 513 windows and passed (3 of 3 items), with 68,489 markers in 17 rules that stock blocks break too. Eighteen more draws on the same layout (``--only drc --seed 2`` to ``--seed 19``, 13:58 to 17:46 and 20:33 to 21:28) passed on 103 windows each. Together the nineteen runs checked 392 distinct windows of the 513 (``flow/drc_windows.py``), and the other 121 were not checked. The draws on pass 23 do not count for pass 24, because its ECO laid 3,260 nets anew.
+- DRC of pass 24 covers part of the die only. The deck of the whole sign-off run of pass 24 checked 103 of the die's 513 windows and passed (3 of 3 items), with 68,489 markers in 17 rules that stock blocks break too. 24 more draws on the same layout (``--only drc --seed 2`` to ``--seed 25``, 13:58 to 17:46 and 20:33 to 23:05) passed on 103 windows each. Together the 25 runs checked 410 distinct windows of the 513 (``flow/drc_windows.py``), and the other 103 were not checked. The draws on pass 23 do not count for pass 24, because its ECO laid 3,260 nets anew.
 - Memory layouts, and timing views of the memories beyond the typical one. The GDS holds the 19 memories as black boxes, and every timing, power and IR figure through them is an estimate.
 - Timing views for shift and capture (see Hand-off views).
 - Insertion delay is measured by the flow only, and sign-off does not check it. Pass 24 meets 350 ps on core_clk by 61 ps after the ECO.

@@ -101,4 +101,4 @@ Two jobs had been meant to run coverage beside the bench. They did, but they als
 DRC
 ---
 
-The release run drew the same 103 windows as the first whole run of pass 24, whose DEF it shares. Six more draws on this layout, ``signoff run signoff/tavua_ssa.toml --only drc --seed N -j 2`` for seeds 14 to 19, ran side by side from 20:33 to 21:28 (51 to 54 minutes each) and passed on 103 windows each, with 64,430 to 69,875 markers in rules that stock blocks break too. With the whole run and the twelve draws of seeds 2 to 13 (record of pass 24), nineteen runs have checked 392 distinct windows of the die's 513 (``flow/drc_windows.py``). The six new seeds added 31 windows; the other 121 were not checked.
+The release run drew the same 103 windows as the first whole run of pass 24, whose DEF it shares. Twelve more draws on this layout, ``signoff run signoff/tavua_ssa.toml --only drc --seed N -j 2``, ran six at a time: seeds 14 to 19 from 20:33 to 21:28 (51 to 54 minutes each) and seeds 20 to 25 from 22:18 to 23:05 (43 to 47 minutes). Each passed on 103 windows, with 63,346 to 69,875 markers in rules that stock blocks break too. With the whole run and the twelve draws of seeds 2 to 13 (record of pass 24), 25 runs have checked 410 distinct windows of the die's 513 (``flow/drc_windows.py``). Seeds 14 to 19 added 31 windows and seeds 20 to 25 added 18, so further draws add few; the other 103 windows were not checked.
