@@ -98,7 +98,9 @@ Rules decided in the model
 - The receiver sends R_RDY only while its free credit is at least the HOLD
   threshold, and sends SYNC until then. Payload follows SOF before a HOLD
   can reach the transmitter, so a frame started with less credit can
-  overflow the region.
+  overflow the region. The block is stricter: once its credit has fallen
+  below the threshold it waits for the release level before it sends R_RDY
+  (interface specification, Link layer).
 - The receiver sends HOLD when the free credit after a payload dword is
   below the round trip in dwords, and releases it at the full region. In
   the design the round trip is the 20 dwords that the host may still send
@@ -111,8 +113,9 @@ Rules decided in the model
   the whole payload and found no error, and with R_ERR otherwise. It
   repeats R_OK or R_ERR until it receives SYNC.
 - A transmitter treats R_OK in WAIT as success. R_ERR or SYNC in WAIT, and
-  SYNC at any point of the frame, fail the frame, which is sent again whole
-  with the same sequence number.
+  SYNC at any point of the frame, fail the frame, which the model sends
+  again whole with the same sequence number. The block does not send a
+  failed frame again (interface specification, Link layer).
 - A side that starts a SYNC escape sends SYNC until it receives SYNC and
   ignores every other dword meanwhile. A side that receives SYNC in
   mid-frame drops the frame, returns to idle and answers SYNC in the same
