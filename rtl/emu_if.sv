@@ -647,7 +647,7 @@ module emu_if #(
   logic [7:0][4:0] data_beats;
   logic [7:0][8:0] freed_beats;
   logic [7:0]      fis_credit_pending;
-  logic [7:0]      chunk_credit_pending;
+  logic [7:0][1:0] chunk_credit_pending;   // chunk credits owed, one per TX_CREDIT
   logic [2:0]      rotate;
 
   always_comb begin
@@ -665,7 +665,7 @@ module emu_if #(
       data_beats[p] = limit[4:0];
 
       credit_request[p] = !dropped[p] &&
-                          (freed_beats[p] != '0 || fis_credit_pending[p] || chunk_credit_pending[p]);
+                          (freed_beats[p] != '0 || fis_credit_pending[p] || chunk_credit_pending[p] != '0);
       end_request[p]    = frame_valid[p] && !frame_ready[p] && !discard[p] &&
                           !burst_here && !dropped[p] && !port_abort[p] && !port_flush[p] &&
                           frame_beats_read[p] >= frame_beats[p];
@@ -736,7 +736,7 @@ module emu_if #(
       header_word = {msg_type, msg_port, msg_tag, msg_dwords, msg_status, 32'b0};
     else if (start_credit)
       header_word = {MSG_TX_CREDIT, credit_port, 5'b0, 3'b0, freed_beats[credit_port],
-                     6'b0, chunk_credit_pending[credit_port], fis_credit_pending[credit_port], 32'b0};
+                     6'b0, chunk_credit_pending[credit_port] != '0, fis_credit_pending[credit_port], 32'b0};
     else if (start_end)
       header_word = {MSG_WRITE_END, end_port, write_tag[end_port], frame_dwords[end_port],
                      7'b0, frame_bad[end_port], 32'b0};
@@ -944,11 +944,13 @@ module emu_if #(
         if (dropped[p]) begin
           freed_beats[p]          <= '0;
           fis_credit_pending[p]   <= 1'b0;
-          chunk_credit_pending[p] <= 1'b0;
+          chunk_credit_pending[p] <= '0;
         end else begin
           freed_beats[p]          <= (sent ? 9'd0 : freed_beats[p]) + {8'b0, tx_beat_freed[p]};
           fis_credit_pending[p]   <= (fis_credit_pending[p] && !sent) || fis_credit_return[p];
-          chunk_credit_pending[p] <= (chunk_credit_pending[p] && !sent) || chunk_credit_return[p];
+          chunk_credit_pending[p] <= (sent && chunk_credit_pending[p] != '0) ?
+                                     chunk_credit_pending[p] - 2'd1 + {1'b0, chunk_credit_return[p]} :
+                                     chunk_credit_pending[p] + {1'b0, chunk_credit_return[p]};
         end
 
         if (ack_parsed[p])
@@ -1015,6 +1017,10 @@ module emu_if #(
       a_data_within_credit: assert (!(parse_state == PARSE_HEADER && head_valid && !header_drop &&
                                       header_type == MSG_DATA &&
                                       header_value > {5'b0, beat_credit_core[header_port]}));
+      for (int p = 0; p < 8; p++)
+        assert (!(chunk_credit_return[p] && chunk_credit_pending[p] == 2'd3 &&
+                  !(start_credit && credit_port == 3'(p)) && !dropped[p]))
+          else $error("emu_if: port %0d owes more than three chunk credits", p);
     end
   end
 

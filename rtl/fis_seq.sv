@@ -148,6 +148,7 @@ module fis_seq #(
   logic [7:0][31:0]  chunk_setup_offset;
   logic [7:0][31:0]  chunk_setup_count;
   logic [7:0]        room_ok;
+  logic [7:0]        chunk_credit_owed;    // second return of one cycle, sent in the next
   logic [7:0]        port_flush_seen;
   logic [7:0][2:0]   abort_timer;
   logic [7:0]        abort_message;
@@ -244,10 +245,13 @@ module fis_seq #(
     for (int p = 0; p < 8; p++) begin
       logic is_command;
       is_command = (host_kind[p] == KIND_HOST_READ) || (host_kind[p] == KIND_HOST_WRITE);
+      // Only a command waits for the Register D2H owed to the one before, since d2h_pending
+      // holds one. Any other FIS goes ahead, because that D2H can wait behind a Data FIS that
+      // port_tx holds until its data is staged.
       host_request[p] = fis_valid[p] && emu_link_up && !port_drop[p] && !port_flush[p] &&
-                        !port_abort[p] && !d2h_pending[p] && !fwd_valid && !fwd_held &&
-                        !host_in_flight &&
-                        !(is_command && tag_in_flight(3'(p), host_tag[p], busy_valid, busy_address));
+                        !port_abort[p] && !fwd_valid && !fwd_held && !host_in_flight &&
+                        !(is_command && (d2h_pending[p] ||
+                                         tag_in_flight(3'(p), host_tag[p], busy_valid, busy_address)));
     end
     evt_request = evt_valid &&
                   !(evt_uses_tag && tag_in_flight(evt_port, evt_tag, busy_valid, busy_address));
@@ -649,7 +653,7 @@ module fis_seq #(
       flush_rise[p]  = port_flush[p] && !port_flush_seen[p];
       abort_start[p] = flush_rise[p] || link_fall || (stage4_srst && stage4.port == 3'(p));
       // The SRST entry itself is in stage 4 and is not killed.
-      kill_port[p]   = abort_start[p] || port_flush[p];
+      kill_port[p]   = abort_start[p];
     end
   end
 
@@ -768,9 +772,11 @@ module fis_seq #(
           else if (msg_load_abort && abort_pick == 3'(p))
             abort_message[p] <= 1'b0;
 
+          // Closed as ABORT_ACK enters the pipeline, so that the event behind it is not dropped.
           if (msg_load_abort && abort_pick == 3'(p))
             abort_outstanding[p] <= 1'b1;
-          else if (stage4.valid && stage4.kind == KIND_ABORT_ACK && stage4.port == 3'(p))
+          else if (stage1.valid && !stage1.host && stage1.kind == KIND_ABORT_ACK &&
+                   stage1.port == 3'(p))
             abort_outstanding[p] <= 1'b0;
         end
       end
@@ -791,8 +797,10 @@ module fis_seq #(
 
   for (genvar p = 0; p < 8; p++) begin : g_port
     logic        event_here;
-    logic        clear;
     logic        job_finished;
+    logic        error_set;
+    logic        setup_refused;
+    logic        data_handed;
     logic [5:0]  job_next;
     logic [9:0]  chunk_beats;
     logic [8:0]  region_free;
@@ -802,11 +810,18 @@ module fis_seq #(
     logic [31:0] active_set;
 
     assign event_here = stage4.valid && stage4.port == 3'(p);
-    assign clear      = abort_start[p] || port_flush[p];
 
     assign job_finished = job_done[p] &&
                           (sched_state[p] == SCHED_BUSY ||
                            (sched_state[p] == SCHED_OFFER && job_ready[p]));
+
+    // Error status and chunk credit returns of this cycle
+    assign error_set     = event_here && stage4_error;
+    assign setup_refused = event_here &&
+                           (stage4.kind == KIND_READ_SETUP || stage4.kind == KIND_WRITE_SETUP ||
+                            stage4.kind == KIND_DATA_FIS) &&
+                           !(stage4_ok || (stage4.kind == KIND_DATA_FIS && !chunk_valid[p]));
+    assign data_handed   = job_finished && job_kind[p][JOB_DATA];
 
     // Room for the whole chunk, or an empty region, before the host may send.
     assign chunk_beats = {1'b0, chunk_dwords[p][11:3]} + {9'b0, |chunk_dwords[p][2:0]};
@@ -853,7 +868,7 @@ module fis_seq #(
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n || clear) begin
+      if (!rst_n || abort_start[p]) begin
         active_tags[p]         <= '0;
         sactive_pending[p]     <= '0;
         error_pending[p]       <= 1'b0;
@@ -875,9 +890,13 @@ module fis_seq #(
         job_dwords[p]          <= '0;
         fis_credit_return[p]   <= 1'b0;
         chunk_credit_return[p] <= 1'b0;
+        chunk_credit_owed[p]   <= 1'b0;
       end else begin
         fis_credit_return[p]   <= 1'b0;
-        chunk_credit_return[p] <= 1'b0;
+        // Refusals come at least two cycles apart, and so do job ends, so a second return of
+        // one cycle can wait a cycle in a single flop.
+        chunk_credit_return[p] <= setup_refused || data_handed || chunk_credit_owed[p];
+        chunk_credit_owed[p]   <= setup_refused && data_handed;
 
         active_tags[p] <= (active_tags[p] & ~active_clear) | active_set;
 
@@ -889,7 +908,7 @@ module fis_seq #(
             KIND_DEV_FIS:
               dev_valid[p] <= 1'b1;
             KIND_READ_SETUP, KIND_WRITE_SETUP, KIND_DATA_FIS: begin
-              if (stage4_ok || (stage4.kind == KIND_DATA_FIS && !chunk_valid[p])) begin
+              if (!setup_refused) begin
                 chunk_valid[p]    <= 1'b1;
                 chunk_kind[p]     <= stage4.kind == KIND_READ_SETUP  ? CHUNK_READ :
                                      stage4.kind == KIND_WRITE_SETUP ? CHUNK_WRITE : CHUNK_PIO;
@@ -901,18 +920,12 @@ module fis_seq #(
                 chunk_auto[p]     <= stage4_auto;
                 chunk_setup_offset[p] <= stage4.offset;
                 chunk_setup_count[p]  <= stage4.lba[31:0];
-              end else begin
-                chunk_credit_return[p] <= 1'b1;
               end
-              if (stage4_error)
-                error_pending[p] <= 1'b1;
             end
-            KIND_COMPLETE:
-              if (stage4_error)
-                error_pending[p] <= 1'b1;
             default: ;
           endcase
         end
+        error_pending[p] <= error_pending[p] || error_set;
 
         // Host data for a write chunk
         if (frame_done[p] && chunk_valid[p] && chunk_kind[p] == CHUNK_WRITE && !chunk_setup[p]) begin
@@ -950,7 +963,7 @@ module fis_seq #(
                 sdb_bits[p]        <= sactive_pending[p];
                 sdb_error[p]       <= error_pending[p];
                 sactive_pending[p] <= sactive_set;
-                error_pending[p]   <= 1'b0;
+                error_pending[p]   <= error_set;
               end else begin
                 sactive_pending[p] <= sactive_pending[p] | sactive_set;
               end
@@ -984,10 +997,8 @@ module fis_seq #(
             chunk_setup[p]    <= 1'b0;
             chunk_activate[p] <= chunk_kind[p] == CHUNK_WRITE && !chunk_auto[p];
           end
-          if (job_kind[p][JOB_DATA]) begin
-            chunk_valid[p]         <= 1'b0;
-            chunk_credit_return[p] <= 1'b1;
-          end
+          if (job_kind[p][JOB_DATA])
+            chunk_valid[p] <= 1'b0;
         end
       end
     end
