@@ -59,7 +59,7 @@ Receive path
 Transmit path
 -------------
 
-``fis_seq`` hands each port one job at a time on ``tx_job_*``. The job is one of three kinds. An inline FIS of 1 to 8 dwords comes in ``tx_job_fis`` (dword 0 in bits 31:0), which ``fis_seq`` holds unchanged from the take of the job until ``tx_job_done`` or an abort, because ``port_tx`` reads it dword by dword and keeps no copy. A device FIS (``tx_job_slot``) of ``tx_job_dwords`` dwords comes from the port's FIS slot, the last two beats of its transmit region, and is sent without a header. A Data FIS (``tx_job_data_fis``) has a payload of ``tx_job_dwords`` dwords (1 to 2048) from the port's transmit ring, and ``port_tx`` adds the 0x46 header dword. ``port_tx`` starts a Data FIS only when ``tx_staged_beats`` covers the whole payload, or for a payload longer than the ring (16 N - 2 beats) once it covers the ring less 15 beats. It pulses ``tx_job_done`` when the job's last dword has entered the transmit queue. ``port_abort`` or ``port_flush`` ends the job at once. Each new abort puts exactly one abort word into the transmit queue, open frame or not, and then flips ``tx_abort`` (core register, async). On a change of the toggle the link ends its frame in progress with SYNC escape and discards queue words up to and including the next abort word before it starts another frame, so a FIS already complete in the queue is not sent. The link pairs flips and abort words with a count of flips seen less abort words taken, because either can arrive first. A flush drains the queue without clearing the count, and the abort words it drains are counted; only a reset of the phy side or the core side restarts the count, since the queue is then emptied and the toggle restarts.
+``fis_seq`` hands each port one job at a time on ``tx_job_*``. The job is one of three kinds. An inline FIS of 1 to 8 dwords comes in ``tx_job_fis`` (dword 0 in bits 31:0), which ``fis_seq`` holds unchanged from the take of the job until ``tx_job_done`` or an abort, because ``port_tx`` reads it dword by dword and keeps no copy. A device FIS (``tx_job_slot``) of ``tx_job_dwords`` dwords comes from the port's FIS slot, the last two beats of its transmit region, and is sent without a header. A Data FIS (``tx_job_data_fis``) has a payload of ``tx_job_dwords`` dwords (1 to 2048) from the port's transmit ring, and ``port_tx`` adds the 0x46 header dword. ``port_tx`` starts a Data FIS only when ``tx_staged_beats`` covers the whole payload, or for a payload longer than the ring (16 N - 2 beats) once it covers the ring less 15 beats. It pulses ``tx_job_done`` when the job's last dword has entered the transmit queue. ``port_abort`` or ``port_flush`` ends the job at once. Each new abort puts exactly one abort word into the transmit queue, open frame or not, and flips ``tx_abort`` (core register, async) as it loads the word, not when the queue takes it, because a link that is receiving reads nothing from a full queue before it sees the flip. On a change of the toggle the link ends its frame in progress with SYNC escape and discards queue words up to and including the next abort word before it starts another frame, so a FIS already complete in the queue is not sent. The link pairs flips and abort words with a count of flips seen less abort words taken, and the flip always arrives first. A flush drains the queue without clearing the count, and the abort words it drains are counted; only a reset of the phy side or the core side restarts the count, since the queue is then emptied and the toggle restarts. An abort word that waited in ``port_tx`` through a reset of the phy side comes with nothing owed, because the reset took its flip, and is not counted.
 
 ``port_tx`` holds one beat and raises ``tx_beat_req`` only when it holds none and has none in flight, that is once the last dword of the held beat has gone into the transmit queue. With ``tx_slot_req`` high the request reads the FIS slot, its first beat or, with ``tx_slot_beat``, its second. The transmit read master answers with ``tx_beat_grant`` and, a fixed number of cycles later and in grant order, ``tx_beat_rvalid`` with the beat on the shared ``tx_beat_rdata``. ``tx_beat_freed`` pulses for each beat read out of a transmit ring and feeds the emulator's beat credit. A slot read frees no credit.
 
@@ -73,7 +73,7 @@ Beat k of region r lies in bank k mod N, row 16 r + k div N, where N is ``STAGE_
 Sequencer and emulator interface
 --------------------------------
 
-``emu_if`` parses emulator messages. DATA goes to the transmit write master. DEV_FIS goes to the port's FIS slot through the same master, paired into beats, and is then offered to ``fis_seq`` with its dword count once the master has taken the last beat. Every other message is offered to ``fis_seq`` on ``evt_*`` with its type code and fields. Messages of a port whose ``port_drop`` bit is set are dropped, except ABORT_ACK. ``fis_seq`` sends HOST_FIS and PORT_ABORT through ``msg_*``. The HOST_FIS dwords are read from the port's ``rx_fis_data`` while the message goes out, so ``fis_seq`` holds ``rx_fis_ready`` low until the message has gone or the FIS has left its pipeline without one. A forward whose port is flushed before ``msg_start`` shows it begun is dropped, because the flushed buffer may take a new FIS. ``emu_if`` itself builds WRITE_DATA and WRITE_END from the receive regions and ``rx_frame_*``, and TX_CREDIT from ``tx_beat_freed``, ``fis_credit_return`` and ``chunk_credit_return``. ``write_tag`` gives each port's current write chunk tag for WRITE_DATA.
+``emu_if`` parses emulator messages. DATA goes to the transmit write master. DEV_FIS goes to the port's FIS slot through the same master, paired into beats, and is then offered to ``fis_seq`` with its dword count once the master has taken the last beat. Every other message is offered to ``fis_seq`` on ``evt_*`` with its type code and fields. Messages of a port whose ``port_drop`` bit is set are dropped, except ABORT_ACK. ``fis_seq`` sends HOST_FIS and PORT_ABORT through ``msg_*``. The HOST_FIS dwords are read from the port's ``rx_fis_data`` while the message goes out, so ``fis_seq`` holds ``rx_fis_ready`` low until the message has gone or the FIS has left its pipeline without one. A forward whose port is flushed before ``msg_start`` shows it begun is dropped, because the flushed buffer may take a new FIS. ``emu_if`` itself builds WRITE_DATA and WRITE_END from the receive regions and ``rx_frame_*``, and TX_CREDIT from ``tx_beat_freed``, ``fis_credit_return`` and ``chunk_credit_return``. It drops a frame, reading out its beats and closing its record with ``rx_frame_dropped``, when an abort of the port or an emulator link reset comes before the frame is closed, or when the frame reaches the region after such an abort and before the port's next WRITE_SETUP. ``write_tag`` gives each port's current write chunk tag for WRITE_DATA.
 
 ``emu_link_up`` (core level) is high while the emulator link is out of its reset handshake. When it falls, ``fis_seq`` aborts every port without messages.
 

@@ -74,12 +74,13 @@ module emu_if #(
   localparam int RING_BEATS = 16 * STAGE_BANKS - 2;   // transmit region less the FIS slot
 
   // MESSAGE TYPES
-  localparam logic [3:0] MSG_WRITE_DATA = 4'h2;
-  localparam logic [3:0] MSG_WRITE_END  = 4'h3;
-  localparam logic [3:0] MSG_TX_CREDIT  = 4'h4;
-  localparam logic [3:0] MSG_DEV_FIS    = 4'h8;
-  localparam logic [3:0] MSG_DATA       = 4'h9;
-  localparam logic [3:0] MSG_ABORT_ACK  = 4'hE;
+  localparam logic [3:0] MSG_WRITE_DATA  = 4'h2;
+  localparam logic [3:0] MSG_WRITE_END   = 4'h3;
+  localparam logic [3:0] MSG_TX_CREDIT   = 4'h4;
+  localparam logic [3:0] MSG_DEV_FIS     = 4'h8;
+  localparam logic [3:0] MSG_DATA        = 4'h9;
+  localparam logic [3:0] MSG_WRITE_SETUP = 4'hB;
+  localparam logic [3:0] MSG_ABORT_ACK   = 4'hE;
 
   function automatic logic [6:0] binary_to_gray(input logic [6:0] binary);
     return binary ^ (binary >> 1);
@@ -589,13 +590,18 @@ module emu_if #(
 
   logic [7:0][10:0] frame_beats_read;
   logic [7:0][10:0] frame_beats;
-  logic [7:0]       discard;
-  logic [7:0]       in_frame;
+  logic [7:0]       discard;             // the oldest frame not yet closed is dropped
+  logic [7:0]       in_frame;            // a frame is staged, read or waiting to be closed
+  logic [7:0]       write_open;          // WRITE_SETUP taken since the last abort
+  logic [7:0]       setup_taken;
+  logic [7:0]       frame_abort;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       frame_beats[p] = {1'b0, frame_dwords[p][11:2]} + {10'b0, |frame_dwords[p][1:0]};
-      in_frame[p]    = frame_beats_read[p] != '0 || rx_staged_beats[p] != '0;
+      in_frame[p]    = frame_valid[p] || frame_beats_read[p] != '0 || rx_staged_beats[p] != '0;
+      setup_taken[p] = evt_valid && evt_ready && evt_type == MSG_WRITE_SETUP && evt_port == 3'(p);
+      frame_abort[p] = port_abort[p] || dropped[p] || link_clear;
     end
   end
 
@@ -885,42 +891,50 @@ module emu_if #(
                        (build_words_left == 6'd1 && word_valid));
 
   // FRAME TRACKING
+  // A frame is dropped when an abort comes before it is closed, or when it reaches the
+  // region before the port's next WRITE_SETUP, because its command died with the abort.
+  // Its beats and record can come long after the abort, so discard follows write_open
+  // while no frame is in and again as each frame closes.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       frame_beats_read <= '0;
-      discard          <= '0;
+      discard          <= '1;
+      write_open       <= '0;
       frame_ready      <= '0;
       frame_dropped    <= '0;
     end else begin
       frame_ready   <= '0;
       frame_dropped <= '0;
       for (int p = 0; p < 8; p++) begin
+        logic closed;
+        closed = 1'b0;
+
+        write_open[p] <= (write_open[p] || setup_taken[p]) && !frame_abort[p] && !port_flush[p];
+
         if (rxr_grant && burst_port == 3'(p))
           frame_beats_read[p] <= frame_beats_read[p] + 11'd1;
 
         if (port_flush[p]) begin
           frame_beats_read[p] <= '0;
-          discard[p]          <= 1'b0;
         end else if (discard[p]) begin
-          // A discarded frame is closed once its record is offered and all its beats are read.
+          // A stale frame is closed once its record is offered and all its beats are read.
           if (frame_valid[p] && frame_beats_read[p] >= frame_beats[p] &&
               !(burst_active && burst_port == 3'(p)) && !frame_ready[p]) begin
+            closed               = 1'b1;
             frame_ready[p]      <= 1'b1;
             frame_dropped[p]    <= 1'b1;
-            discard[p]          <= 1'b0;
             frame_beats_read[p] <= '0;
           end
-        end else if ((port_abort[p] || dropped[p] || link_clear) && in_frame[p]) begin
-          discard[p] <= 1'b1;
         end else if (start_end && end_port == 3'(p)) begin
+          closed               = 1'b1;
           frame_ready[p]      <= 1'b1;
           frame_beats_read[p] <= frame_beats_read[p] - frame_beats[p];
-        end else if (frame_valid[p] && !frame_ready[p] && (dropped[p] || link_clear) &&
-                     !(burst_active && burst_port == 3'(p)) && rx_staged_beats[p] == '0) begin
-          frame_ready[p]      <= 1'b1;
-          frame_dropped[p]    <= 1'b1;
-          frame_beats_read[p] <= '0;
         end
+
+        if (port_flush[p] || frame_abort[p])
+          discard[p] <= 1'b1;
+        else if (closed || !in_frame[p])
+          discard[p] <= !write_open[p];
       end
     end
   end

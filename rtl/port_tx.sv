@@ -88,15 +88,16 @@ module port_tx #(
   assign out_free   = !txq_valid || txq_ready;
 
   // Every new abort queues exactly one abort word, with or without an open frame, so that
-  // the link can pair it with the flip of tx_abort.
+  // the link can pair it with the flip of tx_abort. The flip goes with the load of the word,
+  // not with its entry into the queue, because a link that is receiving reads nothing from a
+  // full queue before it sees the flip, and would send the frames ahead of the word once the
+  // host's frame ends.
   logic abort_seen;                      // abort_now in the last cycle
   logic abort_due;                       // abort word still to load
   logic abort_start;
-  logic abort_word_sent;
 
-  assign abort_start     = abort_now && !abort_seen;
-  assign abort_load      = (abort_start || abort_due) && !(txq_valid && !out_accept && out_kind == KIND_ABORT);
-  assign abort_word_sent = out_accept && out_kind == KIND_ABORT;
+  assign abort_start = abort_now && !abort_seen;
+  assign abort_load  = (abort_start || abort_due) && !(txq_valid && !out_accept && out_kind == KIND_ABORT);
 
   // BEAT BUFFER
   // One beat, counting the one granted and still in flight, so a returning beat
@@ -198,7 +199,7 @@ module port_tx #(
     end else begin
       abort_seen      <= abort_now;
       abort_due       <= (abort_start || abort_due) && !abort_load;
-      if (abort_word_sent)
+      if (abort_load)
         tx_abort <= !tx_abort;
       job_done        <= out_accept && out_kind == KIND_LAST;
       beats_in_flight <= beats_in_flight + {2'd0, beat_grant} - {2'd0, beat_rvalid};

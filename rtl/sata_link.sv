@@ -638,24 +638,27 @@ module sata_link #(
   assign txq_ready  = rst_n && (flush_req_q || head_pop);
 
   // TRANSMIT ABORT
-  // The core flips tx_abort when it has queued an abort word, and the word can reach the link
-  // before or after the flip is seen here. The count pairs each flip with one word, so words are
-  // discarded only up to the abort word that belongs to the flip. Words that a flush drops are
-  // counted too, and a flush does not clear the count: the flip of a flush's abort word is often
-  // seen before the word has crossed the queue, and the flush may end in between. Only a reset
-  // on either side clears it, since the queue is then emptied and the core's toggle restarts.
+  // The core flips tx_abort as it loads an abort word for the queue, so the flip is seen here
+  // before the word arrives. The count pairs each flip with one word, so words are discarded
+  // only up to the abort word that belongs to the flip. Words that a flush drops are counted
+  // too, and a flush does not clear the count, because the flush may end before the word has
+  // crossed the queue. Only a reset on either side clears it, since the queue is then emptied
+  // and the core's toggle restarts. A word that waited in the core through a reset of this side
+  // comes with nothing owed, because the reset took its flip, and is not counted.
   logic             abort_seen_q;           // own copy of the abort toggle
   logic signed [2:0] abort_owed_q;          // flips seen less abort words taken
   logic             abort_flip;
   logic             abort_word_pop;
   logic             abort_word_drained;     // an abort word read out of the queue by the flush
+  logic             abort_word_taken;
   logic signed [2:0] abort_owed_next;
   logic             tx_discard;
 
   assign abort_flip         = tx_abort_sync != abort_seen_q;
   assign abort_word_pop     = head_pop && head_abort;
   assign abort_word_drained = flush_req_q && txq_valid && txq_data[63];
-  assign abort_owed_next    = abort_owed_q + 3'(abort_flip) - 3'(abort_word_pop) - 3'(abort_word_drained);
+  assign abort_word_taken   = (abort_word_pop || abort_word_drained) && (abort_owed_q > 3'sd0 || abort_flip);
+  assign abort_owed_next    = abort_owed_q + 3'(abort_flip) - 3'(abort_word_taken);
   assign tx_discard         = abort_owed_q > 3'sd0;
 
   always_ff @(posedge clk) begin

@@ -11,6 +11,7 @@ module emu_if_tb;
   localparam logic [3:0] MSG_DEV_FIS    = 4'h8;
   localparam logic [3:0] MSG_DATA       = 4'h9;
   localparam logic [3:0] MSG_READ_SETUP = 4'hA;
+  localparam logic [3:0] MSG_WRITE_SETUP = 4'hB;
   localparam logic [3:0] MSG_COMPLETE   = 4'hD;
   localparam logic [3:0] MSG_ABORT_ACK  = 4'hE;
   localparam int         REGION_BEATS   = 128;
@@ -430,6 +431,15 @@ module emu_if_tb;
     frame_valid[port] <= 1'b0;
   endtask
 
+  // A WRITE_SETUP from the emulator lets the port's next frames through.
+  task automatic open_write(input int port, input int tag);
+    logic [63:0] none [$];
+    emulator_send(header(MSG_WRITE_SETUP, port, tag, 2048, 0, 0), none);
+    expect_event(MSG_WRITE_SETUP, port, tag, 2048, 0, 0);
+    write_tag[port] <= 5'(tag);
+    core_cycles(2);
+  endtask
+
   // Messages to the emulator from the sequencer.
   task automatic send_message(input logic [3:0] kind, input int port, input int dwords,
                               input logic [255:0] fis);
@@ -671,9 +681,8 @@ module emu_if_tb;
       fail($sformatf("HOST_FIS of three dwords arrived as %016h %p", message.head, message.words));
 
     // Write data in 16-beat messages, then WRITE_END, for two ports at once.
-    write_tag[1] <= 5'd12;
-    write_tag[4] <= 5'd3;
-    core_cycles(2);
+    open_write(1, 12);
+    open_write(4, 3);
     fork
       rx_frame(1, 100, 1'b0, 1'b1, 1);
       rx_frame(4, 2048, 1'b0, 1'b1, 2);
@@ -776,7 +785,7 @@ module emu_if_tb;
     int           resets;
     $display("test: link reset from the %s side in mid-message", side);
     resets = link_resets_seen;
-    write_tag[0] <= 5'd21;
+    open_write(0, 21);
     for (int i = 0; i < 6; i++)
       emulator_data(7, 16, 1000 + 16 * i);
     fork
@@ -824,8 +833,11 @@ module emu_if_tb;
     written[7].delete();
     frame_valid[0] <= 1'b0;
 
-    // Traffic in the first cycles after the handshake.
+    // Traffic in the first cycles after the handshake. A frame before the port's next
+    // WRITE_SETUP belongs to a command that the reset ended.
     emulator_data(7, 2, 2000);
+    rx_frame(0, 64, 1'b0, 1'b0, 1);
+    open_write(0, 22);
     rx_frame(0, 64, 1'b0, 1'b1, 1);
     expect_frame(0);
     expect_written(7, 2, 2000);

@@ -862,7 +862,7 @@ module sata_link_tb;
   endtask
 
   // TRANSMIT ABORT
-  // The core queues an abort word and then flips tx_abort. Words before the abort word are
+  // The core flips tx_abort as it loads an abort word. Words before the abort word are
   // discarded, the frame in progress ends with SYNC escape, and the frame after it goes out.
   task automatic queue_abort(input int flip_delay);
     tx_words.push_back({2'd3, 62'h0});
@@ -925,8 +925,8 @@ module sata_link_tb;
     if (dev_class != SYNC) fail($sformatf("device sends %s after an aborted frame", name_of(dev_class)));
     check_queue_empty("abort in a held frame");
 
-    // the abort word is popped before its flip is seen, which falls in the next frame
-    queue_abort(60);
+    // a lone abort word, whose flip a reset of the link took, is popped without being counted
+    tx_words.push_back({2'd3, 62'h0});
     wait_dwords(10);
     if (tx_words.size() != 0) fail("lone abort word not popped");
     make_data_fis(frame, 100, 14);

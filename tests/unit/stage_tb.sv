@@ -525,29 +525,36 @@ module stage_tb #(
     bit           open_at_abort = 1'b0;
     int           abort_edges = 0;       // rises of port_abort or port_flush in this abort
     int           abort_words = 0;
+    int           abort_offers = 0;      // abort words loaded for the queue
     int           abort_flips = 0;
     logic         abort_level = 1'b0;
     logic         abort_toggle = 1'b0;
+    logic         abort_waiting = 1'b0;  // an abort word offered and not yet taken
 
     assign tx_job_valid[p] = job_valid;
 
     // Every rise of the abort queues exactly one abort word, and tx_abort flips once for
-    // each word, never ahead of it.
+    // each word as the word is offered to the queue, never ahead of it.
     always @(posedge core_clk) begin
-      abort_level  <= core_rst_n && (port_abort[p] || port_flush[p]);
-      abort_toggle <= port_tx_abort[p];
+      abort_level   <= core_rst_n && (port_abort[p] || port_flush[p]);
+      abort_toggle  <= port_tx_abort[p];
+      abort_waiting <= core_rst_n && port_txq_valid[p] && !port_txq_ready[p] &&
+                       port_txq_data[p][63:62] == 2'd3;
       if (!core_rst_n) begin
-        abort_edges = 0;
-        abort_words = 0;
-        abort_flips = 0;
+        abort_edges  = 0;
+        abort_words  = 0;
+        abort_offers = 0;
+        abort_flips  = 0;
       end else begin
         if ((port_abort[p] || port_flush[p]) && !abort_level)
           abort_edges++;
+        if (port_txq_valid[p] && port_txq_data[p][63:62] == 2'd3 && !abort_waiting)
+          abort_offers++;
         if (port_txq_valid[p] && port_txq_ready[p] && port_txq_data[p][63:62] == 2'd3)
           abort_words++;
         if (port_tx_abort[p] != abort_toggle) begin
           abort_flips++;
-          if (abort_flips > abort_words) begin
+          if (abort_flips > abort_offers) begin
             $error("port %0d: tx_abort flipped ahead of its abort word", p);
             tx_errors++;
           end
@@ -735,6 +742,7 @@ module stage_tb #(
             end
             abort_edges  = 0;
             abort_words  = 0;
+            abort_offers = 0;
             abort_flips  = 0;
             aborting     <= 1'b0;
             frame_open   <= 1'b0;
