@@ -133,11 +133,11 @@ module stage_ctrl #(
   logic [7:0][7:0] tx_occupancy;
   logic [7:0]      rx_room;              // registered: region was below full last cycle
   logic [7:0][7:0] rx_credit_count;
-  logic [7:0]      tx_drop;
+  logic [7:0]      tx_drop;              // abort pulse: ring emptied, its writes dropped
 
   assign rx_staged_beats = rx_occupancy;
   assign tx_staged_beats = tx_occupancy;
-  assign tx_drop         = port_flush | port_abort;
+  assign tx_drop         = port_abort;
 
   // RECEIVE WRITE ARBITRATION
   // A granted port is masked for one cycle, because its ready is registered and its
@@ -164,9 +164,11 @@ module stage_ctrl #(
   assign rxr_access = rxr_take && !port_flush[rxr_port];
 
   // TRANSMIT WRITE
-  // Ring beats for a port that is being flushed or aborted are taken and dropped, so the
-  // emulator queue never waits on one port. A slot write is never dropped, because the
-  // slot has no pointers to clear and the sequencer alone decides whether the FIS is sent.
+  // Ring beats for a port that is being aborted are taken and dropped, so the emulator queue
+  // never waits on one port. A slot write is never dropped, because the slot has no pointers
+  // to clear and the sequencer alone decides whether the FIS is sent. The ring is kept while
+  // the port stays flushed after its abort, because DATA sent after ABORT_ACK to a port whose
+  // link is down waits there for the link with its beat credit.
   logic       txw_hit;
   logic       txw_take;
   logic       txw_access;

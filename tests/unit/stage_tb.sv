@@ -753,7 +753,19 @@ module stage_tb #(
       end
     end
 
-    assign port_abort[p] = abort_request[p];
+    // The sequencer starts an abort pulse of seven cycles on each flush rise.
+    logic       flush_was = 1'b0;
+    logic [2:0] flush_abort_timer = '0;
+
+    always_ff @(posedge core_clk) begin
+      flush_was <= port_flush[p];
+      if (port_flush[p] && !flush_was)
+        flush_abort_timer <= 3'd7;
+      else if (flush_abort_timer != 3'd0)
+        flush_abort_timer <= flush_abort_timer - 3'd1;
+    end
+
+    assign port_abort[p] = abort_request[p] || (port_flush[p] && !flush_was) || flush_abort_timer > 3'd1;
   end
 
   // QUEUE DEPTH AND BEAT WAIT
