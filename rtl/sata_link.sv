@@ -20,7 +20,7 @@ module sata_link #(
   input  logic        tx_abort,
   output logic        flush_req,
   input  logic        flush_ack,
-  input  logic        core_up,
+  input  logic        core_up_sync,          // core out of reset, from a reset synchronizer on clk
   input  logic        fis_release,
   input  logic [7:0]  credit_return_gray,
   input  logic        cfg_port_enable,
@@ -172,7 +172,6 @@ module sata_link #(
 
   // SYNCHRONIZERS
   logic       flush_ack_sync;
-  logic       core_up_sync;
   logic       fis_release_sync;
   logic       port_enable_sync;
   logic       cont_enable_sync;
@@ -183,12 +182,6 @@ module sata_link #(
     .clk (clk),
     .d   (flush_ack),
     .q   (flush_ack_sync)
-  );
-
-  sync_2ff u_sync_core_up (
-    .clk (clk),
-    .d   (core_up),
-    .q   (core_up_sync)
   );
 
   sync_2ff u_sync_fis_release (
@@ -317,7 +310,7 @@ module sata_link #(
   assign rx_data = rx_event && rx_class == PRIM_DATA;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !link_up) begin
       rx_prim_q <= PRIM_SYNC;
       rx_cont_q <= 1'b0;
     end else if (rxa_valid_q) begin
@@ -395,10 +388,14 @@ module sata_link #(
   logic        rx_drop_q;
   logic [1:0]  payload_phase_q;             // payload dwords of this Data FIS modulo a beat
   logic        rx_good_q;
+  logic        lone_end_q;                  // end word owed after a lone type dword
 
   logic        rx_drop;
+  logic        rx_end;
   logic        pending_keep;
   logic        pending_push;
+  logic        lone_push;
+  logic        dword_push;
   logic        end_push;
   logic        frame_good;
   logic        frame_written;
@@ -407,12 +404,18 @@ module sata_link #(
 
   assign rx_drop = rx_drop_q || flush_req_q;
   assign pending_keep = rx_is_data_q || rx_count_q < FIS_BUFFER_DWORDS;
+  assign rx_end = rx_eof || rx_escape;
   assign pending_push = rx_frame_data && pending_valid_q && pending_keep && !rx_drop;
   assign payload_push = pending_push && rx_is_data_q && !pending_first_q;
   assign frame_written = rx_count_q != 4'd0 && !rx_drop;
-  assign end_push = (rx_eof || rx_escape) && frame_written;
   assign frame_good = rx_crc == 32'h0000_0000 && !rx_overlong_q && !rx_drop;
-  assign round_dwords = (rx_eof || rx_escape) && rx_is_data_q && frame_written ? 2'd0 - payload_phase_q : 2'd0;
+  assign round_dwords = rx_end && rx_is_data_q && frame_written ? 2'd0 - payload_phase_q : 2'd0;
+
+  // A Data FIS that ends after its type dword still reaches the core, as that dword and a bad end
+  // word in the next cycle, because the core has opened a write chunk for it.
+  assign lone_push = rx_end && pending_valid_q && pending_first_q && rx_is_data_q && !rx_drop;
+  assign dword_push = pending_push || lone_push;
+  assign end_push = (rx_end && frame_written) || lone_end_q;
 
   clock_gate u_gate_pending (
     .clk         (clk),
@@ -439,7 +442,10 @@ module sata_link #(
       rx_drop_q <= 1'b0;
       payload_phase_q <= '0;
       rx_good_q <= 1'b0;
+      lone_end_q <= 1'b0;
     end else begin
+      lone_end_q <= lone_push;
+
       if (rx_sof) begin
         pending_valid_q <= 1'b0;
         rx_count_q <= '0;
@@ -494,10 +500,10 @@ module sata_link #(
   logic [1:0]       buffer_first_next;
   logic [1:0][31:0] buffer_dword_next;
 
-  assign rxq_push = pending_push || end_push;
-  assign push_kind = pending_push ? KIND_DWORD : (rx_eof && frame_good ? KIND_GOOD : KIND_BAD);
-  assign push_first = pending_push && pending_first_q;
-  assign push_dword = pending_push ? pending_dword_q : 32'h0000_0000;
+  assign rxq_push = dword_push || end_push;
+  assign push_kind = dword_push ? KIND_DWORD : (rx_eof && frame_good ? KIND_GOOD : KIND_BAD);
+  assign push_first = dword_push && pending_first_q;
+  assign push_dword = dword_push ? pending_dword_q : 32'h0000_0000;
   assign rxq_pop = buffer_valid_q[0] && rxq_ready;
 
   always_comb begin
@@ -573,10 +579,10 @@ module sata_link #(
   logic [1:0]  credit_taken;
   logic signed [CREDIT_WIDTH+2:0] credit_sum;
 
-  // The count takes one stage more than core_up, so that a core reset is seen here before its
-  // cleared count is. Returns are ignored while the core is seen down, because the flush request
-  // that restarts the credit follows one cycle later. The stage has no reset, like the
-  // synchronizer before it, because a flush acknowledged during a phy reset ends in the first
+  // A core reset lowers core_up_sync at once, ahead of the cleared count, which takes one stage
+  // more than a plain synchronizer. Returns are ignored while the core is seen down, because the
+  // flush request that restarts the credit follows one cycle later. The stage has no reset, like
+  // the synchronizer before it, because a flush acknowledged during a phy reset ends in the first
   // cycle after it, and the count copied then must be the live one.
   logic [7:0]  credit_gray_seen;
 
@@ -671,9 +677,12 @@ module sata_link #(
     end
   end
 
+  // Later aborts can flip while an abort word still waits behind a full transmit queue, which
+  // drains one word every two phy_clk cycles, so the bound is the register's own range, and a
+  // step past it wraps to -4 and fails here.
   always_ff @(posedge clk) begin
     if (rst_n && core_up_sync)
-      a_abort_owed_range: assert (abort_owed_next >= -3'sd2 && abort_owed_next <= 3'sd1)
+      a_abort_owed_range: assert (abort_owed_next >= -3'sd3 && abort_owed_next <= 3'sd3)
         else $error("sata_link: abort words and flips out of step (%0d owed)", abort_owed_next);
   end
 
@@ -857,7 +866,10 @@ module sata_link #(
   assign head_pop = (tx_commit && (tx_source == SOURCE_DATA || abort_escape))
                     || (state_q == LINK_IDLE && head_valid && !head_start)
                     || (tx_discard && head_valid);
-  assign tx_start = state_q == LINK_IDLE && idle_sync_sent_q && head_start && !flush_req_q && !tx_discard;
+  // A FIS starts only once the core has released the host's last non-data FIS, so that the abort
+  // of a software reset reaches the link before the FIS that it discards.
+  assign tx_start = state_q == LINK_IDLE && idle_sync_sent_q && head_start && !flush_req_q && !tx_discard
+                    && release_q == fis_release_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -124,15 +124,26 @@ module tavua_ssa #(
     .rst_n_out (apb_rst_sync_n)
   );
 
-  // Set one cycle after the core leaves reset; the links watch it to restart their credit loops.
-  logic core_up;
+  // The links take the core reset pin through a reset synchronizer of their own, so that a core
+  // reset of any length reaches them at once. Their release waits three more phy_clk cycles,
+  // because the core can launch the reset values of its toggles up to a core_clk cycle after the
+  // pin rises, and the links must see them first, through synchronizers that may resolve late.
+  logic       link_core_sync;
+  logic [2:0] link_core_held;
+  logic       link_core_up;
 
-  always_ff @(posedge core_clk_root) begin
-    if (!core_rst_sync_n)
-      core_up <= 1'b0;
-    else
-      core_up <= 1'b1;
+  reset_sync u_rst_core_link (
+    .clk       (phy_clk_root),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (link_core_sync)
+  );
+
+  always_ff @(posedge phy_clk_root) begin
+    link_core_held <= {link_core_held[1:0], link_core_sync};
   end
+
+  assign link_core_up = link_core_sync && &link_core_held;
 
   // PER-PORT SIGNALS
   // phy domain
@@ -218,7 +229,7 @@ module tavua_ssa #(
       .tx_abort           (port_tx_abort[p]),
       .flush_req          (link_flush_req[p]),
       .flush_ack          (port_flush_ack[p]),
-      .core_up            (core_up),
+      .core_up_sync       (link_core_up),
       .fis_release        (port_fis_release[p]),
       .credit_return_gray (rx_credit_gray[p]),
       .cfg_port_enable    (cfg_port_enable[p]),

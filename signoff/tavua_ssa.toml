@@ -168,11 +168,6 @@ reason = "configuration and status levels that change rarely and are read as lev
 
 [[crossing]]
 scheme = "reset"
-from = ["core_up"]
-reason = "core reset state, held low while the core is in reset and seen by the links through synchronizers"
-
-[[crossing]]
-scheme = "reset"
 from = ["u_rst_core.reset_stage2"]
 reason = "the core's synchronized reset enters the emulator side through a reset synchronizer of its own, asserted at once and released on emu_clk, so the emulator pins fall with the core reset"
 

@@ -74,7 +74,7 @@ module sata_link_tb;
     .tx_abort           (tx_abort),
     .flush_req          (flush_req),
     .flush_ack          (flush_ack),
-    .core_up            (core_up),
+    .core_up_sync       (core_up),
     .fis_release        (fis_release),
     .credit_return_gray (credit_return_gray),
     .cfg_port_enable    (cfg_port_enable),
@@ -951,6 +951,27 @@ module sata_link_tb;
     check_queue_empty("software reset");
     rx_words.delete();
 
+    // no FIS starts after a host frame until the core has released that frame, and the abort of
+    // the software reset comes first
+    setup = '{32'h0040_40A1, 32'h0000_0004};
+    foreach (setup[i]) tx_words.push_back(tx_word(i, setup.size(), setup[i]));
+    host_set_fill(SYNC);
+    wait_device(X_RDY, 600, turnaround);
+    auto_release = 1'b0;
+    host_frame(frame, 1'b0, -1, -1, answer);
+    if (answer != R_OK) fail($sformatf("software reset FIS answered %s", name_of(answer)));
+    host_set_fill(SYNC);
+    wait_dwords(40);
+    if (dev_class != SYNC) fail($sformatf("device sends %s before the FIS release", name_of(dev_class)));
+    queue_abort(0);
+    wait_dwords(8);
+    fis_release = !fis_release;
+    wait_dwords(30);
+    if (dev_class != SYNC) fail($sformatf("device sends %s after the abort and release", name_of(dev_class)));
+    check_queue_empty("software reset before the release");
+    auto_release = 1'b1;
+    rx_words.delete();
+
     // a frame after the abort goes out whole
     make_data_fis(frame, 20, 13);
     device_frame(frame, 1'b0, -1, -1, R_OK);
@@ -1056,6 +1077,11 @@ module sata_link_tb;
     host_frame(fis, 1'b0, 6, -1, answer);
     check_rx_frame("SYNC escape", fis, 5, 2'd2);
     if (gray_to_binary(rx_error_gray) != gray_to_binary(rx_errors_before) + 8'd2) fail("SYNC escape not counted");
+
+    // SYNC escape right after the type dword of a Data FIS: the dword and a bad end still go to the core
+    make_data_fis(fis, 20, 11);
+    host_frame(fis, 1'b0, 1, -1, answer);
+    check_rx_frame("SYNC escape after the type dword", fis, 1, 2'd2);
 
     // non-data FIS longer than the buffer
     make_register_fis(fis, 8'h35);
@@ -1181,8 +1207,54 @@ module sata_link_tb;
     if (answer != R_OK) fail($sformatf("frame after enabling answered %s", name_of(answer)));
     check_rx_frame("frame after enabling", fis, 5, 2'd1);
 
+    // no CONT state of the old session reaches the new one
+    auto_release = 1'b0;
+    make_register_fis(fis, 8'h60);
+    host_frame(fis, 1'b0, -1, -1, answer);
+    host_cont = 1'b1;
+    host_set_fill(X_RDY);
+    wait_dwords(12);
+    if (dev_class != SYNC) fail("X_RDY answered while the FIS buffer was taken");
+    phy_rx_oob = 3'b001;
+    @(negedge clk);
+    phy_rx_oob = 3'b100;
+    wait_dwords(4);
+    phy_rx_oob = 3'b000;
+    host_cont = 1'b0;
+    host_fill = 32'h0000_0000;
+    host_fill_k = 1'b0;
+    auto_release = 1'b1;
+    dev_aligns = 1'b0;
+    dev_zero_count = 0;
+    host_align_interval = 0;
+    begin
+      bit rdy_seen;
+      bit watching;
+      rdy_seen = 1'b0;
+      watching = 1'b1;
+      fork
+        begin
+          wait (link_up);
+          repeat (4) host_put(1'b0, 32'h0000_0000);
+        end
+        while (watching) begin
+          @(negedge clk);
+          if (dev_class == R_RDY) rdy_seen = 1'b1;
+        end
+      join_none
+      bring_up(4);
+      wait_dwords(20);
+      watching = 1'b0;
+      if (rdy_seen) fail("R_RDY after COMRESET without an X_RDY from the host");
+    end
+    rx_words.delete();
+    make_register_fis(fis, 8'h60);
+    host_frame(fis, 1'b0, -1, -1, answer);
+    if (answer != R_OK) fail($sformatf("frame after COMRESET in CONT answered %s", name_of(answer)));
+    check_rx_frame("frame after COMRESET in CONT", fis, 5, 2'd1);
+
     wait_dwords(20);
-    if (cominit_count != 3) fail($sformatf("%0d COMINIT requests, expected 3", cominit_count));
+    if (cominit_count != 4) fail($sformatf("%0d COMINIT requests, expected 4", cominit_count));
     for (int value = 0; value < 16; value++) begin
       if (turnaround_histogram[value] > 0) begin
         $display("turnaround %0d cycles: %0d answers", value, turnaround_histogram[value]);
