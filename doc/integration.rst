@@ -201,7 +201,7 @@ Each OCC contains a clock gate on the functional clock and an AO22 mux that sele
 Resets
 ------
 
-Each domain has its own active-low reset pin, asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) on the domain's tree root. The synchronized core reset also enters the emu_clk domain through a second ``reset_sync`` (``u_emu_if.u_sync_core_reset``), so that the emulator link drops ready and valid at the first emu_clk edge of a core reset. The ten flops of these five synchronizers are the only ones with an asynchronous reset in the final netlist. Cross-domain effects of a reset go through synchronizers inside the block, and the effect of each reset alone is given in the Tavua-SSA interface specification (Resets).
+Each domain has its own active-low reset pin, asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) on the domain's tree root. The synchronized core reset also enters the emu_clk domain through a second ``reset_sync`` (``u_emu_if.u_sync_core_reset``), so that the emulator link drops ready and valid at the first emu_clk edge of a core reset. ``core_rst_n`` also reaches the links through a ``reset_sync`` of their own on phy_clk (``u_rst_core_link``), so that a core reset pulse of any length is seen by every link. The twelve flops of these six synchronizers are the only ones with an asynchronous reset in the final netlist. Cross-domain effects of a reset go through synchronizers inside the block, and the effect of each reset alone is given in the Tavua-SSA interface specification (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +211,8 @@ Each domain has its own active-low reset pin, asserted asynchronously and releas
      - Synchronizer
      - Functional timing
    * - ``core_rst_n``
-     - core_clk
-     - ``u_rst_core``
+     - core_clk, and phy_clk at the links
+     - ``u_rst_core``, ``u_rst_core_link``
      - asynchronous, 1.0 ns from the pin to the synchronizer, no hold check
    * - ``phy_rst_n``
      - phy_clk
@@ -227,7 +227,7 @@ Each domain has its own active-low reset pin, asserted asynchronously and releas
      - ``u_rst_apb``
      - as above
 
-While ``test_mode`` is high each of the four pin synchronizers is bypassed and the reset pin drives its domain directly, so that ATPG controls it. The chip must therefore hand the four reset pins to the tester in test mode. The tester drives them like ``scan_in`` during shift and holds them high (released) through capture. The bypass of ``u_emu_if.u_sync_core_reset`` follows ``scan_en`` instead of ``test_mode``, so it is bypassed in shift only. ``pass_pipe`` has no reset, so a core reset never disturbs the pass-through.
+While ``test_mode`` is high each of the five pin synchronizers is bypassed and the reset pin drives its domain directly, so that ATPG controls it. The chip must therefore hand the four reset pins to the tester in test mode. The tester drives them like ``scan_in`` during shift and holds them high (released) through capture. The bypass of ``u_emu_if.u_sync_core_reset`` follows ``scan_en`` instead of ``test_mode``, so it is bypassed in shift only. ``pass_pipe`` has no reset, so a core reset never disturbs the pass-through.
 
 Port budgets
 ------------

@@ -163,7 +163,7 @@ Scrambling, CRC and CONT follow the SATA link layer:
 
 - Frame contents between SOF and EOF (FIS dwords and the CRC dword) are scrambled with the LFSR G(x) = x^16 + x^15 + x^13 + x^4 + 1, reset to 0xFFFF at each SOF and advanced only for data dwords, so the first dword after SOF is XORed with 0xC2D2768D. Primitives inside a frame (HOLD, HOLDA, ALIGN) do not advance it.
 - The CRC is CRC-32 (polynomial 0x04C11DB7, not reflected, bit 31 of each dword first), initial value 0x52325032, over the unscrambled FIS dwords, sent as the dword before EOF.
-- A primitive repeated more than twice may be replaced after its second copy by CONT followed by junk data dwords, until the next primitive. The block accepts this at all times. It sends CONT itself after two copies of the same primitive when ``CONTROL.cont_enable`` is set, and fills with junk from an LFSR like the scrambler's, reset to 0xFFFF at each CONT. Data after CONT is junk until the next primitive, so a side that used CONT inside a frame sends one more primitive before it resumes data. The block uses CONT only outside its own frames.
+- A primitive repeated more than twice may be replaced after its second copy by CONT followed by junk data dwords, until the next primitive. The block accepts this at all times. It sends CONT itself after two copies of the same primitive when ``CONTROL.cont_enable`` is set, and fills with junk from an LFSR like the scrambler's, reset to 0xFFFF at each CONT. Data after CONT is junk until the next primitive, so a side that used CONT inside a frame sends one more primitive before it resumes data. The block uses CONT only outside its own frames. A CONT sequence ends when the link goes down, so none carries into the next bring-up.
 - The transmitter sends an ALIGN pair at least every 256 dwords (counted from the end of the last pair). An ALIGN pair is never split, and the received ALIGNs are dropped wherever they appear.
 
 Link bring-up
@@ -185,8 +185,8 @@ The device follows the SATA link layer state machine on both directions, with th
 - Idle: the device sends SYNC.
 - Receive: on X_RDY the device answers R_RDY if the port's non-data FIS buffer is free, the port is not being flushed and the port is not holding (see Receive flow control), and SYNC otherwise (the host waits). The buffer is taken by every non-data FIS, good or bad, until the core has passed it on. A FIS forwarded as HOST_FIS holds it until the message is in the block's emulator output queue. During a frame it sends R_IP, and HOLD while it cannot take data. On EOF it sends R_IP until it has checked the frame, then R_OK or R_ERR until it receives SYNC.
 - R_ERR is sent for a CRC error and for a non-data FIS (first dword's type not 0x46) longer than 8 dwords. Such a frame is dropped (Data FIS payload that was already forwarded is marked bad, see WRITE_END).
-- A frame ended by the host with SYNC before EOF (SYNC escape) is dropped like an R_ERR frame, and the device returns to idle.
-- Transmit: the device sends X_RDY until R_RDY, then SOF, the scrambled FIS and CRC, EOF, and WTRM until it receives R_OK, R_ERR or SYNC. If it receives X_RDY while sending X_RDY, it drops its request, receives the host's frame and then sends its own. A frame answered with R_ERR (counted in ``TX_ERRORS``), or ended by the host with SYNC, is not sent again. A read Data FIS that fails so is not reported to the emulator, and its command ends with the status that the emulator gives.
+- A frame ended by the host with SYNC before EOF (SYNC escape) is dropped like an R_ERR frame, and the device returns to idle. A Data FIS that fails after its type dword is still closed by WRITE_END with the bad status. A frame that ends before its first dword sends nothing to the emulator.
+- Transmit: the device sends X_RDY until R_RDY, then SOF, the scrambled FIS and CRC, EOF, and WTRM until it receives R_OK, R_ERR or SYNC. If it receives X_RDY while sending X_RDY, it drops its request, receives the host's frame and then sends its own. After a non-data FIS from the host it starts no frame until the core has passed that FIS on, so that the abort of a software reset discards the FIS waiting behind it. A frame answered with R_ERR (counted in ``TX_ERRORS``), or ended by the host with SYNC, is not sent again. A read Data FIS that fails so is not reported to the emulator, and its command ends with the status that the emulator gives.
 - HOLD received during the device's frame is answered with HOLDA, and the frame pauses. The device sends HOLD in its own frame when its transmit data runs dry.
 - DMAT is received and ignored.
 
@@ -353,7 +353,7 @@ PORT_ABORT is sent for COMRESET, for a software reset, for a port that is disabl
 
 PORT_ABORT is not ordered against the host link coming back up, nor against WRITE_DATA already queued for the emulator. The emulator drops WRITE_DATA and WRITE_END for commands that it no longer holds, which can follow a PORT_ABORT or a link reset.
 
-Emulator link reset: ``emu_out_link_reset`` is high while the emu or core domain is in reset, and after it until the handshake ends. The emulator answers by dropping every partial message and all its commands and raising ``emu_in_link_ack``. The block then lowers ``emu_out_link_reset``, and the emulator lowers the acknowledge. Both ends then start at a header word with full credits. ``emu_in_ready`` and ``emu_out_valid`` are low throughout. A link reset aborts every port as PORT_ABORT does, without the messages. It also closes every open PORT_ABORT, and no ABORT_ACK follows. A port flushed during this handshake (COMRESET, disable, phy reset) gets no PORT_ABORT, since the handshake aborts every port. A host write Data FIS that was staged when the link reset or a PORT_ABORT began is dropped by the block, and its payload never counts toward a later write chunk of its port.
+Emulator link reset: ``emu_out_link_reset`` is high while the emu or core domain is in reset, and after it until the handshake ends. The emulator answers by dropping every partial message and all its commands and raising ``emu_in_link_ack``. The block then lowers ``emu_out_link_reset``, and the emulator lowers the acknowledge. Both ends then start at a header word with full credits. ``emu_in_ready`` and ``emu_out_valid`` are low throughout. A link reset aborts every port as PORT_ABORT does, without the messages. It also closes every open PORT_ABORT, and no ABORT_ACK follows. A port flushed during this handshake (COMRESET, disable, phy reset) gets no PORT_ABORT, since the handshake aborts every port. A host write Data FIS that was staged when the link reset or a PORT_ABORT began, or that reaches the port after it and before the emulator's next WRITE_SETUP for the port, is dropped by the block, and its payload never counts toward a write chunk.
 
 Registers
 ---------
@@ -431,7 +431,7 @@ Each domain can be reset alone. A domain leaves reset on the second edge of its 
    * - phy
      - Every link goes down and runs bring-up again. Every port is flushed and aborted as for COMRESET: staging regions emptied, pair FIFOs cleared, credits restarted, commands dead, PORT_ABORT sent for each port.
    * - core
-     - The core logic is cleared, every port is flushed and every command is dead. Each link ends a frame in progress (SYNC escape in its own frame, R_ERR in the host's) and stays up, but answers X_RDY only after the core is out of reset and the port flushed. A host frame whose EOF reaches the link before the link has seen the core reset, within two phy_clk cycles after ``core_rst_n`` falls, may still be answered R_OK, and its FIS then dies with the core. The emulator link runs its reset handshake.
+     - The core logic is cleared, every port is flushed and every command is dead. Each link ends a frame in progress (SYNC escape in its own frame, R_ERR in the host's) and stays up, but answers X_RDY only after the core is out of reset and the port flushed. The links take ``core_rst_n`` through a reset synchronizer of their own and see the reset as the pin falls, so a host frame whose EOF reaches the block after that is answered R_ERR. One whose EOF came before may still be answered R_OK, and its FIS then dies with the core. The emulator link runs its reset handshake.
    * - emu
      - The emulator FIFOs are cleared and the emulator link runs its reset handshake, which aborts every port.
    * - apb

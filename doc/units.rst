@@ -41,11 +41,11 @@ The link reads the first dword of a frame only after R_RDY, so a frame stays at 
 Port flush handshake
 --------------------
 
-``link_flush_req`` (phy register, async, reset value 1) is high while the link wants the core side of its port emptied: from phy reset, after a COMRESET, after it saw ``core_up`` low, and after the port was disabled. ``port_rx`` synchronizes it and raises ``port_flush`` (core level) to every core unit. It raises ``port_flush_ack`` (core register, async) once its receive queue has read empty for eight cycles and the other units have had eight cycles to empty the port's state. The link then drops the request, and ``port_rx`` drops the acknowledge and ``port_flush``. The link answers X_RDY only after it has seen the acknowledge fall.
+``link_flush_req`` (phy register, async, reset value 1) is high while the link wants the core side of its port emptied: from phy reset, after a COMRESET, after it saw the core in reset, and after the port was disabled. ``port_rx`` synchronizes it and raises ``port_flush`` (core level) to every core unit. It raises ``port_flush_ack`` (core register, async) once its receive queue has read empty for eight cycles and the other units have had eight cycles to empty the port's state. The link then drops the request, and ``port_rx`` drops the acknowledge and ``port_flush``. The link answers X_RDY only after it has seen the acknowledge fall.
 
 While its request is high the link holds its receive credit at the full region, copies the synchronized ``rx_credit_gray`` continuously, writes nothing to the receive queue and pops its transmit queue empty. While ``port_flush`` is high ``stage_ctrl`` empties the port's two regions without changing its credit return count, ``port_tx`` drops its job, and ``fis_seq`` aborts the port.
 
-``core_up`` (core register, async) is low while the core is in reset. A link that sees it fall ends its frame in progress and raises its flush request.
+``link_core_up`` (phy level) is low from the fall of ``core_rst_n``, through the links' own reset synchronizer ``u_rst_core_link``, until three phy_clk cycles after its release. A link that sees it fall ends its frame in progress and raises its flush request.
 
 Receive path
 ------------
