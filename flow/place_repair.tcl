@@ -24,6 +24,23 @@ estimate_parasitics -placement
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 buffer_ports -buffer_cell $port_buffer
+
+# Ports whose logic sits behind a buffer now, each of which must keep one. A flop alone on a port
+# needs none, and setup repair takes such buffers out of pass_in.
+proc port_buffered {bterm} {
+    set iterms [[$bterm getNet] getITerms]
+    foreach iterm $iterms {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential]} continue
+        if {[llength $iterms] != 1 || ![regexp {^(BUF|HB)} [$master getName]]} { return 0 }
+    }
+    return 1
+}
+set buffered_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [port_buffered $bterm]} { lappend buffered_ports $bterm }
+}
+
 repair_design
 set_case_analysis 0 $test_controls
 
@@ -50,6 +67,20 @@ puts "test control tree cells held: $held"
 
 # SETUP REPAIR AT SS
 repair_timing -setup -repair_tns 100
+
+# PORT BUFFERS
+# Setup repair can take out the buffer of a port that feeds logic (it took those of apb_pwrite and
+# phy_rst_n in pass 25), and sign-off wants a buffer between every port and its logic. Such a port gets
+# one back here.
+set rebuffered {}
+foreach bterm $buffered_ports {
+    if {[port_buffered $bterm]} continue
+    set net [$bterm getNet]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+        -buffer_name port_buffer_[llength $rebuffered] -net_name port_net_[llength $rebuffered]
+    lappend rebuffered [$bterm getName]
+}
+puts "ports buffered again after setup repair: [llength $rebuffered] $rebuffered"
 
 # LEGALIZE
 detailed_placement
