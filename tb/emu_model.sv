@@ -35,6 +35,7 @@ module emu_model
   bit  fail_commands = 0;           // completes each new command at once with the error status
   bit  hold_read_data [PORTS];      // sends no DATA for the port's chunk while set
   logic [31:0] error_tags [PORTS];  // these tags complete with the error status after their data
+  string payload_check = "";        // names the step while each WRITE_DATA of a chunk is compared at once
 
   // STATISTICS FOR THE BENCH
   longint cycle = 0;
@@ -53,6 +54,7 @@ module emu_model
   int     host_fis_seen [PORTS];
   int     stale_writes [PORTS];            // WRITE_DATA and WRITE_END dropped for want of their chunk
   int     chunk_credits_seen [PORTS];      // TX_CREDIT with status bit 1
+  int     fis_credits_seen [PORTS];        // TX_CREDIT with status bit 0
   realtime complete_time [PORTS][TAGS];   // when the last COMPLETE of each tag was sent
   bit     in_mid_message = 0;
   bit     out_mid_message = 0;
@@ -301,6 +303,18 @@ module emu_model
       fail($sformatf("WRITE_DATA on port %0d for tag %0d, chunk is tag %0d", port, tag, chunk[port].tag));
     if (beats < 1 || beats > 16)
       fail($sformatf("WRITE_DATA of %0d beats on port %0d", beats, port));
+    if (payload_check != "" && chunk[port].active && chunk[port].is_write && tag == chunk[port].tag)
+      foreach (rx_dwords[index]) begin
+        int dword_index;
+        dword_index = chunk[port].first_dword + chunk[port].taken + frame_data[port].size() + index;
+        if (dword_index < chunk[port].first_dword + chunk[port].dwords &&
+            rx_dwords[index] !== pattern_dword(commands[port][tag].lba, dword_index)) begin
+          fail($sformatf("%s: WRITE_DATA on port %0d tag %0d carries 0x%08h as dword %0d, expected 0x%08h",
+                         payload_check, port, tag, rx_dwords[index], dword_index,
+                         pattern_dword(commands[port][tag].lba, dword_index)));
+          break;
+        end
+      end
     foreach (rx_dwords[index])
       frame_data[port].push_back(rx_dwords[index]);
     write_beats_taken[port] += beats;
@@ -375,6 +389,7 @@ module emu_model
       fail($sformatf("TX_CREDIT on port %0d returns %0d beats, credit now %0d of %0d",
                      port, beats, beat_credit[port], TX_RING_BEATS));
     if (flags[0]) begin
+      fis_credits_seen[port]++;
       if (fis_credit[port])
         fail($sformatf("FIS credit returned on port %0d with no DEV_FIS outstanding", port));
       fis_credit[port] = 1;

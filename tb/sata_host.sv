@@ -49,6 +49,7 @@ module sata_host
   int     r_rdy_delay         = 0;       // SYNC dwords before R_RDY
   int     check_dwords        = 2;       // R_IP dwords between EOF and R_OK
   int     max_data_fis_bytes  = 8192;
+  int     data_escape_after   = -1;      // the next write Data FIS ends in a SYNC escape after this many dwords
   int     response_timeout    = 200000;  // cycles for a FIS or a frame handshake
   int     srst_gap            = 64;      // cycles between setting and clearing SRST
   int     abort_grace         = 96;      // cycles after abort_commands in which FIS of the dropped tags may still arrive
@@ -56,6 +57,9 @@ module sata_host
   bit     untagged_sdb_ok     = 0;       // takes an error Set Device Bits FIS with no tag bit
   bit     strict              = 1;       // a protocol error ends the run
   bit     trace               = 0;       // prints every dword in both directions
+  int     comreset_after_x_rdy = -1;     // cycles from the first pair of our next X_RDY to a COMRESET
+  bit     watch_session_start = 0;       // notes device primitives other than SYNC from a COMRESET to our next X_RDY
+  int     zero_dwords_after_up = 0;      // zero data dwords sent when the link comes up, before the first primitive
 
   // ERROR INJECTION
   int     inject_r_err        = 0;       // coming device frames answered R_ERR
@@ -78,6 +82,8 @@ module sata_host
   int          frames_r_err;             // own frames answered R_ERR
   int          r_err_sent;
   int          escapes_seen;             // device frames ended by SYNC
+  int          session_start_errors;     // primitives seen while watch_session_start was armed
+  string       session_start_error;      // the first of them
   bit          feature_aa;
   bit          feature_nzo;
   logic [31:0] outstanding_tags;
@@ -124,6 +130,8 @@ module sata_host
   oob_state_t oob_state;
   int         oob_timer;
   bit         comreset_request;
+  int         comreset_countdown;
+  bit         session_watch;
   bit         locked;
   int         link_epoch;
 
@@ -194,6 +202,7 @@ module sata_host
   prim_t       cont_prim;
   int          cont_count;
   int          junk_index;
+  int          zero_dwords_left;
   bit          tx_in_frame;
   int          tx_frame_slots;
 
@@ -291,6 +300,7 @@ module sata_host
     since_align = 0;
     cont_prim = P_DATA;
     cont_count = 0;
+    zero_dwords_left = zero_dwords_after_up;
     $display("%0t sata_host port %0d: link up", $time, PORT);
   endfunction
 
@@ -308,9 +318,16 @@ module sata_host
       oob_timer = 0;
     end
 
+    if (comreset_countdown > 0) begin
+      comreset_countdown--;
+      if (comreset_countdown == 0)
+        comreset_request = 1;
+    end
+
     if (comreset_request) begin
       comreset_request = 0;
       oob_state = OOB_COMRESET;
+      session_watch = watch_session_start;
     end
 
     case (oob_state)
@@ -471,6 +488,14 @@ module sata_host
   function automatic void rx_event(prim_t kind, logic [31:0] value, longint launch, bit junk);
     dev_now = kind;
     answer_check(kind, launch);
+
+    // session start
+    if (session_watch && kind != P_SYNC) begin
+      if (session_start_errors == 0)
+        session_start_error = $sformatf("%s %s the host's first X_RDY of the new session (link %s)", prim_name(kind),
+                                        link_up ? "before" : "during bring-up, before", link_up ? "up" : "down");
+      session_start_errors++;
+    end
 
     if (!link_up) begin
       if ((oob_state == OOB_SYNC || oob_state == OOB_ALIGN) && kind == P_SYNC) begin
@@ -920,6 +945,16 @@ module sata_host
       return align_word();
     end
 
+    if (zero_dwords_left > 0) begin
+      zero_dwords_left--;
+      since_align++;
+      word = align_word();
+      word.value = 32'h0;
+      word.is_prim = 0;
+      word.prim = P_DATA;
+      return word;
+    end
+
     from_held = held_valid;
     if (held_valid)
       word = held_word;
@@ -997,6 +1032,13 @@ module sata_host
 
     if (!tx_second) begin
       tx_word = tx_pick();
+      if (tx_word.trigger == T_X_RDY && link_up) begin
+        session_watch = 0;
+        if (comreset_after_x_rdy >= 0) begin
+          comreset_countdown = comreset_after_x_rdy;
+          comreset_after_x_rdy = -1;
+        end
+      end
       if (tx_word.prim == P_SOF && tx_word.is_prim) begin
         tx_in_frame = 1;
         tx_frame_slots = 0;
@@ -1240,6 +1282,11 @@ module sata_host
       return;
     if (frame.result == FRAME_ABORTED)
       return;
+    // A Data FIS that we escaped on purpose gives up the transfer, and the device must fail the command.
+    if (frame.escape_after >= 0 && frame.result == FRAME_ESCAPED) begin
+      dma_active = 0;
+      return;
+    end
     if (frame.result != FRAME_R_OK)
       host_fail($sformatf("write Data FIS for tag %0d ended with %s", dma_tag, frame.result.name()));
     write_dwords_sent += frame.fis.size() - 1;
@@ -1270,6 +1317,8 @@ module sata_host
       frame.fis.push_back(pattern_dword(tag_lba[dma_tag], first + i));
     frame.write_data = 1;
     frame.data_bytes = bytes;
+    frame.escape_after = data_escape_after;
+    data_escape_after = -1;
     write_busy = 1;
     tx_queue.push_front(frame);
   endfunction

@@ -459,6 +459,7 @@ module tavua_ssa_tb;
   `HOST_FIELD(int, read_dwords_checked)
   `HOST_FIELD(int, write_dwords_sent)
   `HOST_FIELD(int, escapes_seen)
+  `HOST_FIELD(int, errors)
 
 `define ALL_HOSTS(field, value) \
   begin \
@@ -1028,6 +1029,8 @@ module tavua_ssa_tb;
       if (cont_sent[port] == cont_before[port])
         bench_fail($sformatf("port %0d sent no CONT after the apb reset set cont_enable", port));
     check_status();
+
+    dev_fis_to_disabled_port();
   endtask
 
   // ERRORS
@@ -1127,6 +1130,8 @@ module tavua_ssa_tb;
     g_host[2].u_host.next_fis(got, found, 100);
     if (found)
       bench_fail($sformatf("port 2: device frame 0x%08h arrived after its R_ERR", got[0]));
+
+    data_escape_after_type();
   endtask
 
   task automatic expect_result(frame_result_t result, frame_result_t expected, string what);
@@ -1369,6 +1374,8 @@ module tavua_ssa_tb;
                      HOLD_FRAME_DWORDS, round));
       hold_point_round(round);
     end
+
+    fis_behind_waiting_data(1);
   endtask
 
   // HOLD POINT
@@ -1539,6 +1546,9 @@ module tavua_ssa_tb;
     $display("port 1 after %0d commands: line rate %0.2f%%, %0d HOLD from the device", issued[1], line_rate(1), hold_sent[1]);
     if (hold_sent[1] != 0)
       bench_fail($sformatf("port 1: device sent HOLD %0d times after %0d commands", hold_sent[1], issued[1]));
+
+    refused_setup_behind_full_queue(7);
+    refused_setup_at_pio_end(7);
   endtask
 
   // SEQUENCER EVENTS
@@ -1590,6 +1600,8 @@ module tavua_ssa_tb;
     // a DEV_FIS held in the sequencer behind a PIO Data FIS that waits for its data
     held_dev_fis(8'hAA);
     held_dev_fis(8'h55);
+
+    failed_completions_at_pio_end(6);
   endtask
 
   // The held ports each get a PIO Setup FIS and a DATA_FIS whose data the emulator keeps back, so
@@ -1876,6 +1888,484 @@ module tavua_ssa_tb;
     check_traffic_done(8'h1 << port);
   endtask
 
+  // EVENTS THAT MEET THE END OF A FIS
+  // The core cycle in which a transmitter ends its FIS differs between the two ports of a pair, so
+  // each of these steps runs on a port on which its events can meet.
+  localparam int PIO_DWORDS = 4;
+
+  task automatic host_ncq_issue(int port, bit write, int tag, longint lba, int byte_count, output bit accepted);
+    case (port)
+      0: g_host[0].u_host.ncq_issue(write, tag, lba, byte_count, accepted);
+      1: g_host[1].u_host.ncq_issue(write, tag, lba, byte_count, accepted);
+      2: g_host[2].u_host.ncq_issue(write, tag, lba, byte_count, accepted);
+      3: g_host[3].u_host.ncq_issue(write, tag, lba, byte_count, accepted);
+      4: g_host[4].u_host.ncq_issue(write, tag, lba, byte_count, accepted);
+      5: g_host[5].u_host.ncq_issue(write, tag, lba, byte_count, accepted);
+      6: g_host[6].u_host.ncq_issue(write, tag, lba, byte_count, accepted);
+      default: g_host[7].u_host.ncq_issue(write, tag, lba, byte_count, accepted);
+    endcase
+  endtask
+
+  task automatic host_sdb_log(int port, output logic [31:0] tags [$], output bit errors [$]);
+    case (port)
+      0: begin tags = g_host[0].u_host.sdb_tags; errors = g_host[0].u_host.sdb_errors; end
+      1: begin tags = g_host[1].u_host.sdb_tags; errors = g_host[1].u_host.sdb_errors; end
+      2: begin tags = g_host[2].u_host.sdb_tags; errors = g_host[2].u_host.sdb_errors; end
+      3: begin tags = g_host[3].u_host.sdb_tags; errors = g_host[3].u_host.sdb_errors; end
+      4: begin tags = g_host[4].u_host.sdb_tags; errors = g_host[4].u_host.sdb_errors; end
+      5: begin tags = g_host[5].u_host.sdb_tags; errors = g_host[5].u_host.sdb_errors; end
+      6: begin tags = g_host[6].u_host.sdb_tags; errors = g_host[6].u_host.sdb_errors; end
+      default: begin tags = g_host[7].u_host.sdb_tags; errors = g_host[7].u_host.sdb_errors; end
+    endcase
+  endtask
+
+  function automatic void host_set_strict(int port, bit strict);
+    case (port)
+      0: g_host[0].u_host.strict = strict;
+      1: g_host[1].u_host.strict = strict;
+      2: g_host[2].u_host.strict = strict;
+      3: g_host[3].u_host.strict = strict;
+      4: g_host[4].u_host.strict = strict;
+      5: g_host[5].u_host.strict = strict;
+      6: g_host[6].u_host.strict = strict;
+      default: g_host[7].u_host.strict = strict;
+    endcase
+  endfunction
+
+  task automatic wait_port_idle(int port);
+    for (int cycle = 0; cycle < 2000 && host_outstanding_tags(port) != 0; cycle++)
+      @(negedge phy_clk);
+  endtask
+
+  // A PIO Data FIS of four dwords waits in the port's transmitter for its data. The data is let go in
+  // a chosen emu_clk cycle modulo 6, which repeats the phase of the core and emu clocks and of the
+  // staging slots, and the bench's own messages follow it, the second one `gap` cycles after the
+  // first. The transmitter so finishes the Data FIS within a few core cycles of the sequencer taking
+  // the second message. A first message of type 0 is left out.
+  task automatic messages_at_pio_end(int port, int phase, int gap, logic [3:0] first_kind, int first_tag,
+                                     logic [7:0] first_flags, logic [3:0] second_kind, int second_tag,
+                                     int second_count, logic [7:0] second_flags);
+    dwords_t setup;
+    dwords_t data;
+    longint  lba;
+
+    lba = traffic_lba[port];
+    traffic_lba[port] += 64;
+    setup = '{{8'h00, 8'h58, 8'h60, FIS_PIO_SETUP}, 32'h0, 32'h0, 32'h5000_0001, 32'(4 * PIO_DWORDS)};
+    data = '{{24'h0, FIS_DATA}};
+    for (int index = 0; index < PIO_DWORDS; index++)
+      data.push_back(pattern_dword(lba, index));
+    u_emu.hold_read_data[port] = 1;
+    u_emu.queue_dev_fis(port, setup);
+    u_emu.queue_pio(port, lba, PIO_DWORDS);
+    expect_device_fis(port, setup);
+    repeat (40) @(negedge emu_clk);
+
+    while (u_emu.cycle % 6 != phase)
+      @(negedge emu_clk);
+    u_emu.hold_read_data[port] = 0;
+    @(negedge emu_clk);
+    if (first_kind != 4'h0) begin
+      u_emu.send_message(first_kind, port, first_tag, 0, first_flags, 0);
+      @(negedge emu_clk);
+      while (u_emu.raw_messages.size() != 0)
+        @(negedge emu_clk);
+    end
+    repeat (gap) @(negedge emu_clk);
+    u_emu.send_message(second_kind, port, second_tag, second_count, second_flags, 0);
+    expect_device_fis(port, data);
+  endtask
+
+  // Opens one-sector writes that the emulator never starts, and drops them from the emulator, since
+  // the bench's own messages end them.
+  task automatic open_writes(int port, logic [31:0] tags);
+    int     seen;
+    bit     accepted;
+    longint lba;
+    u_emu.setup_delay = 1000000;
+    seen = u_emu.commands_seen[port];
+    for (int tag = 0; tag < TAGS; tag++)
+      if (tags[tag]) begin
+        lba = traffic_lba[port];
+        traffic_lba[port] += 64;
+        host_ncq_issue(port, 1, tag, lba, 512, accepted);
+        issued[port] += int'(accepted);
+      end
+    while (u_emu.commands_seen[port] < seen + $countones(tags))
+      @(posedge emu_clk);
+    for (int tag = 0; tag < TAGS; tag++)
+      if (tags[tag])
+        u_emu.forget_command(port, tag);
+    u_emu.setup_delay = 0;
+  endtask
+
+  // Two failed COMPLETE messages 15 ns apart follow the data of a waiting PIO Data FIS, so that in
+  // some phase the transmitter frees the port just as the sequencer takes the second one, with the
+  // first one's bit pending. Both tags must reach the host with status 0x41 and error 0x04. The host
+  // model would stop at the first tag completed without its data, so it only counts here.
+  task automatic failed_completions_at_pio_end(int port);
+    int          first_tag = 20;
+    int          second_tag = 21;
+    int          sdbs;
+    int          errors_before;
+    logic [31:0] tags;
+    logic [31:0] seen_tags;
+    logic [31:0] sdb_tags [$];
+    bit          sdb_errors [$];
+    string       what;
+
+    step($sformatf("port %0d: two failed completions as a PIO Data FIS ends", port));
+    mark_traffic();
+    errors_before = host_errors(port);
+    host_set_strict(port, 0);
+    for (int phase = 0; phase < 6; phase++) begin
+      what = $sformatf("COMPLETE of tags %0d and %0d with the error status 15 ns apart, phase %0d", first_tag,
+                       second_tag, phase);
+      tags = (32'h1 << first_tag) | (32'h1 << second_tag);
+      open_writes(port, tags);
+      host_sdb_log(port, sdb_tags, sdb_errors);
+      sdbs = sdb_tags.size();
+      messages_at_pio_end(port, phase, 2, MSG_COMPLETE, first_tag, 8'h1, MSG_COMPLETE, second_tag, 0, 8'h1);
+      wait_port_idle(port);
+      host_sdb_log(port, sdb_tags, sdb_errors);
+      seen_tags = '0;
+      for (int sdb = sdbs; sdb < sdb_tags.size(); sdb++) begin
+        if (!sdb_errors[sdb])
+          bench_fail($sformatf("port %0d: Set Device Bits FIS with tags 0x%08h and status 0x40 after %s", port,
+                               sdb_tags[sdb], what));
+        seen_tags |= sdb_tags[sdb];
+      end
+      if (seen_tags != tags || host_outstanding_tags(port) != 0)
+        bench_fail($sformatf("port %0d: Set Device Bits FIS carried tags 0x%08h after %s, expected 0x%08h", port,
+                             seen_tags, what, tags));
+      failed_base[port] += 2;
+    end
+    host_set_strict(port, 1);
+    if (host_errors(port) != errors_before)
+      bench_fail($sformatf("port %0d: host found %0d errors in the failed completions", port,
+                           host_errors(port) - errors_before));
+    check_traffic_done(8'h1 << port);
+  endtask
+
+  // A READ_SETUP for an open write is refused 15 and 20 ns after the data of a waiting PIO Data FIS, so
+  // that in some phase both return a chunk credit in the same cycle. Both credits must come back, and
+  // the write must fail alone.
+  task automatic refused_setup_at_pio_end(int port);
+    int          write_tag = 22;
+    int          gaps [2] = '{4, 5};
+    int          credits;
+    int          sdbs;
+    logic [31:0] sdb_tags [$];
+    bit          sdb_errors [$];
+    string       what;
+
+    step($sformatf("port %0d: a refused READ_SETUP as a PIO Data FIS ends", port));
+    mark_traffic();
+    foreach (gaps[index])
+      for (int phase = 0; phase < 6; phase++) begin
+        what = $sformatf("a READ_SETUP for write tag %0d %0d ns after the PIO data, phase %0d", write_tag,
+                         5 * (gaps[index] - 1), phase);
+        open_writes(port, 32'h1 << write_tag);
+        credits = u_emu.chunk_credits_seen[port];
+        host_sdb_log(port, sdb_tags, sdb_errors);
+        sdbs = sdb_tags.size();
+        u_emu.spare_chunk_credits[port] = 1;
+        messages_at_pio_end(port, phase, gaps[index], 4'h0, 0, 8'h0, MSG_READ_SETUP, write_tag, SECTOR_DWORDS, 8'h0);
+        wait_spare_credit(port, what);
+        if (u_emu.chunk_credits_seen[port] != credits + 2 || !u_emu.chunk_credit[port])
+          bench_fail($sformatf("port %0d: %0d chunk credits back for a PIO Data FIS and %s, expected 2", port,
+                               u_emu.chunk_credits_seen[port] - credits, what));
+        wait_port_idle(port);
+        host_sdb_log(port, sdb_tags, sdb_errors);
+        if (sdb_tags.size() != sdbs + 1 || sdb_tags[sdbs] != 32'h1 << write_tag || !sdb_errors[sdbs])
+          bench_fail($sformatf("port %0d: write tag %0d not failed alone after %s", port, write_tag, what));
+        failed_base[port] += 1;
+      end
+    check_traffic_done(8'h1 << port);
+  endtask
+
+  // Ports 4 to 6 read 1 KB each while the emulator takes nothing, so that their TX_CREDIT messages
+  // fill its queue. A PIO Data FIS of the port then ends and a READ_SETUP for an open write is
+  // refused, both while the queue is full. Both chunk credits must come back once the emulator takes
+  // words again.
+  task automatic refused_setup_behind_full_queue(int port);
+    int          write_tag = 23;
+    int          read_tag = 24;
+    int          credits;
+    int          commands [PORTS];
+    int          read_dwords [PORTS];
+    bit          accepted;
+    logic [7:0]  readers = 8'h70;
+    logic [31:0] sdb_tags [$];
+    bit          sdb_errors [$];
+    string       what;
+
+    what = $sformatf("a READ_SETUP for write tag %0d behind a full emulator queue", write_tag);
+    step($sformatf("port %0d: %s", port, what));
+    mark_traffic();
+    open_writes(port, 32'h1 << write_tag);
+
+    // queue filled by TX_CREDIT
+    u_emu.setup_delay = 1000000;
+    for (int reader = 0; reader < PORTS; reader++)
+      if (readers[reader]) begin
+        commands[reader] = u_emu.commands_seen[reader];
+        read_dwords[reader] = host_read_dwords_checked(reader);
+        host_ncq_issue(reader, 0, read_tag, traffic_lba[reader], 1024, accepted);
+        issued[reader] += int'(accepted);
+        traffic_lba[reader] += 64;
+      end
+    for (int reader = 0; reader < PORTS; reader++)
+      while (readers[reader] && u_emu.commands_seen[reader] == commands[reader])
+        @(posedge emu_clk);
+    u_emu.setup_delay = 0;
+    u_emu.out_stall = 1;
+    for (int reader = 0; reader < PORTS; reader++)
+      if (readers[reader]) begin
+        u_emu.release_command(reader, read_tag);
+        for (int cycle = 0; cycle < 4000 && host_read_dwords_checked(reader) < read_dwords[reader] + 256; cycle++)
+          @(posedge emu_clk);
+      end
+
+    // two chunk credits while the queue is full
+    credits = u_emu.chunk_credits_seen[port];
+    u_emu.spare_chunk_credits[port] = 1;
+    messages_at_pio_end(port, 0, 4, 4'h0, 0, 8'h0, MSG_READ_SETUP, write_tag, SECTOR_DWORDS, 8'h0);
+    repeat (100) @(posedge emu_clk);
+    u_emu.out_stall = 0;
+    wait_spare_credit(port, what);
+    if (u_emu.chunk_credits_seen[port] != credits + 2 || !u_emu.chunk_credit[port])
+      bench_fail($sformatf("port %0d: %0d chunk credits back for a PIO Data FIS and %s, expected 2", port,
+                           u_emu.chunk_credits_seen[port] - credits, what));
+    for (int reader = 0; reader < PORTS; reader++)
+      if (readers[reader])
+        wait_port_idle(reader);
+    wait_port_idle(port);
+    failed_base[port] += 1;
+    check_traffic_done(readers | (8'h1 << port));
+  endtask
+
+  // FIS BEHIND A WAITING DATA FIS
+  // A one-sector read waits in the transmitter for its data, and the Register D2H of a write accepted
+  // meanwhile waits behind it. A software reset from the host must then abort the port, drop both and
+  // reach the emulator, and the host's next frame must be taken. With a plain FIS in place of the
+  // reset, it and the host's next FIS must pass, and both commands then finish.
+  localparam int WAITING_PORT = 4;
+
+  task automatic fis_behind_waiting_data(bit software);
+    int            port = WAITING_PORT;
+    dwords_t       fis;
+    dwords_t       next;
+    dwords_t       got;
+    bit            read_accepted;
+    bit            write_accepted;
+    bit            found;
+    int            seen;
+    int            aborts;
+    int            commands;
+    longint        lba;
+    host_frame     frame;
+    frame_result_t result;
+    string         what;
+
+    what = software ? "software reset" : "plain FIS";
+    step($sformatf("port %0d: %s while a read Data FIS waits for its data with a Register D2H behind it", port, what));
+    lba = traffic_lba[port];
+    traffic_lba[port] += 64;
+    mark_traffic();
+    g_host[WAITING_PORT].u_host.fis_log.delete();
+
+    // read taken with its data held
+    u_emu.hold_read_data[port] = 1;
+    g_host[WAITING_PORT].u_host.ncq_issue(0, 0, lba, 512, read_accepted);
+    for (int cycle = 0; cycle < 4000 && !g_host[WAITING_PORT].u_host.dma_active; cycle++)
+      @(negedge phy_clk);
+    if (!g_host[WAITING_PORT].u_host.dma_active)
+      bench_fail($sformatf("port %0d: no DMA Setup for a read whose data is held", port));
+    repeat (40) @(posedge emu_clk);
+
+    // write accepted behind it
+    commands = u_emu.commands_seen[port];
+    fork
+      g_host[WAITING_PORT].u_host.ncq_issue(1, 1, lba + 8, 512, write_accepted);
+    join_none
+    for (int cycle = 0; cycle < 2000 && u_emu.commands_seen[port] == commands; cycle++)
+      @(posedge emu_clk);
+    if (u_emu.commands_seen[port] == commands)
+      bench_fail($sformatf("port %0d: write behind a waiting read Data FIS not forwarded", port));
+    repeat (100) @(posedge emu_clk);
+
+    // the reset or plain FIS
+    seen = u_emu.host_fis_seen[port];
+    aborts = u_emu.aborts_seen[port];
+    if (software)
+      fis = '{32'h0000_0027, 32'h0, 32'h0, 32'h0400_0000, 32'h0};
+    else
+      fis = plain_fis(6, 8'h4A);
+    g_host[WAITING_PORT].u_host.send_fis(fis, result);
+    expect_result(result, FRAME_R_OK, $sformatf("port %0d: %s behind a waiting read Data FIS", port, what));
+    if (software) begin
+      g_host[WAITING_PORT].u_host.transport_abort(0);
+      for (int cycle = 0; cycle < 1000 && u_emu.aborts_seen[port] == aborts; cycle++)
+        @(posedge emu_clk);
+      if (u_emu.aborts_seen[port] == aborts)
+        bench_fail($sformatf("port %0d: no PORT_ABORT for a software reset behind a waiting read Data FIS", port));
+      model.software_reset(port);
+    end else
+      model.host_frame(port, fis[0], fis.size(), 1, 0);
+    for (int cycle = 0; cycle < 1000 && u_emu.host_fis_seen[port] == seen; cycle++)
+      @(posedge emu_clk);
+    if (u_emu.host_fis_seen[port] == seen)
+      bench_fail($sformatf("port %0d: %s behind a waiting read Data FIS not forwarded", port, what));
+    wait_host_fis(port, seen + 1, fis);
+
+    // the host's next frame, after the usual gap of a software reset
+    repeat (g_host[WAITING_PORT].u_host.srst_gap) @(negedge phy_clk);
+    if (software)
+      next = '{32'h0000_0027, 32'h0, 32'h0, 32'h0, 32'h0};
+    else
+      next = plain_fis(3, 8'h4B);
+    frame = new();
+    frame.fis = next;
+    g_host[WAITING_PORT].u_host.tx_queue.push_back(frame);
+    for (int cycle = 0; cycle < 3000 && frame.result == FRAME_PENDING; cycle++)
+      @(negedge phy_clk);
+    if (frame.result != FRAME_R_OK)
+      bench_fail($sformatf("port %0d: host's frame after the %s ended with %s, expected FRAME_R_OK", port, what,
+                           frame.result.name()));
+    if (!software)
+      model.host_frame(port, next[0], next.size(), 1, 0);
+    wait_host_fis(port, seen + 2, next);
+
+    // data let go
+    u_emu.hold_read_data[port] = 0;
+    if (software) begin
+      g_host[WAITING_PORT].u_host.next_fis(got, found, 3000);
+      if (!found)
+        bench_fail($sformatf("port %0d: no Register D2H answered the software reset", port));
+      else if (got[0][7:0] != FIS_REG_D2H || got[0][23:16] != 8'h50)
+        bench_fail($sformatf("port %0d: FIS 0x%08h of %0d dwords after the software reset, expected the Register D2H with status 0x50",
+                             port, got[0], got.size()));
+      repeat (200) @(posedge emu_clk);
+      g_host[WAITING_PORT].u_host.next_fis(got, found, 1);
+      if (found)
+        bench_fail($sformatf("port %0d: FIS 0x%08h of %0d dwords reached the host after the Register D2H of the software reset",
+                             port, got[0], got.size()));
+      if (write_accepted)
+        bench_fail($sformatf("port %0d: Register D2H of the write reached the host across the software reset", port));
+      g_host[WAITING_PORT].u_host.ncq_read(2, lba + 16, 512);
+      issued[port]++;
+    end else begin
+      g_host[WAITING_PORT].u_host.wait_idle(4000);
+      issued[port] += int'(read_accepted) + int'(write_accepted);
+    end
+    check_traffic_done(8'h1 << port);
+  endtask
+
+  // WRITE DATA FIS ESCAPED AFTER ITS TYPE
+  // The host ends its first write Data FIS with SYNC right after the type dword. The block must close
+  // it with WRITE_END and the bad status, which fails the command and returns the chunk credit, and
+  // the port must then write and read as usual.
+  localparam int ESCAPE_PORT = 2;
+
+  task automatic data_escape_after_type();
+    int     port = ESCAPE_PORT;
+    int     bad;
+    bit     accepted;
+    longint lba;
+
+    step($sformatf("port %0d: write Data FIS escaped right after its type dword", port));
+    lba = traffic_lba[port];
+    traffic_lba[port] += 64;
+    mark_traffic();
+    bad = u_emu.write_frames_bad[port];
+    g_host[ESCAPE_PORT].u_host.data_escape_after = 1;
+    g_host[ESCAPE_PORT].u_host.ncq_issue(1, 3, lba, 512, accepted);
+    issued[port] += int'(accepted);
+    for (int cycle = 0; cycle < 600 && u_emu.write_frames_bad[port] == bad; cycle++)
+      @(posedge emu_clk);
+    if (u_emu.write_frames_bad[port] != bad + 1)
+      bench_fail($sformatf("port %0d: %0d WRITE_END with the bad status for a write Data FIS escaped after its type dword, expected 1",
+                           port, u_emu.write_frames_bad[port] - bad));
+    model.host_frame(port, 32'h0000_0046, 1, 1, 1);
+    g_host[ESCAPE_PORT].u_host.wait_idle(4000);
+    if (!g_host[ESCAPE_PORT].u_host.failed_tags[3])
+      bench_fail($sformatf("port %0d: write tag 3 completed without the error status after its Data FIS was escaped", port));
+    failed_base[port] += 1;
+    if (!u_emu.chunk_credit[port] || u_emu.chunk[port].active)
+      bench_fail($sformatf("port %0d: emulator left with chunk credit %0d and chunk active %0d after the escaped Data FIS",
+                           port, u_emu.chunk_credit[port], u_emu.chunk[port].active));
+
+    g_host[ESCAPE_PORT].u_host.ncq_write(3, lba + 8, 512);
+    g_host[ESCAPE_PORT].u_host.ncq_read(3, lba + 8, 512);
+    issued[port] += 2;
+    check_traffic_done(8'h1 << port);
+  endtask
+
+  // DEVICE FIS TO A DISABLED PORT
+  // A port is disabled and aborted, and after ABORT_ACK the emulator sends it a DEV_FIS with its FIS
+  // credit. Once the port is enabled again and its link is up, the FIS must reach the host, or its
+  // credit must have come back, and the next DEV_FIS must pass.
+  localparam int DISABLED_PORT = 5;
+
+  task automatic dev_fis_to_disabled_port();
+    int          port = DISABLED_PORT;
+    logic [31:0] enables;
+    dwords_t     fis;
+    dwords_t     got;
+    bit          found;
+    int          aborts;
+    int          acks;
+    int          sent;
+    int          credits;
+
+    step($sformatf("port %0d: DEV_FIS sent after ABORT_ACK while the port is disabled", port));
+    enables = 32'hFF & ~(32'h1 << port);
+    fis = plain_fis(3, 8'h5D);
+    g_host[DISABLED_PORT].u_host.fis_log.delete();
+    aborts = u_emu.aborts_seen[port];
+    acks = u_emu.abort_acks_sent[port];
+    model.write(ADDR_PORT_ENABLE, enables);
+    @(posedge apb_clk);
+    u_apb.write(ADDR_PORT_ENABLE, enables);
+    g_host[DISABLED_PORT].u_host.comreset(0);
+    for (int cycle = 0; cycle < 1000 && u_emu.abort_acks_sent[port] == acks; cycle++)
+      @(posedge emu_clk);
+    if (u_emu.aborts_seen[port] != aborts + 1 || u_emu.abort_acks_sent[port] != acks + 1)
+      bench_fail($sformatf("port %0d: %0d PORT_ABORT and %0d ABORT_ACK for a disabled port", port,
+                           u_emu.aborts_seen[port] - aborts, u_emu.abort_acks_sent[port] - acks));
+
+    sent = u_emu.dev_fis_sent[port];
+    credits = u_emu.fis_credits_seen[port];
+    u_emu.queue_dev_fis(port, fis);
+    while (u_emu.dev_fis_sent[port] == sent)
+      @(posedge emu_clk);
+    repeat (100) @(posedge emu_clk);
+
+    // enabled again
+    model.write(ADDR_PORT_ENABLE, 32'hFF);
+    @(posedge apb_clk);
+    u_apb.write(ADDR_PORT_ENABLE, 32'hFF);
+    repeat (4) @(posedge apb_clk);
+    agent_start(port, OP_COMRESET);
+    agent_wait(port);
+    model.comreset(port);
+    g_host[DISABLED_PORT].u_host.next_fis(got, found, 600);
+    if (found && got != fis)
+      bench_fail($sformatf("port %0d: FIS 0x%08h of %0d dwords after the port came up, expected DEV_FIS 0x%08h of %0d",
+                           port, got[0], got.size(), fis[0], fis.size()));
+    if (!found && u_emu.fis_credits_seen[port] == credits)
+      bench_fail($sformatf("port %0d: DEV_FIS sent after ABORT_ACK to the disabled port neither reached the host nor returned its FIS credit",
+                           port));
+
+    fis = plain_fis(4, 8'h5E);
+    u_emu.queue_dev_fis(port, fis);
+    expect_device_fis(port, fis);
+    agent_start(port, OP_FEATURES);
+    agent_wait(port);
+    check_status();
+  endtask
+
   // ONE PORT HELD
   // Port 0's host holds its read frame for good; the other seven ports must read as fast as without it.
   task automatic test_hold_one_port();
@@ -1916,6 +2406,8 @@ module tavua_ssa_tb;
     g_host[0].u_host.rx_hold_forever = 0;
     g_host[0].u_host.wait_idle(100000);
     check_traffic_done();
+
+    fis_behind_waiting_data(0);
   endtask
 
   // TURNAROUND
@@ -2496,6 +2988,359 @@ module tavua_ssa_tb;
     check_status();
   endtask
 
+  // RESETS AND ABORTS AGAINST FRAMES IN FLIGHT
+  // A core reset of one core_clk cycle on an idle block. Its synchronizer stretches it to three
+  // core_clk cycles, and it is placed so that those start and end between two phy_clk edges. A
+  // short reset must act as a long one, so every port must work afterwards. Writes run before it,
+  // so that the credit returns that the reset restarts are not at zero.
+  task automatic short_core_reset();
+    realtime phy_edge;
+    realtime first_edge;
+    realtime low_time;
+    bit      placed;
+
+    step("one-cycle core reset on an idle block, between two phy_clk edges");
+    mark_traffic();
+    run_traffic(8'hFF, 2, 1, 1, 50, 4);
+    check_traffic_done();
+    // The phy_clk period is exactly 3.333 ns, so its rising edges are counted on from one of them.
+    low_time = 3 * core_period_ns * 1.0ns;
+    placed = 0;
+    @(posedge phy_clk);
+    phy_edge = $realtime;
+    for (int cycle = 0; cycle < 2000 && !placed; cycle++) begin
+      @(negedge core_clk);
+      first_edge = $realtime + core_period_ns * 0.5ns;
+      while (phy_edge + 3.333ns < first_edge)
+        phy_edge += 3.333ns;
+      placed = phy_edge > first_edge - 3.333ns + low_time + 0.01ns && phy_edge < first_edge - 0.01ns;
+    end
+    if (!placed)
+      bench_fail("one-cycle core reset: no placement found between two phy_clk edges");
+    `ALL_HOSTS_ABORT(1)
+    $display("%t: core reset for 1 cycle, held by its synchronizer from %t", $realtime, first_edge);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    core_rst_n <= #(0.1ns) 1'b1;
+    model.reset_core();
+    wait_emu_link_up();
+
+    step("write and read on every port after the one-cycle core reset");
+    mark_traffic();
+    bring_up();
+    run_traffic(8'hFF, 2, 1, 2, 50, 4);
+    check_traffic_done();
+
+    // A pulse shorter than a core_clk cycle, between two core_clk edges
+    step("write and read on every port after a core reset pulse of 150 ps");
+    `ALL_HOSTS_ABORT(1)
+    @(negedge core_clk);
+    #0.2ns;
+    core_rst_n = 1'b0;
+    #0.15ns;
+    core_rst_n = 1'b1;
+    model.reset_core();
+    wait_emu_link_up();
+    mark_traffic();
+    bring_up();
+    run_traffic(8'hFF, 1, 1, 1, 50, 4);
+    check_traffic_done();
+  endtask
+
+  // Port 3's host starts a write Data FIS offset_ns after the start of a core or emulator reset
+  // (before it, for a negative offset) that kills its command, and the link takes the frame once
+  // the reset allows. The emulator then takes nothing until the host's next write on the port has
+  // been accepted, and every WRITE_DATA of that write's chunk must carry its own data, never the
+  // old frame's payload.
+  localparam int STALE_PORT = 3;
+
+  task automatic stale_write_round(string domain, real offset_ns, int reset_cycles);
+    bit     accepted;
+    int     seen;
+    int     stale;
+    int     frames_good;
+    longint old_lba;
+    longint new_lba;
+
+    step($sformatf("%s reset as port %0d's host starts a write Data FIS; the next write must carry only its own data",
+                   domain, STALE_PORT));
+    old_lba = traffic_lba[STALE_PORT];
+    new_lba = old_lba + 16;
+    traffic_lba[STALE_PORT] += 64;
+    u_emu.chunk_min_dwords = 2 * SECTOR_DWORDS;
+    u_emu.chunk_max_dwords = 2 * SECTOR_DWORDS;
+    seen = u_emu.commands_seen[STALE_PORT];
+    u_emu.setup_delay = 200;
+    g_host[STALE_PORT].u_host.ncq_issue(1, 30, old_lba, 1024, accepted);
+    g_host[STALE_PORT].u_host.frames_held = 1;
+    while (u_emu.commands_seen[STALE_PORT] == seen)
+      @(posedge emu_clk);
+    u_emu.setup_delay = 0;
+    while (!g_host[STALE_PORT].u_host.write_busy)
+      @(negedge phy_clk);
+
+    stale = u_emu.stale_writes[STALE_PORT];
+    frames_good = u_emu.write_frames_good[STALE_PORT];
+    @(negedge phy_clk);
+    fork
+      begin
+        if (offset_ns < 0)
+          #(-offset_ns * 1.0ns);
+        g_host[STALE_PORT].u_host.frames_held = 0;
+      end
+      begin
+        if (offset_ns > 0)
+          #(offset_ns * 1.0ns);
+        u_emu.out_stall = 1;
+        $display("%t: %s reset for %0d cycles", $realtime, domain, reset_cycles);
+        if (domain == "core") begin
+          core_rst_n = 1'b0;
+          repeat (reset_cycles) @(posedge core_clk);
+          core_rst_n <= #(0.1ns) 1'b1;
+        end else begin
+          emu_rst_n = 1'b0;
+          repeat (reset_cycles) @(posedge emu_clk);
+          emu_rst_n <= #(0.1ns) 1'b1;
+        end
+      end
+    join
+    while (g_host[STALE_PORT].u_host.tx_frame == null)
+      @(negedge phy_clk);
+    if (domain == "core") begin
+      model.reset_core();
+      `ALL_HOSTS_ABORT(1)
+    end else begin
+      model.reset_emu();
+      `ALL_HOSTS_ABORT(0)
+    end
+    while (g_host[STALE_PORT].u_host.tx_frame != null)
+      @(negedge phy_clk);
+    while (emu_out_link_reset !== 1'b0)
+      @(posedge emu_clk);
+
+    // the next write is accepted before the emulator takes anything
+    u_emu.payload_check = $sformatf("write after the %s reset", domain);
+    g_host[STALE_PORT].u_host.ncq_issue(1, 29, new_lba, 512, accepted);
+    if (!accepted)
+      bench_fail($sformatf("port %0d: tag 29 not accepted after the %s reset", STALE_PORT, domain));
+    repeat (20) @(posedge emu_clk);
+    u_emu.out_stall = 0;
+    g_host[STALE_PORT].u_host.wait_idle(100000);
+    u_emu.payload_check = "";
+    u_emu.chunk_min_dwords = CHUNK_MAX_DWORDS;
+    u_emu.chunk_max_dwords = CHUNK_MAX_DWORDS;
+    if (u_emu.write_frames_good[STALE_PORT] != frames_good + 1)
+      bench_fail($sformatf("port %0d: %0d good write frames after the %s reset, expected the new command's one",
+                           STALE_PORT, u_emu.write_frames_good[STALE_PORT] - frames_good, domain));
+    $display("%t: port %0d: %0d WRITE_DATA or WRITE_END of the old frame dropped by the emulator", $realtime, STALE_PORT,
+             u_emu.stale_writes[STALE_PORT] - stale);
+  endtask
+
+  // A DEV_FIS for port 6 waits behind its X_RDY, which the host leaves unanswered while it sends a
+  // non-data FIS of 180 dwords, answered R_ERR. An emulator reset of 70 ns inside the frame aborts
+  // the port, and its handshake ends before the frame does. The host answers the device's next
+  // X_RDY at once, and the DEV_FIS must have been discarded.
+  task automatic fis_behind_long_host_frame();
+    dwords_t       long_fis;
+    dwords_t       dev_fis;
+    dwords_t       got;
+    bit            found;
+    frame_result_t result;
+
+    step("emulator reset inside a long host frame on port 6, with a DEV_FIS waiting for the host");
+    long_fis = plain_fis(180, 8'h6A);
+    dev_fis = plain_fis(6, 8'hD6);
+    g_host[6].u_host.r_rdy_delay = 1000000;
+    u_emu.queue_dev_fis(6, dev_fis);
+    while (g_host[6].u_host.dev_now != P_X_RDY)
+      @(negedge phy_clk);
+    fork
+      g_host[6].u_host.send_fis(long_fis, result);
+      begin
+        while (g_host[6].u_host.lstate != g_host[6].u_host.L_TX_DATA)
+          @(negedge phy_clk);
+        repeat (40) @(posedge emu_clk);
+        pulse_reset("emu", 14);
+        model.reset_emu();
+        while (emu_out_link_reset !== 1'b0)
+          @(posedge emu_clk);
+        if (g_host[6].u_host.lstate != g_host[6].u_host.L_TX_DATA)
+          bench_fail("port 6: the emulator link reset ended after the long host frame");
+      end
+    join
+    g_host[6].u_host.r_rdy_delay = 0;
+    expect_result(result, FRAME_R_ERR, "port 6: 180-dword FIS");
+    model.host_frame(6, long_fis[0], long_fis.size(), 1, 0);
+    g_host[6].u_host.next_fis(got, found, 600);
+    if (found)
+      bench_fail($sformatf("port 6: FIS 0x%08h of %0d dwords, waiting before the emulator link reset, reached the host",
+                           got[0], got.size()));
+    check_error_counts();
+  endtask
+
+  // Port 2 reads 4 KB in one Data FIS paced with HOLD. While it is on the wire an emulator reset
+  // aborts every port, and the host sends COMRESET gap_ns later, while the abort of the link reset
+  // may still wait behind the cut frame's dwords. The port must come back and carry a write and a
+  // read.
+  task automatic abort_twice_during_read(real gap_ns);
+    bit accepted;
+    int acks;
+    int aborts;
+
+    step($sformatf("emulator reset while port 2 sends a read Data FIS, and COMRESET %0.0f ns later", gap_ns));
+    g_host[2].u_host.ncq_issue(0, 11, traffic_lba[2], 4096, accepted);
+    traffic_lba[2] += 64;
+    while (!(g_host[2].u_host.lstate == g_host[2].u_host.L_RX_DATA && g_host[2].u_host.rx_frame.size() > 100))
+      @(negedge phy_clk);
+    acks = u_emu.abort_acks_sent[2];
+    aborts = u_emu.aborts_seen[2];
+    pulse_reset("emu", 4);
+    model.reset_emu();
+    `ALL_HOSTS_ABORT(0)
+    #(gap_ns * 1.0ns);
+    g_host[2].u_host.comreset(1);
+    model.comreset(2);
+    wait_emu_link_up();
+    repeat (100) @(posedge emu_clk);
+    if (u_emu.aborts_seen[2] != aborts)
+      while (u_emu.abort_acks_sent[2] == acks)
+        @(posedge emu_clk);
+    want_aa[2] = 1;
+    want_nzo[2] = 1;
+    agent_start(2, OP_FEATURES);
+    agent_wait(2);
+    g_host[2].u_host.ncq_write(12, traffic_lba[2], 1024);
+    g_host[2].u_host.ncq_read(12, traffic_lba[2], 1024);
+    traffic_lba[2] += 64;
+    issued[2] += 2;
+    check_status();
+  endtask
+
+  // Port 5's host repeats X_RDY as X_RDY, X_RDY, CONT and junk, and sends COMRESET a few cycles
+  // after its first X_RDY. In the new session the device must send ALIGN until it has three, then
+  // SYNC, and nothing else until the host's first X_RDY, whose frame must be taken.
+  task automatic comreset_over_cont();
+    dwords_t       fis;
+    frame_result_t result;
+    int            seen;
+
+    for (int delay = 6; delay <= 8; delay++) begin
+      step($sformatf("COMRESET %0d cycles after an X_RDY repeated with CONT", delay));
+      g_host[5].u_host.cont_enable = 1;
+      g_host[5].u_host.watch_session_start = 1;
+      g_host[5].u_host.session_start_errors = 0;
+      g_host[5].u_host.comreset_after_x_rdy = delay;
+      fis = plain_fis(3, 8'hB0 + 8'(delay));
+      host_send_fis(5, fis, result);
+      expect_result(result, FRAME_ABORTED, "port 5: FIS cut by COMRESET");
+      g_host[5].u_host.wait_link_up();
+      model.comreset(5);
+      seen = u_emu.host_fis_seen[5];
+      fis = plain_fis(4, 8'hB8 + 8'(delay));
+      host_send_fis(5, fis, result);
+      g_host[5].u_host.watch_session_start = 0;
+      if (g_host[5].u_host.session_start_errors != 0)
+        bench_fail($sformatf("port 5: after COMRESET %0d cycles into X_RDY, device sent %s", delay,
+                             g_host[5].u_host.session_start_error));
+      expect_result(result, FRAME_R_OK, "port 5: first FIS after the COMRESET");
+      model.host_frame(5, fis[0], fis.size(), 1, 0);
+      wait_host_fis(5, seen + 1, fis);
+    end
+    g_host[5].u_host.cont_enable = 0;
+    want_aa[5] = 1;
+    want_nzo[5] = 1;
+    agent_start(5, OP_FEATURES);
+    agent_wait(5);
+    check_status();
+  endtask
+
+  // Port 1 has a Set Device Bits FIS in its transmit queue when the host's software reset is
+  // taken, first behind a read Data FIS at whose end the host sends the reset, then with its X_RDY
+  // unanswered until the reset frame is over. The host answers the device's next X_RDY at once.
+  // Meanwhile a write of port 0 fills the emulator link, which takes nothing, and a FIS of port 2
+  // waits for it, so the reset is decoded late. The FIS must still be discarded.
+  task automatic srst_over_waiting_sdb(bit unanswered);
+    bit            accepted;
+    int            held;
+    int            sdb_before;
+    int            errors_before;
+    int            frames;
+    int            seen;
+    dwords_t       fis;
+    frame_result_t result;
+
+    if (unanswered)
+      step("software reset on port 1 over a Set Device Bits FIS whose X_RDY the host has not answered");
+    else
+      step("software reset on port 1 at the end of a read Data FIS, with a Set Device Bits FIS behind it");
+    u_emu.complete_batch = 1;
+    g_host[1].u_host.ncq_issue(1, 21, traffic_lba[1], 512, accepted);
+    while (u_emu.completions_held(1) == 0)
+      @(posedge emu_clk);
+    if (unanswered)
+      g_host[1].u_host.r_rdy_delay = 1000000;
+    else begin
+      g_host[1].u_host.rx_hold_forever = 1;
+      g_host[1].u_host.ncq_issue(0, 22, traffic_lba[1] + 8, 1024, accepted);
+      while (!(g_host[1].u_host.lstate == g_host[1].u_host.L_RX_DATA && g_host[1].u_host.rx_frame.size() > 0))
+        @(negedge phy_clk);
+    end
+    traffic_lba[1] += 64;
+
+    // emulator link full, FIS of port 2 waiting
+    g_host[0].u_host.ncq_issue(1, 23, traffic_lba[0], 1024, accepted);
+    traffic_lba[0] += 64;
+    issued[0]++;
+    while (!(u_emu.chunk[0].active && u_emu.chunk[0].is_write))
+      @(posedge emu_clk);
+    u_emu.out_stall = 1;
+    while (!g_host[0].u_host.write_busy)
+      @(negedge phy_clk);
+    while (g_host[0].u_host.write_busy)
+      @(negedge phy_clk);
+    seen = u_emu.host_fis_seen[2];
+    fis = plain_fis(3, 8'h2C);
+    g_host[2].u_host.send_fis(fis, result);
+    expect_result(result, FRAME_R_OK, "port 2: FIS while the emulator takes nothing");
+    model.host_frame(2, fis[0], fis.size(), 1, 0);
+
+    held = u_emu.completes_sent[1];
+    u_emu.complete_batch = 0;
+    while (u_emu.completes_sent[1] == held)
+      @(posedge emu_clk);
+    repeat (60) @(posedge emu_clk);
+
+    sdb_before = g_host[1].u_host.sdb_tags.size();
+    errors_before = g_host[1].u_host.errors;
+    frames = g_host[1].u_host.frames_sent;
+    g_host[1].u_host.strict = 0;
+    fork
+      g_host[1].u_host.software_reset(1);
+      begin
+        @(negedge phy_clk);
+        g_host[1].u_host.rx_hold_forever = 0;
+        while (g_host[1].u_host.frames_sent == frames)
+          @(negedge phy_clk);
+        while (g_host[1].u_host.lstate != g_host[1].u_host.L_IDLE)
+          @(negedge phy_clk);
+        g_host[1].u_host.r_rdy_delay = 0;
+        repeat (150) @(negedge phy_clk);
+        u_emu.out_stall = 0;
+      end
+    join
+    model.software_reset(1);
+    repeat (200) @(posedge phy_clk);
+    g_host[1].u_host.strict = 1;
+    if (g_host[1].u_host.sdb_tags.size() != sdb_before)
+      bench_fail($sformatf("port 1: Set Device Bits FIS with tags 0x%08h reached the host after the software reset",
+                           g_host[1].u_host.sdb_tags[sdb_before]));
+    if (g_host[1].u_host.errors != errors_before)
+      bench_fail($sformatf("port 1: %0d protocol errors at the host around the software reset",
+                           g_host[1].u_host.errors - errors_before));
+    wait_host_fis(2, seen + 1, fis);
+    g_host[0].u_host.wait_idle(100000);
+  endtask
+
   // The PIO Setup FIS comes as a DEV_FIS, and DATA_FIS sends the staged data as one Data FIS.
   task automatic pio_read(int port, longint lba, int dwords);
     dwords_t setup;
@@ -2557,13 +3402,27 @@ module tavua_ssa_tb;
       "seq_events":    test_seq_events();
       "hold_one_port": test_hold_one_port();
       "turnaround":    test_turnaround();
-      "reset_phy":     test_reset("phy");
-      "reset_core":    test_reset("core");
+      "reset_phy":     begin
+        test_reset("phy");
+        comreset_over_cont();
+      end
+      "reset_core":    begin
+        test_reset("core");
+        stale_write_round("core", 0, 10);
+        short_core_reset();
+      end
       "reset_emu":     begin
         test_stale_frame();
         test_reset("emu");
+        fis_behind_long_host_frame();
+        stale_write_round("emu", 0, 4);
       end
-      "abort_cases":   test_abort_cases();
+      "abort_cases":   begin
+        test_abort_cases();
+        abort_twice_during_read(80);
+        srst_over_waiting_sdb(0);
+        srst_over_waiting_sdb(1);
+      end
       "apb":           test_apb();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
