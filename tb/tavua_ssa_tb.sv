@@ -3136,24 +3136,30 @@ module tavua_ssa_tb;
              u_emu.stale_writes[STALE_PORT] - stale);
   endtask
 
-  // A DEV_FIS for port 6 waits behind its X_RDY, which the host leaves unanswered while it sends a
+  // A PIO Setup FIS for port 6 waits behind its X_RDY, which the host leaves unanswered, with a PIO
+  // Data FIS of 128 dwords behind it that fills the link's transmit queue. The host then sends a
   // non-data FIS of 180 dwords, answered R_ERR. An emulator reset of 70 ns inside the frame aborts
   // the port, and its handshake ends before the frame does. The host answers the device's next
-  // X_RDY at once, and the DEV_FIS must have been discarded.
+  // X_RDY at once, and neither FIS may reach it, whole or cut.
   task automatic fis_behind_long_host_frame();
     dwords_t       long_fis;
     dwords_t       dev_fis;
     dwords_t       got;
     bit            found;
+    int            escapes;
     frame_result_t result;
 
-    step("emulator reset inside a long host frame on port 6, with a DEV_FIS waiting for the host");
+    step("emulator reset inside a long host frame on port 6, with a PIO Setup and its Data FIS waiting for the host");
     long_fis = plain_fis(180, 8'h6A);
-    dev_fis = plain_fis(6, 8'hD6);
+    dev_fis = '{{8'h00, 8'h58, 8'h60, FIS_PIO_SETUP}, 32'h0, 32'h0, 32'h5000_0001, 32'(4 * 128), 32'h0};
     g_host[6].u_host.r_rdy_delay = 1000000;
     u_emu.queue_dev_fis(6, dev_fis);
+    u_emu.queue_pio(6, traffic_lba[6], 128);
+    traffic_lba[6] += 64;
+    escapes = g_host[6].u_host.escapes_seen;
     while (g_host[6].u_host.dev_now != P_X_RDY)
       @(negedge phy_clk);
+    repeat (600) @(posedge emu_clk);
     fork
       g_host[6].u_host.send_fis(long_fis, result);
       begin
@@ -3175,6 +3181,8 @@ module tavua_ssa_tb;
     if (found)
       bench_fail($sformatf("port 6: FIS 0x%08h of %0d dwords, waiting before the emulator link reset, reached the host",
                            got[0], got.size()));
+    if (g_host[6].u_host.escapes_seen != escapes)
+      bench_fail("port 6: a frame waiting before the emulator link reset started on the wire after it");
     check_error_counts();
   endtask
 
@@ -3218,7 +3226,9 @@ module tavua_ssa_tb;
 
   // Port 5's host repeats X_RDY as X_RDY, X_RDY, CONT and junk, and sends COMRESET a few cycles
   // after its first X_RDY. In the new session the device must send ALIGN until it has three, then
-  // SYNC, and nothing else until the host's first X_RDY, whose frame must be taken.
+  // SYNC, and nothing else until the host's first X_RDY, whose frame must be taken. The host sends
+  // four zero data dwords when its link comes up, because a primitive would end the old CONT state
+  // in the device and hide a repeat of the old X_RDY.
   task automatic comreset_over_cont();
     dwords_t       fis;
     frame_result_t result;
@@ -3230,6 +3240,7 @@ module tavua_ssa_tb;
       g_host[5].u_host.watch_session_start = 1;
       g_host[5].u_host.session_start_errors = 0;
       g_host[5].u_host.comreset_after_x_rdy = delay;
+      g_host[5].u_host.zero_dwords_after_up = 4;
       fis = plain_fis(3, 8'hB0 + 8'(delay));
       host_send_fis(5, fis, result);
       expect_result(result, FRAME_ABORTED, "port 5: FIS cut by COMRESET");
@@ -3238,6 +3249,7 @@ module tavua_ssa_tb;
       seen = u_emu.host_fis_seen[5];
       fis = plain_fis(4, 8'hB8 + 8'(delay));
       host_send_fis(5, fis, result);
+      g_host[5].u_host.zero_dwords_after_up = 0;
       g_host[5].u_host.watch_session_start = 0;
       if (g_host[5].u_host.session_start_errors != 0)
         bench_fail($sformatf("port 5: after COMRESET %0d cycles into X_RDY, device sent %s", delay,
