@@ -3388,6 +3388,7 @@ module tavua_ssa_tb;
   // TEST SELECTION
   // +trace_port=N prints every dword on port N's link.
   int trace_port;
+  bit test_ready = 1'b0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3406,39 +3407,116 @@ module tavua_ssa_tb;
     $display("test %s, core period %0.3f ns", test_name, core_period_ns);
     configure_test();
     reset_all();
-    case (test_name)
-      "workload":      test_workload();
-      "long_frames":   test_long_frames();
-      "errors":        test_errors();
-      "many_commands": test_many_commands();
-      "seq_events":    test_seq_events();
-      "hold_one_port": test_hold_one_port();
-      "turnaround":    test_turnaround();
-      "reset_phy":     begin
-        test_reset("phy");
-        comreset_over_cont();
-      end
-      "reset_core":    begin
-        test_reset("core");
-        stale_write_round("core", 0, 10);
-        short_core_reset();
-      end
-      "reset_emu":     begin
-        test_stale_frame();
-        test_reset("emu");
-        fis_behind_long_host_frame();
-        stale_write_round("emu", 0, 4);
-      end
-      "abort_cases":   begin
-        test_abort_cases();
-        abort_twice_during_read(80);
-        srst_over_waiting_sdb(0);
-        srst_over_waiting_sdb(1);
-      end
-      "apb":           test_apb();
-      default: bench_fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_test();
+    if (!(test_name inside {"workload", "long_frames", "errors", "many_commands", "seq_events", "hold_one_port", "turnaround", "reset_phy", "reset_core", "reset_emu", "abort_cases", "apb"}))
+      bench_fail($sformatf("unknown test %s", test_name));
+    test_ready = 1'b1;
+  end
+
+  // Each run has an initial block of its own, so that the simulator compiles each as a separate
+  // function of moderate size.
+  initial begin
+    wait (test_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "long_frames") begin
+      test_long_frames();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "errors") begin
+      test_errors();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "many_commands") begin
+      test_many_commands();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "seq_events") begin
+      test_seq_events();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "hold_one_port") begin
+      test_hold_one_port();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "turnaround") begin
+      test_turnaround();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_phy") begin
+      test_reset("phy");
+      comreset_over_cont();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_core") begin
+      test_reset("core");
+      stale_write_round("core", 0, 10);
+      short_core_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_emu") begin
+      test_stale_frame();
+      test_reset("emu");
+      fis_behind_long_host_frame();
+      stale_write_round("emu", 0, 4);
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "abort_cases") begin
+      test_abort_cases();
+      abort_twice_during_read(80);
+      srst_over_waiting_sdb(0);
+      srst_over_waiting_sdb(1);
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "apb") begin
+      test_apb();
+      finish_test();
+    end
   end
 
   task automatic finish_test();
