@@ -3,16 +3,18 @@ Tavua-SSA integration notes
 
 Tavua-SSA is one flat ASAP7 block, ``tavua_ssa``, that sits between the eight SATA PHY lanes on its west edge, the emulator link and APB on its east edge, and the pass-through bus that runs north to south across it. These notes give what the chip's top level needs from the block: outline, pins, supplies, clocks, resets, port budgets, test access, constraints and hand-off views. Port behaviour and registers are in the Tavua-SSA interface specification, and the floorplan and clocking are derived in the Tavua-SSA plan.
 
-These notes describe pass 24, laid out on 2026-12-21 from an empty build folder in ``build/tavua_ssa`` of a clean checkout of commit f88c3e1 (``make all``, 13:46 to 13:55: floorplan at 13:46, placement by 13:47, clock tree at 13:50, routing at 13:52, ECO, views and GDS at 13:54 and 13:55). Its RTL is that of pass 23 (commit 4236485, ``STAGE_BANKS`` at 6), which keeps every scan chain within 1,200 flops (run record "Pass 23: scan chains within 1,200 flops"), and its stages from synthesis to routing give the same figures as those of pass 23. Pass 24 changes the ECO stage alone. Hold is now padded to a margin of 14 ps instead of 6 (commit c1e4600), because sign-off read hold up to 8 ps below the flow on pass 23, and this adds 1,449 hold buffers (84 um2) (run record "Pass 24: hold margin of 14 ps in the ECO").
+These notes describe pass 25, laid out on 2026-12-23 from an empty build folder in ``build/tavua_ssa`` of a clean checkout of commit 2bf376e (``make all FLOW_THREADS=8``, 03:15 to 03:19: floorplan at 03:15, placement by 03:16, clock tree at 03:17, routing and ECO at 03:18, views and GDS at 03:18 and 03:19). Its RTL mends faults that were seen at the ports of pass 24 (commits 7c56578, fc8b56f, abf050f and f1e6e08, described in the Tavua-SSA plan, RTL freeze). Among them, the links now take ``core_rst_n`` through a reset synchronizer of their own (see Resets). The outline, which the floorplan step derives from the netlist, is 0.38 um narrower and 0.27 um lower than that of pass 24.
 
-The whole sign-off run of pass 24 (``signoff run signoff/tavua_ssa.toml -j 8 --record`` in the same checkout) ran from 13:56 to 15:06 and ended in SIGNOFF PASS, 29 checks passed, with func, shift and capture timed at SS, TT and FF. Its worst setup slack is +22.7 ps (func and capture at SS, inside ``u_emu_if``) and its worst hold slack +7.9 ps (every mode at FF, at the scan input of the second stage of a synchronizer in the link of port 2). Its logs are under ``build/signoff/tavua_ssa`` of that checkout, and ``report.json`` there holds every item. A second whole run on commit 993e1fd with the same layout (17:22 to 18:40), after a bench step that checks where HOLD starts, also passed with the same timing, power and IR figures.
+The flow differs from that of pass 24 in one step (commit 5995c8f). Setup repair after placement can take out the buffer at a port, and sign-off requires one between every port and its logic, so the placement stage now puts a buffer back at every port that lost it. In pass 25 that was 13 ports (``apb_pwrite``, ``phy_rst_n`` and eleven bits of ``pass_in``, ``build/tavua_ssa/place_repair/place_repair.log``). The ECO stage still pads hold to a margin of 14 ps, which took 1,390 hold buffers (``build/tavua_ssa/eco/eco.log``).
+
+The whole sign-off run of pass 25 (``signoff run signoff/tavua_ssa.toml -j 12 --record``) ran from 04:13 to 04:46 in the same checkout, moved to commit 5e9dc48, which changes only the bench, and ended in SIGNOFF PASS, 29 checks passed, with func, shift and capture timed at SS, TT and FF. Its worst setup slack is +48.1 ps (func and capture at SS, from ``g_port[2].u_port_rx.frame_dwords`` to ``u_emu_if.out_write_data``) and its worst hold slack +9.9 ps (shift at FF, from ``scan_in[11]`` to the scan input of a flop in the link of port 6). Its logs are under ``build/signoff/tavua_ssa`` of that checkout, and ``report.json`` there holds every item.
 
 Every figure below names the report and the run it comes from. Figures that rest on the SRAM and register-file models are estimates, because those models have typical timing only and no layout.
 
 Outline and pins
 ----------------
 
-The floorplan step of pass 24 (``build/tavua_ssa/floorplan/outline.rpt``, 13:46) derives the outline from the synthesized netlist at 52% utilization with a width-to-height ratio of 1.4. The routed database in ``build/tavua_ssa/final`` (13:54) and the abstract have the same die.
+The floorplan step of pass 25 (``build/tavua_ssa/floorplan/outline.rpt``, 03:15) derives the outline from the synthesized netlist at 52% utilization with a width-to-height ratio of 1.4. The routed database in ``build/tavua_ssa/final`` (03:18) and the abstract have the same die.
 
 .. list-table::
    :header-rows: 1
@@ -20,17 +22,17 @@ The floorplan step of pass 24 (``build/tavua_ssa/floorplan/outline.rpt``, 13:46)
    * - Item
      - Value
    * - Die
-     - 262.872 x 189.000 um, origin at the lower left corner
+     - 262.494 x 188.730 um, origin at the lower left corner
    * - Core
-     - 258.55 x 184.68 um, inset 2.16 um on every side
+     - 258.17 x 184.41 um, inset 2.16 um on every side
    * - Utilization at floorplan
-     - 0.519 (10,129 um2 of cells, 1,247 um2 of scan growth for 17,102 flops, 160 um2 of taps, 13,226 um2 of macros)
+     - 0.518 (10,042 um2 of cells, 1,248 um2 of scan growth for 17,120 flops, 159 um2 of taps, 13,226 um2 of macros)
    * - Routing layers used by the block
      - M2 to M7 for signals (M1 only inside the cells), M4 to M7 for clocks, M8 and M9 for the supply pins
 
 The abstract blocks every layer from M1 to M9 over the whole outline, so the top routes nothing across the block.
 
-Signal pins are 24 nm wide, on M4 on the west and east edges and on M5 on the north and south edges. Positions are from ``build/tavua_ssa/views/tavua_ssa.lef`` (13:54). Ranges give the pin centres along the edge, measured from the die origin and rounded to 10 nm.
+Signal pins are 24 nm wide, on M4 on the west and east edges and on M5 on the north and south edges. Positions are from ``build/tavua_ssa/final/final.def`` (03:18), and the abstract ``build/tavua_ssa/views/tavua_ssa.lef`` places every pin at the same spot. Ranges give the pin centres along the edge, measured from the die origin and rounded to 10 nm.
 
 .. list-table::
    :header-rows: 1
@@ -42,42 +44,42 @@ Signal pins are 24 nm wide, on M4 on the west and east edges and on M5 on the no
    * - West
      - ``phy_rx_*``, ``phy_tx_*`` of ports 0 to 7 (328 pins), port 0 northmost, one band of 41 pins per port
      - M4
-     - y 2.70 to 185.77
+     - y 2.70 to 185.48
    * - West
      - ``phy_clk``, ``phy_rst_n``, between the bands of ports 3 and 4
      - M4
-     - y 94.76, 94.24
+     - y 94.62, 94.09
    * - North
      - ``pass_in[287:0]``, bit 0 westmost
      - M5
-     - x 84.06 to 178.72
+     - x 83.92 to 178.57
    * - South
      - ``pass_out[287:0]``, bit i at the same x as ``pass_in[i]``
      - M5
-     - x 84.06 to 178.72
+     - x 83.92 to 178.57
    * - South
      - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``
      - M5
-     - x 182.89, 183.90, 184.91, 185.92, 186.92
+     - x 182.75, 183.76, 184.76, 185.72, 186.73
    * - South
      - ``scan_in[15:0]``, then ``scan_out[15:0]``
      - M5
-     - x 187.88 to 218.89
+     - x 187.74 to 218.75
    * - East
      - ``emu_clk``, ``emu_rst_n``, then the emulator link (134 pins)
      - M4
-     - y 64.62 to 185.96
+     - y 64.52 to 185.68
    * - East
      - ``apb_clk``, ``apb_rst_n``, then APB (81 pins)
      - M4
-     - y 2.89 to 62.99
+     - y 2.89 to 62.89
 
 Because ``pass_in[i]`` and ``pass_out[i]`` share one x, the host controller and the trace memory controller should be placed north and south of the bank field so that the bus stays straight on both sides.
 
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal (sign-off at SS, 0.63 V). The supply pins below are those of ``build/tavua_ssa/views/tavua_ssa.lef``. The grid inside is M1 rails with M2 followers, M5 and M6 straps over the rows, M5 straps across each macro's M4 supply pins, M7 straps, and M8 and M9 straps that are the block's supply pins.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal (sign-off at SS, 0.63 V). The supply pins below are those of ``build/tavua_ssa/views/tavua_ssa.lef`` (03:18). The grid inside is M1 rails with M2 followers, M5 and M6 straps over the rows, M5 straps across each macro's M4 supply pins, M7 straps, and M8 and M9 straps that are the block's supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -93,19 +95,19 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal (sign-off at SS, 0.
      - 1.6 um
      - 21.6 um, VSS 3.2 um west of VDD
      - 12
-     - y 2.151 to 186.849
+     - y 2.151 to 186.579
    * - M8
      - horizontal
      - 1.6 um
      - 21.6 um, VSS 3.2 um south of VDD
      - 9
-     - x 2.160 to 260.712
+     - x 2.160 to 260.334
 
 The top's grid must join every M9 strap of both nets, by M9 straps of its own over the block or by bump connections, and should not rely on the M8 straps alone. Note that the kit's LEF gives M8, M9 and V9 no resistance. Sign-off's drop analysis sets its own values for them (M8 and M9 at the sheet resistance of M7), so the drop across these layers rests on that assumption.
 
 The static IR drop limit is 3% per rail. Block sign-off places ideal supplies on the 12 M9 pin shapes of each net and counts the whole 3% from there, so any drop in the top's grid comes on top of it and has not been budgeted yet.
 
-The whole sign-off run of pass 24 measured the drop at SS, 0.63 V, for 49.74 mW of block power (34.05 mW of it in the macros), with the activity of the bench's ``workload`` run and the macros at the powers given under Macros (``build/signoff/tavua_ssa/ir/VDD.log`` and ``VSS.log`` of that run):
+The whole sign-off run of pass 25 measured the drop at SS, 0.63 V, for 49.31 mW of block power (34.05 mW of it in the macros), with the activity of the bench's ``workload`` run and the macros at the powers given under Macros (``build/signoff/tavua_ssa/ir/VDD.log`` and ``VSS.log`` of that run):
 
 .. list-table::
    :header-rows: 1
@@ -114,13 +116,13 @@ The whole sign-off run of pass 24 measured the drop at SS, 0.63 V, for 49.74 mW 
      - Worst static drop
      - Share of 0.63 V
    * - VDD
-     - 5.66 mV
-     - 0.90%
+     - 9.52 mV
+     - 1.51%
    * - VSS
-     - 4.80 mV
-     - 0.76%
+     - 5.39 mV
+     - 0.86%
 
-These figures are estimates, because the memory views are typical only and the activity comes from a simulation without cell delays. Pass 23 measured the same shares at 49.73 mW (run record "Pass 23: scan chains within 1,200 flops"), so the 1,449 hold buffers of pass 24 change neither figure.
+These figures are estimates, because the memory views are typical only and the activity comes from a simulation without cell delays.
 
 Clocks
 ------
@@ -138,30 +140,30 @@ Every functional clock is asynchronous to the others, and none is divided inside
    * - ``core_clk``
      - 1.000 ns
      - chip PLL
-     - south, x 182.89
+     - south, x 182.75
      - OCC ``u_occ_core`` beside the pin
    * - ``phy_clk``
      - 3.333 ns
      - PHY transmit PLL
-     - west, y 94.76
+     - west, y 94.62
      - OCC ``u_occ_phy`` beside the pin
    * - ``emu_clk``
      - 5.000 ns
      - emulator cable controller
-     - east, y 185.96
+     - east, y 185.68
      - test clock mux ``u_tcm_emu``
    * - ``apb_clk``
      - 10.000 ns
      - control fabric
-     - east, y 62.99
+     - east, y 62.89
      - test clock mux ``u_tcm_apb``
    * - ``scan_clk``
      - 10.000 ns
      - tester
-     - south, x 184.91
+     - south, x 184.76
      - feeds all four roots, test modes only
 
-The block consumes up to 350 ps of insertion delay from its pin to its registers on core_clk and phy_clk at SS, OCC included, with at most 80 ps of skew. Before the tree is built the constraints give every clock this 350 ps as ideal latency (400 ps for scan_clk). The figures below are those of the final database of pass 24, measured by the ECO stage on the flow's extraction of the routed wires (``build/tavua_ssa/eco/clocks.rpt``, 13:54). Insertion counts from the clock pin to every register and macro clock pin of the tree, the OCC included but not its own flops, with the 5% late derate.
+The block consumes up to 350 ps of insertion delay from its pin to its registers on core_clk and phy_clk at SS, OCC included, with at most 80 ps of skew. Before the tree is built the constraints give every clock this 350 ps as ideal latency (400 ps for scan_clk). The figures below are those of the final database of pass 25, measured by the ECO stage on the flow's extraction of the routed wires (``build/tavua_ssa/eco/clocks.rpt``, 03:18). Insertion counts from the clock pin to every register and macro clock pin of the tree, the OCC included but not its own flops, with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -172,29 +174,29 @@ The block consumes up to 350 ps of insertion delay from its pin to its registers
      - Insertion at FF (ps)
      - Skew at FF (ps)
    * - ``core_clk``
-     - 257.6 to 289.0
-     - 31.4
-     - 167.5 to 193.7
-     - 26.2
+     - 250.2 to 282.8
+     - 32.6
+     - 164.5 to 188.3
+     - 23.8
    * - ``phy_clk``
-     - 206.1 to 222.8
-     - 16.7
-     - 129.4 to 148.4
-     - 19.0
+     - 196.7 to 213.2
+     - 16.5
+     - 125.0 to 138.3
+     - 13.4
    * - ``emu_clk``
-     - 140.5 to 146.0
-     - 5.5
-     - 88.6 to 93.5
-     - 4.9
+     - 142.5 to 156.0
+     - 13.5
+     - 93.9 to 104.2
+     - 10.2
    * - ``apb_clk``
-     - 120.6 to 130.9
-     - 10.3
-     - 75.6 to 82.1
-     - 6.4
+     - 193.2 to 206.0
+     - 12.8
+     - 126.5 to 135.3
+     - 8.8
 
-At the tree stage, on placement estimates of the wires, the same measure read core_clk 287.4 to 307.7 ps (skew 20.3 ps) and phy_clk 235.3 to 252.4 ps (skew 17.1 ps) at SS (``build/tavua_ssa/cts/clocks.rpt``, 13:50). Sign-off does not measure insertion delay.
+At the tree stage, on placement estimates of the wires, the same measure read core_clk 274.7 to 308.2 ps (skew 33.5 ps) and phy_clk 209.3 to 225.9 ps (skew 16.6 ps) at SS (``build/tavua_ssa/cts/clocks.rpt``, 03:17). Sign-off does not measure insertion delay.
 
-In shift mode the four trees run from scan_clk. The tree stage adds delay cells on the scan_clk branches of the faster trees (13 in pass 24) until each tree's mean latency is within 20 ps of the slowest tree's at SS or at FF. That left the means at 293.3 to 311.7 ps at SS and 179.8 to 204.8 ps at FF (``build/tavua_ssa/cts/scan_balance.rpt``, 13:49, placement estimates).
+In shift mode the four trees run from scan_clk. The tree stage adds delay cells on the scan_clk branches of the faster trees (7 in pass 25) until each tree's mean latency is within 20 ps of the slowest tree's at SS or at FF. That left the means at 297.3 to 319.0 ps at SS and 190.3 to 210.1 ps at FF (``build/tavua_ssa/cts/scan_balance.rpt``, 03:16, placement estimates).
 
 Each OCC contains a clock gate on the functional clock and an AO22 mux that selects scan_clk while ``test_mode`` and ``scan_en`` are both high. The two test clock muxes select scan_clk whenever ``test_mode`` is high. The SRAM and register-file clock pins hang on the register trees, so they are clocked with the registers around them.
 
@@ -232,7 +234,7 @@ While ``test_mode`` is high each of the five pin synchronizers is bypassed and t
 Port budgets
 ------------
 
-External delays count from the mean clock arrival at the block's own port registers, not from the clock pin, at every corner. The constraints express this with ``at_mean_arrival``, which adds a reference pin once the tree is built. A top that times the block's Liberty view must place its own launch and capture clocks on the same basis. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 4 fF. Every ``-min`` delay is 0. With these budgets the least hold slack at a port in pass 23 was +2.2 ps (``apb_pwdata[0]`` to ``u_apb_regs.cfg_port_enable[0]``, capture at FF). In pass 24 every port path has at least the run's worst hold slack of +7.9 ps, which lies at a synchronizer inside the block.
+External delays count from the mean clock arrival at the block's own port registers, not from the clock pin, at every corner. The constraints express this with ``at_mean_arrival``, which adds a reference pin once the tree is built. A top that times the block's Liberty view must place its own launch and capture clocks on the same basis. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 4 fF. Every ``-min`` delay is 0. With these budgets the least hold slack at a port in the whole sign-off run of pass 25 is +9.9 ps (``scan_in[11]`` in shift at FF), which is also the run's worst hold slack.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +311,7 @@ Test interface
      - scan_clk
      - ``constraints/capture.sdc``
 
-The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain, stitched by location. Pass 24 has 17,092 scan flops. The 20 flops of the OCCs and the reset synchronizers are not scanned (``build/tavua_ssa/scan_swap/unscanned.rpt``). The chain lengths are those of ``build/tavua_ssa/scan_stitch/chains.rpt`` (13:47):
+The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain, stitched by location. Pass 25 has 17,110 scan flops (``build/tavua_ssa/scan_swap/scan_swap.log``). The 22 flops of the two OCCs and the six reset synchronizers are not scanned (``build/tavua_ssa/scan_swap/unscanned.rpt``). The chain lengths are those of ``build/tavua_ssa/scan_stitch/chains.rpt`` (03:15):
 
 .. list-table::
    :header-rows: 1
@@ -319,10 +321,10 @@ The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one
      - Flops per chain
    * - 0 to 9
      - core_clk
-     - 1,179 or 1,180
+     - 1,182
    * - 10 to 13
      - phy_clk
-     - 1,160
+     - 1,158 or 1,159
    * - 14
      - apb_clk
      - 381
@@ -330,7 +332,7 @@ The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one
      - emu_clk
      - 274
 
-Scan flops have only an inverted output, so the stitch puts an inverter before ``scan_out`` on every chain of odd length (chains 1, 5, 8 and 14). Every chain then shifts its input out unchanged, but inside a chain every second flop holds its value inverted. The pattern generator must take each flop's position and polarity from ``build/tavua_ssa/scan_stitch/chains.tsv`` or from the hand-off netlist. The scan shift simulation of the final netlist (``make checks``, pass 24) shifted a pattern through every chain and saw it leave after exactly the chain's length.
+Scan flops have only an inverted output, so the stitch puts an inverter before ``scan_out`` on every chain of odd length (chains 10, 11, 13 and 14). Every chain then shifts its input out unchanged, but inside a chain every second flop holds its value inverted. The pattern generator must take each flop's position and polarity from ``build/tavua_ssa/scan_stitch/chains.tsv`` or from the hand-off netlist. The scan shift simulation of the final netlist of pass 25 (``make checks``, ``build/checks/scan_sim/final/scan_sim.log``, 03:19) shifted a pattern through every chain and saw it leave after exactly the chain's length.
 
 The capture protocol is as follows:
 
@@ -374,33 +376,33 @@ Hand-off views
 
    * - View
      - Path
-     - State of pass 24 (2026-12-21)
+     - State of pass 25 (2026-12-23)
    * - GDS
      - ``build/tavua_ssa/final/final.gds``
-     - built 13:55. The 19 memories are black boxes without layout
+     - built 03:19. The 19 memories are black boxes without layout
    * - LEF abstract
      - ``build/tavua_ssa/views/tavua_ssa.lef``
-     - built 13:54
+     - built 03:18
    * - Liberty, SS and FF
      - ``build/tavua_ssa/views/tavua_ssa_SS.lib``, ``tavua_ssa_FF.lib``
-     - built 13:54, func mode only. No typical corner
+     - built 03:18 and 03:19, func mode only. No typical corner
    * - Netlist
      - ``build/tavua_ssa/views/tavua_ssa.v``
-     - built 13:54, identical to the final netlist ``build/tavua_ssa/final/final.v``
+     - built 03:18, identical to the final netlist ``build/tavua_ssa/final/final.v``
    * - SPEF, SS and FF
      - ``build/tavua_ssa/views/tavua_ssa_SS.spef``, ``tavua_ssa_FF.spef``
-     - built 13:54. ASAP7 has one set of extraction rules, so both are extracted with the same rules and differ in about a thousand of their 4.2 million lines
+     - built 03:18. ASAP7 has one set of extraction rules, so both are extracted with the same rules and differ in 15 of their 4.1 million lines
    * - SDC
      - ``build/tavua_ssa/views/func.sdc``, ``shift.sdc``, ``capture.sdc`` and the three ``.tcl`` files
-     - identical to ``constraints/`` of commit f88c3e1
+     - identical to ``constraints/`` of commit 2bf376e
    * - Layout picture
      - ``build/tavua_ssa/final/layout.png``
-     - built 13:55
+     - built 03:19
 
 Note the following about the present views:
 
-- They come from the routed database of pass 24, the same one that the whole sign-off run of pass 24 reads.
-- In the view sessions, with coupling capacitance in the extraction, func mode has +11.58 ps of setup and +18.52 ps of hold at SS and +7.93 ps of hold at FF (``build/tavua_ssa/views/views_SS.log`` and ``views_FF.log``). The ECO stage read +11.6 ps of setup and +7.9 ps of hold on the same database (``build/tavua_ssa/runs.txt``).
+- They come from the routed database of pass 25, the same one that the whole sign-off run of pass 25 reads.
+- In the view sessions, with coupling capacitance in the extraction, func mode has +40.17 ps of setup and +30.74 ps of hold at SS and +6.92 ps of hold at FF (``build/tavua_ssa/views/views_SS.log`` and ``views_FF.log``). The ECO stage read +40.2 ps of setup and +13.9 ps of hold on the same database (``build/tavua_ssa/runs.txt``), but on an extraction without coupling capacitance (``build/tavua_ssa/eco/eco.log``). Hold at FF in the view session is about 7 ps below the ECO's figure.
 - The timing model leaves out exceptions given with ``-through`` or ``-to``, so it may be tighter than the block.
 - No view for shift or capture exists yet. Test-mode timing at the top must use the netlist and SPEF.
 
@@ -454,8 +456,8 @@ What integration must not do
 Open items
 ----------
 
-- DRC of pass 24 covers part of the die only. The deck of the whole sign-off run of pass 24 checked 103 of the die's 513 windows and passed (3 of 3 items), with 68,489 markers in 17 rules that stock blocks break too. 24 more draws on the same layout (``--only drc --seed 2`` to ``--seed 25``, 13:58 to 17:46 and 20:33 to 23:05) passed on 103 windows each. Together the 25 runs checked 410 distinct windows of the 513 (``flow/drc_windows.py``), and the other 103 were not checked. The draws on pass 23 do not count for pass 24, because its ECO laid 3,260 nets anew.
+- DRC of pass 25 covers part of the die only. The deck of the whole sign-off run of pass 25 checks 103 of the die's 513 windows, and the other windows are not checked. The seeded draws on pass 24 do not count for pass 25, because its layout was built anew from synthesis.
 - Memory layouts, and timing views of the memories beyond the typical one. The GDS holds the 19 memories as black boxes, and every timing, power and IR figure through them is an estimate.
 - Timing views for shift and capture (see Hand-off views).
-- Insertion delay is measured by the flow only, and sign-off does not check it. Pass 24 meets 350 ps on core_clk by 61 ps after the ECO.
+- Insertion delay is measured by the flow only, and sign-off does not check it. Pass 25 meets 350 ps on core_clk by 67 ps after the ECO (``build/tavua_ssa/eco/clocks.rpt``).
 - The block has 19 memories where the specification counts 21, because the staging field has six banks (Tavua-SSA plan, Size).

@@ -468,9 +468,29 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 0
      - 25,768
      - the same DEF as the 13:46 build, byte for byte; ``make release``: own checks pass, and the whole sign-off run with the release bars gives SIGNOFF PASS (30 checks, the record check included). See the record "Pass 24: release run from an empty build folder"
+   * - pass 25, trial, 2026-12-23 01:55 to 01:59
+     - f1e6e08, flow c1e4600
+     - synthesis to GDS
+     - +26.3
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - -
+     - sign-off's slack and electrical checks on its DEF: electrical failed (no buffer at ``apb_pwrite`` and ``phy_rst_n``, which setup repair had taken out). Not kept
+   * - pass 25, 2026-12-23 03:15 to 03:19
+     - f1e6e08, flow 5995c8f (port buffers put back), clean checkout of 2bf376e from an empty build folder
+     - synthesis to GDS
+     - +40.2
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 25,592
+     - 65,754 cells synthesized, 87,154 in the final netlist, SLVT 4.2%; core_clk 250.2 to 282.8 ps, phy_clk 196.7 to 213.2 ps; the same DEF as a trial build of the same tree; whole sign-off run at 5e9dc48 (04:13 to 04:46): SIGNOFF PASS, 29 checks, setup +48.1 ps, hold +9.9 ps. See the record "Pass 25: faults at the ports mended, new layout and whole sign-off"
 
 The routed, ECO and final rows of pass 23 share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
 
-Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 24, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
+Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 25, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
 
 From pass 12 on, the overflow column counts gcells over the derated layer capacity that the routability check found free tracks for; detailed routing then went on, and its violation count is the gate. The second session's runs started from a clean build on another machine and a clean checkout of each commit named.
