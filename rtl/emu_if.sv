@@ -328,13 +328,20 @@ module emu_if #(
     .q   (out_read_gray_sync)
   );
 
+  // A core reset can be over before the emulator side has dropped its link, so the core side
+  // comes up only once it has seen that side down since the reset. Until then the pointers
+  // seen here still belong to the link from before the reset.
+  logic emu_off_seen;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      emu_off_seen       <= 1'b0;
       core_link_on       <= 1'b0;
       in_write_gray_seen <= '0;
       out_read_gray_seen <= '0;
     end else begin
-      core_link_on       <= emu_on_seen;
+      emu_off_seen       <= emu_off_seen || !emu_on_seen;
+      core_link_on       <= emu_on_seen && emu_off_seen;
       in_write_gray_seen <= in_write_gray_sync;
       out_read_gray_seen <= out_read_gray_sync;
     end
@@ -592,15 +599,16 @@ module emu_if #(
   logic [7:0][10:0] frame_beats;
   logic [7:0]       discard;             // the oldest frame not yet closed is dropped
   logic [7:0]       in_frame;            // a frame is staged, read or waiting to be closed
-  logic [7:0]       write_open;          // WRITE_SETUP taken since the last abort
-  logic [7:0]       setup_taken;
+  logic [7:0]       write_open;          // host data asked for since the last abort
+  logic [7:0]       data_asked;
   logic [7:0]       frame_abort;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       frame_beats[p] = {1'b0, frame_dwords[p][11:2]} + {10'b0, |frame_dwords[p][1:0]};
       in_frame[p]    = frame_valid[p] || frame_beats_read[p] != '0 || rx_staged_beats[p] != '0;
-      setup_taken[p] = evt_valid && evt_ready && evt_type == MSG_WRITE_SETUP && evt_port == 3'(p);
+      data_asked[p]  = evt_valid && evt_ready && evt_port == 3'(p) &&
+                       (evt_type == MSG_WRITE_SETUP || evt_type == MSG_DEV_FIS);
       frame_abort[p] = port_abort[p] || dropped[p] || link_clear;
     end
   end
@@ -892,7 +900,8 @@ module emu_if #(
 
   // FRAME TRACKING
   // A frame is dropped when an abort comes before it is closed, or when it reaches the
-  // region before the port's next WRITE_SETUP, because its command died with the abort.
+  // region before the emulator next asks the port for host data (WRITE_SETUP, or a DEV_FIS
+  // such as a PIO Setup or DMA Activate), because its command died with the abort.
   // Its beats and record can come long after the abort, so discard follows write_open
   // while no frame is in and again as each frame closes.
   always_ff @(posedge core_clk) begin
@@ -909,7 +918,7 @@ module emu_if #(
         logic closed;
         closed = 1'b0;
 
-        write_open[p] <= (write_open[p] || setup_taken[p]) && !frame_abort[p] && !port_flush[p];
+        write_open[p] <= (write_open[p] || data_asked[p]) && !frame_abort[p] && !port_flush[p];
 
         if (rxr_grant && burst_port == 3'(p))
           frame_beats_read[p] <= frame_beats_read[p] + 11'd1;

@@ -36,7 +36,10 @@ module port_rx #(
   end
 
   // FLUSH HANDSHAKE
+  // The link raises its flush request on every core reset, but a short reset can be over
+  // before the request has crossed, so the port stays flushed until it has seen one.
   logic       flush_request;
+  logic       flush_seen;                // flush request seen since reset
   logic [3:0] flush_quiet;               // cycles the queue has read empty
 
   sync_2ff #(.WIDTH(1)) u_sync_flush (
@@ -48,10 +51,12 @@ module port_rx #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_flush  <= 1'b1;
+      flush_seen  <= 1'b0;
       flush_ack   <= 1'b0;
       flush_quiet <= '0;
     end else begin
-      port_flush <= flush_request;
+      flush_seen <= flush_seen || flush_request;
+      port_flush <= flush_request || !flush_seen;
       if (!port_flush || rxq_valid)
         flush_quiet <= '0;
       else if (!flush_quiet[3])
