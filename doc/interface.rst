@@ -353,7 +353,7 @@ PORT_ABORT is sent for COMRESET, for a software reset, for a port that is disabl
 
 PORT_ABORT is not ordered against the host link coming back up, nor against WRITE_DATA already queued for the emulator. The emulator drops WRITE_DATA and WRITE_END for commands that it no longer holds, which can follow a PORT_ABORT or a link reset.
 
-Emulator link reset: ``emu_out_link_reset`` is high while the emu or core domain is in reset, and after it until the handshake ends. The emulator answers by dropping every partial message and all its commands and raising ``emu_in_link_ack``. The block then lowers ``emu_out_link_reset``, and the emulator lowers the acknowledge. Both ends then start at a header word with full credits. ``emu_in_ready`` and ``emu_out_valid`` are low throughout. A link reset aborts every port as PORT_ABORT does, without the messages. It also closes every open PORT_ABORT, and no ABORT_ACK follows. A port flushed during this handshake (COMRESET, disable, phy reset) gets no PORT_ABORT, since the handshake aborts every port. A host write Data FIS that was staged when the link reset or a PORT_ABORT began, or that reaches the port after it and before the emulator's next WRITE_SETUP for the port, is dropped by the block, and its payload never counts toward a write chunk.
+Emulator link reset: ``emu_out_link_reset`` is high while the emu or core domain is in reset, and after it until the handshake ends. The emulator answers by dropping every partial message and all its commands and raising ``emu_in_link_ack``. The block then lowers ``emu_out_link_reset``, and the emulator lowers the acknowledge. Both ends then start at a header word with full credits. ``emu_in_ready`` and ``emu_out_valid`` are low throughout. A link reset aborts every port as PORT_ABORT does, without the messages. It also closes every open PORT_ABORT, and no ABORT_ACK follows. A port flushed during this handshake (COMRESET, disable, phy reset) gets no PORT_ABORT, since the handshake aborts every port. A host write Data FIS that was staged when the link reset or a PORT_ABORT began, or that reaches the port after it and before the emulator next asks the port for host data (WRITE_SETUP, or a DEV_FIS), is dropped by the block, and its payload never counts toward a write chunk.
 
 Registers
 ---------

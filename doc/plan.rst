@@ -340,7 +340,7 @@ RTL freeze
 
 The RTL is frozen at commit f7faf4f. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit names it. Sign-off's coverage check (at least 90% of lines and branches) runs in every whole sign-off run, and in CI from commit 49e76db on; before that commit CI left it out, which the freeze should already have changed. Four changes have followed. Commit 63df680 keeps frames that the emulator interface drops from counting toward a write chunk (finding V1 of the design review), because the stale-frame step of the ``reset_emu`` run failed on the frozen RTL. Pass 21 takes 4,376 flops out of ``port_tx``, ``port_rx`` and the receive pair FIFOs (see Scan), because the scan chain report of every pass from 16 to 20 showed chains over 1,200 flops; Pass 22 (commit 5ca4c34) fixes the link's count of abort flips and words, which a flush cleared too early, because a new step of the ``abort_cases`` run failed (design review M7). Pass 23 (commits 2c17e3e, 69723e1 and c495631) moves each port's device FIS into the FIS slot of its transmit region, forwards a host FIS from the receive buffer, shares the receive FIS buffer with the beat lanes and takes out three pointer and head copies (see Scan), because the scan chain report of pass 22 still showed chains of 1,556 flops. The unit benches, the top-level bench, the equivalence proof and a whole sign-off run were run again on pass 22 and on pass 23. The last two changes before the freeze came from sign-off reports: the reset synchronizer's test bypass is built from instantiated cells, because synthesis had joined the raw reset to the synchronized one (crossings), and the crossbar's reads past the last of six banks read zero, because the equivalence proof could not settle them.
 
-Pass 25 changes the RTL for faults seen at the ports, each with a bench step that failed on pass 24's RTL (commits 7c56578, fc8b56f, abf050f and f1e6e08, with the steps in c652fe0 and 2bf376e). In ``fis_seq``: a non-data host FIS no longer waits for a Register D2H owed behind a waiting Data FIS, the Set Device Bits job keeps an error that arrives in its own cycle, messages after ABORT_ACK to a port that stays down keep their credits, and two chunk credit returns of one cycle are sent one after the other. In ``emu_if``: every write frame that arrives after an abort and before the port's next WRITE_SETUP is dropped, and owed chunk credits are counted. ``port_tx`` flips its abort toggle as it loads the abort word, so a full transmit queue cannot hold the flip back, and ``stage_ctrl`` keeps a down port's transmit ring after its abort. In ``sata_link``: a Data FIS ended after its type dword still reaches the core, the CONT state clears while the link is down, no frame starts until the host's last non-data FIS is released, the abort count's assertion allows the register's range, and a core reset reaches the links through a reset synchronizer of their own on phy_clk (``u_rst_core_link``), so that a pulse of any length is seen. The flops change little (17,110 scan flops against 17,092) and the outline shrinks by 0.4 um.
+Pass 25 changes the RTL for faults seen at the ports, each with a bench step that failed on pass 24's RTL (commits 7c56578, fc8b56f, abf050f and f1e6e08, with the steps in c652fe0 and 2bf376e). In ``fis_seq``: a non-data host FIS no longer waits for a Register D2H owed behind a waiting Data FIS, the Set Device Bits job keeps an error that arrives in its own cycle, messages after ABORT_ACK to a port that stays down keep their credits, and two chunk credit returns of one cycle are sent one after the other. In ``emu_if``: a write frame of a command that died with an abort is dropped, and owed chunk credits are counted. ``port_tx`` flips its abort toggle as it loads the abort word, so a full transmit queue cannot hold the flip back, and ``stage_ctrl`` keeps a down port's transmit ring after its abort. In ``sata_link``: a Data FIS ended after its type dword still reaches the core, the CONT state clears while the link is down, no frame starts until the host's last non-data FIS is released, the abort count's assertion allows the register's range, and a core reset reaches the links through a reset synchronizer of their own on phy_clk (``u_rst_core_link``), so that a pulse of any length is seen. The flops change little (17,110 scan flops against 17,092) and the outline shrinks by 0.4 um.
 
 The floorplan step derives the outline from the synthesized netlist at 52% utilization and 1.4 to 1, so it follows the RTL. The outline of the freeze came from pass 14 (flow commit 66ef9a6). Pass 22, with 4,400 fewer flops, and pass 23, with 4,200 fewer again, give smaller ones:
 

@@ -73,7 +73,7 @@ Beat k of region r lies in bank k mod N, row 16 r + k div N, where N is ``STAGE_
 Sequencer and emulator interface
 --------------------------------
 
-``emu_if`` parses emulator messages. DATA goes to the transmit write master. DEV_FIS goes to the port's FIS slot through the same master, paired into beats, and is then offered to ``fis_seq`` with its dword count once the master has taken the last beat. Every other message is offered to ``fis_seq`` on ``evt_*`` with its type code and fields. Messages of a port whose ``port_drop`` bit is set are dropped, except ABORT_ACK. ``fis_seq`` sends HOST_FIS and PORT_ABORT through ``msg_*``. The HOST_FIS dwords are read from the port's ``rx_fis_data`` while the message goes out, so ``fis_seq`` holds ``rx_fis_ready`` low until the message has gone or the FIS has left its pipeline without one. A forward whose port is flushed before ``msg_start`` shows it begun is dropped, because the flushed buffer may take a new FIS. ``emu_if`` itself builds WRITE_DATA and WRITE_END from the receive regions and ``rx_frame_*``, and TX_CREDIT from ``tx_beat_freed``, ``fis_credit_return`` and ``chunk_credit_return``. It drops a frame, reading out its beats and closing its record with ``rx_frame_dropped``, when an abort of the port or an emulator link reset comes before the frame is closed, or when the frame reaches the region after such an abort and before the port's next WRITE_SETUP. ``write_tag`` gives each port's current write chunk tag for WRITE_DATA.
+``emu_if`` parses emulator messages. DATA goes to the transmit write master. DEV_FIS goes to the port's FIS slot through the same master, paired into beats, and is then offered to ``fis_seq`` with its dword count once the master has taken the last beat. Every other message is offered to ``fis_seq`` on ``evt_*`` with its type code and fields. Messages of a port whose ``port_drop`` bit is set are dropped, except ABORT_ACK. ``fis_seq`` sends HOST_FIS and PORT_ABORT through ``msg_*``. The HOST_FIS dwords are read from the port's ``rx_fis_data`` while the message goes out, so ``fis_seq`` holds ``rx_fis_ready`` low until the message has gone or the FIS has left its pipeline without one. A forward whose port is flushed before ``msg_start`` shows it begun is dropped, because the flushed buffer may take a new FIS. ``emu_if`` itself builds WRITE_DATA and WRITE_END from the receive regions and ``rx_frame_*``, and TX_CREDIT from ``tx_beat_freed``, ``fis_credit_return`` and ``chunk_credit_return``. It drops a frame, reading out its beats and closing its record with ``rx_frame_dropped``, when an abort of the port or an emulator link reset comes before the frame is closed, or when the frame reaches the region after such an abort and before the emulator next asks the port for host data with a WRITE_SETUP or a DEV_FIS. ``write_tag`` gives each port's current write chunk tag for WRITE_DATA.
 
 ``emu_link_up`` (core level) is high while the emulator link is out of its reset handshake. When it falls, ``fis_seq`` aborts every port without messages.
 
