@@ -9,13 +9,15 @@ BENCH_JOBS := 2
 
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# The sources of the bench in design.json, and the internal probes, which only these targets build.
 BENCH_SOURCES := \
 	tb/ssa_bench_pkg.sv \
 	model/ssa_model.sv \
 	tb/apb_master.sv \
 	tb/emu_model.sv \
 	tb/sata_host.sv \
-	tb/tavua_ssa_tb.sv
+	tb/tavua_ssa_tb.sv \
+	tb/internal_probes.sv
 
 BENCH_TESTS := \
 	workload \

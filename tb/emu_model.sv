@@ -124,6 +124,15 @@ module emu_model
   int          pio_dwords [PORTS][$];
   longint      pio_lba [PORTS][$];
 
+  // Non-queued data-out armed by the bench. The port's next non-queued command is answered with
+  // data_out_answer (a PIO Setup or DMA Activate), and the host's Data FIS then comes outside any
+  // write chunk.
+  dword_queue_t data_out_answer [PORTS];
+  dword_queue_t data_out_payload [PORTS];   // the dwords that the host sends
+  dword_queue_t data_out_ending [PORTS];    // DEV_FIS sent after a good WRITE_END, none if empty
+  bit          data_out_open [PORTS];       // answer queued, Data FIS still due
+  int          data_out_ends [PORTS];       // good WRITE_END of non-queued Data FIS
+
   // CHECKS
   function automatic void fail(string message);
     bench_fail($sformatf("emulator: %s", message));
@@ -157,6 +166,8 @@ module emu_model
     frame_data[port].delete();
     pio_dwords[port].delete();
     pio_lba[port].delete();
+    data_out_answer[port].delete();
+    data_out_open[port] = 0;
     for (int index = completion_queue.size() - 1; index >= 0; index--)
       if (completion_queue[index].port == port)
         completion_queue.delete(index);
@@ -286,12 +297,60 @@ module emu_model
       return;
     end
 
+    if (data_out_answer[port].size() > 0) begin
+      dev_fis_queue[port].push_back(data_out_answer[port]);
+      data_out_answer[port].delete();
+      data_out_open[port] = 1;
+      frame_data[port].delete();
+      return;
+    end
+
     dev_fis_queue[port].push_back(register_d2h(8'h40, 32'h0, 32'h0));
+  endfunction
+
+  // Each dword of a non-queued Data FIS is compared with what the host sent as it arrives. The tag
+  // of its WRITE_DATA and WRITE_END names no command and is not checked.
+  function automatic void take_data_out_data(int port, int beats);
+    if (beats < 1 || beats > 16)
+      fail($sformatf("WRITE_DATA of %0d beats on port %0d", beats, port));
+    foreach (rx_dwords[index]) begin
+      int dword_index;
+      dword_index = frame_data[port].size() + index;
+      if (dword_index < data_out_payload[port].size() && rx_dwords[index] !== data_out_payload[port][dword_index]) begin
+        fail($sformatf("non-queued Data FIS on port %0d: WRITE_DATA carries 0x%08h as dword %0d, the host sent 0x%08h",
+                       port, rx_dwords[index], dword_index, data_out_payload[port][dword_index]));
+        break;
+      end
+    end
+    foreach (rx_dwords[index])
+      frame_data[port].push_back(rx_dwords[index]);
+    write_beats_taken[port] += beats;
+  endfunction
+
+  function automatic void take_data_out_end(int port, int dwords, bit bad);
+    data_out_open[port] = 0;
+    stale_frame[port] = 0;
+    if (bad)
+      fail($sformatf("WRITE_END with the bad status for a good non-queued Data FIS on port %0d", port));
+    else if (dwords != data_out_payload[port].size())
+      fail($sformatf("WRITE_END of %0d dwords on port %0d for a non-queued Data FIS of %0d", dwords, port,
+                     data_out_payload[port].size()));
+    else if (frame_data[port].size() != 4 * beats_of(dwords))
+      fail($sformatf("non-queued Data FIS on port %0d: %0d dwords in beats, WRITE_END says %0d", port,
+                     frame_data[port].size(), dwords));
+    frame_data[port].delete();
+    data_out_ends[port]++;
+    if (data_out_ending[port].size() > 0)
+      dev_fis_queue[port].push_back(data_out_ending[port]);
   endfunction
 
   function automatic void take_write_data(int port, int tag, int beats);
     if (aborting[port])
       return;
+    if (data_out_open[port] && !(chunk[port].active && chunk[port].is_write)) begin
+      take_data_out_data(port, beats);
+      return;
+    end
     if (stale_frame[port] && (!chunk[port].active || !chunk[port].is_write || tag != chunk[port].tag)) begin
       stale_writes[port]++;
       frame_data[port].delete();
@@ -325,6 +384,10 @@ module emu_model
     longint lba;
     if (aborting[port]) begin
       frame_data[port].delete();
+      return;
+    end
+    if (data_out_open[port] && !(chunk[port].active && chunk[port].is_write)) begin
+      take_data_out_end(port, dwords, bad);
       return;
     end
     // A write frame of a command that the link reset dropped may still arrive whole, and is dropped
@@ -675,6 +738,15 @@ module emu_model
 
   int in_wait = 0;
 
+  // INBOUND FIFO IMAGE
+  // The block's inbound FIFO write pointer restarts with every link reset handshake, so word k
+  // sent since then sits at address k mod IN_FIFO_WORDS until it is overwritten. Its memory is
+  // not cleared by any reset.
+  int          in_words_sent = 0;                 // since the last link reset handshake
+  logic [63:0] in_fifo_word [IN_FIFO_WORDS];
+  bit          in_fifo_payload [IN_FIFO_WORDS];   // a payload word, not a header
+  bit          tx_at_header = 0;                  // tx_words[0] is the header of its message
+
   always @(posedge clk) begin
     link_reset_before <= rst_n && link_reset;
     if (!rst_n || link_reset) begin
@@ -683,8 +755,14 @@ module emu_model
       tx_words.delete();
       gap_left = 0;
       in_wait = 0;
+      in_words_sent = 0;
+      tx_at_header = 0;
     end else begin
       if (in_valid && in_ready) begin
+        in_fifo_word[in_words_sent % IN_FIFO_WORDS] = in_data;
+        in_fifo_payload[in_words_sent % IN_FIFO_WORDS] = !tx_at_header;
+        in_words_sent++;
+        tx_at_header = 0;
         void'(tx_words.pop_front());
         in_wait = 0;
         if ($urandom_range(99) < in_gap_pct)
@@ -700,8 +778,10 @@ module emu_model
         after_link_reset_port = -1;
       end
 
-      if (tx_words.size() == 0 && !in_stall)
+      if (tx_words.size() == 0 && !in_stall) begin
         pick_message();
+        tx_at_header = tx_words.size() > 0;
+      end
 
       if (gap_left > 0 && !(in_valid && !in_ready)) begin
         gap_left--;
@@ -776,6 +856,17 @@ module emu_model
         command_order[port].delete(index);
         break;
       end
+  endfunction
+
+  function automatic void expect_data_out(int port, dword_queue_t answer, dword_queue_t payload, dword_queue_t ending);
+    data_out_answer[port] = answer;
+    data_out_payload[port] = payload;
+    data_out_ending[port] = ending;
+  endfunction
+
+  function automatic void fill_sector(int port, longint lba, logic [31:0] value);
+    for (int index = 0; index < SECTOR_DWORDS; index++)
+      memory[memory_key(port, lba, index)] = value;
   endfunction
 
   function automatic void queue_pio(int port, longint lba, int dwords);

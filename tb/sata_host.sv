@@ -55,6 +55,7 @@ module sata_host
   int     abort_grace         = 96;      // cycles after abort_commands in which FIS of the dropped tags may still arrive
   bit     check_answers       = 1;
   bit     untagged_sdb_ok     = 0;       // takes an error Set Device Bits FIS with no tag bit
+  int     activates_logged    = 0;       // coming DMA Activate FIS of non-queued writes, logged for the bench
   bit     strict              = 1;       // a protocol error ends the run
   bit     trace               = 0;       // prints every dword in both directions
   int     comreset_after_x_rdy = -1;     // cycles from the first pair of our next X_RDY to a COMRESET
@@ -1189,6 +1190,11 @@ module sata_host
   function automatic void receive_dma_activate(logic [31:0] fis[$]);
     if (fis.size() != 1)
       host_fail($sformatf("DMA Activate FIS of %0d dwords", fis.size()));
+    if (!dma_active && activates_logged > 0) begin
+      activates_logged--;
+      log_fis(fis);
+      return;
+    end
     if (!dma_active || !dma_write) begin
       if (!abort_leftover(abort_dma_tag, "DMA Activate"))
         host_fail("DMA Activate without a write transfer");

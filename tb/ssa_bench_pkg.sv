@@ -156,6 +156,10 @@ package ssa_bench_pkg;
     return crc;
   endfunction
 
+  // EMULATOR LINK
+  // Depth of the block's inbound FIFO, which a bench step needs to place a word at an address.
+  localparam int IN_FIFO_WORDS = 64;
+
   // HOST FRAMES
   typedef enum int {FRAME_PENDING, FRAME_R_OK, FRAME_R_ERR, FRAME_ESCAPED, FRAME_ABORTED} frame_result_t;
 

@@ -2666,6 +2666,7 @@ module tavua_ssa_tb;
 
     bring_up();
     mark_traffic();
+    data_out_without_setup();
 
     // Run once before the COMRESET steps and once after them (below), because a flush that ends
     // before its abort word has crossed must not leave the link's abort count one short.
@@ -3047,6 +3048,128 @@ module tavua_ssa_tb;
     check_traffic_done();
   endtask
 
+  // STALE DATA HEADER
+  // Before each pulse of the sweep, the emulator's last word at inbound FIFO address 0 is read
+  // data that reads as a DATA header for port 7 of 4095 beats, far above any beat credit. A core
+  // side that comes up on the FIFO pointers from before the reset parses it as a header, and the
+  // beat credit assertion of the emulator interface fails, so the fault also shows in a run
+  // without the internal probes. The word comes from a PIO read of a sector filled with the
+  // pattern, sized from the emulator's own count of words sent since the link came up.
+  localparam logic [31:0] STALE_HEADER_DWORD = 32'h9FFF_FFFF;   // DATA, port 7, 4095 beats
+  localparam int          STALE_READ_PORT    = 2;
+
+  function automatic bit stale_header_placed();
+    logic [63:0] word;
+    word = u_emu.in_fifo_word[0];
+    return u_emu.in_fifo_payload[0] && word[63:60] == MSG_DATA && int'(word[51:40]) > TX_RING_BEATS &&
+           u_emu.in_words_sent % (2 * IN_FIFO_WORDS) != 0;
+  endfunction
+
+  // Beats of the shortest PIO read whose last word at address 0 is read data, or 0 if none of up
+  // to a sector does it. At an idle emulator the read is a PIO Setup DEV_FIS of four words, the
+  // DATA_FIS header and DATA messages of at most 16 beats.
+  function automatic int stale_read_beats();
+    for (int beats = 1; beats <= SECTOR_DWORDS / 4; beats++) begin
+      bit data_word [$];
+      int first_at_zero;
+      int last_at_zero;
+
+      repeat (5)
+        data_word.push_back(0);
+      for (int left = beats; left > 0; left -= 16) begin
+        data_word.push_back(0);
+        repeat (2 * (left < 16 ? left : 16))
+          data_word.push_back(1);
+      end
+
+      first_at_zero = (IN_FIFO_WORDS - u_emu.in_words_sent % IN_FIFO_WORDS) % IN_FIFO_WORDS;
+      if (first_at_zero >= data_word.size())
+        continue;
+      last_at_zero = first_at_zero + (data_word.size() - 1 - first_at_zero) / IN_FIFO_WORDS * IN_FIFO_WORDS;
+      if (data_word[last_at_zero] && (u_emu.in_words_sent + data_word.size()) % (2 * IN_FIFO_WORDS) != 0)
+        return beats;
+    end
+    return 0;
+  endfunction
+
+  task automatic stale_data_header();
+    dwords_t setup;
+    dwords_t data;
+    int      beats;
+    longint  lba;
+
+    for (int attempt = 0; attempt < 3 && !stale_header_placed(); attempt++) begin
+      // Where no read up to a sector fits, a one-beat read moves the count on.
+      beats = stale_read_beats();
+      if (beats == 0)
+        beats = 1;
+      lba = traffic_lba[STALE_READ_PORT];
+      traffic_lba[STALE_READ_PORT] += 64;
+      setup = '{{8'h00, 8'h58, 8'h60, FIS_PIO_SETUP}, 32'h0, 32'h0, 32'h5000_0001, 32'(16 * beats)};
+      data = '{{24'h0, FIS_DATA}};
+      repeat (4 * beats)
+        data.push_back(STALE_HEADER_DWORD);
+      u_emu.fill_sector(STALE_READ_PORT, lba, STALE_HEADER_DWORD);
+      u_emu.queue_dev_fis(STALE_READ_PORT, setup);
+      u_emu.queue_pio(STALE_READ_PORT, lba, 4 * beats);
+      expect_device_fis(STALE_READ_PORT, setup);
+      expect_device_fis(STALE_READ_PORT, data);
+    end
+    if (!stale_header_placed())
+      bench_fail($sformatf("inbound FIFO address 0 holds 0x%016h (payload %0d) after %0d words, not the stale DATA header",
+                           u_emu.in_fifo_word[0], u_emu.in_fifo_payload[0], u_emu.in_words_sent));
+    step($sformatf("inbound FIFO address 0 holds read data 0x%016h, %0d words since the link came up",
+                   u_emu.in_fifo_word[0], u_emu.in_words_sent));
+  endtask
+
+  // Core reset pulses of 30 to 970 ps, each placed just after an emu_clk edge, with the traffic of
+  // the step before still in the FIFO pointers. The emulator side drops its link only at its next
+  // edge, up to 5 ns later, while the core side is out of reset after about two core_clk cycles, so
+  // the internal probes check that the core side waits for the link reset handshake. The rounds
+  // alternate between emu_clk edges that come early and late after a phy_clk edge, so that the
+  // links raise their flush requests at different times after the pin falls.
+  // Without the probes the 30 ps round fails on that fault, and the others need not. Where the
+  // flush requests drop every port by the cycle in which the stale header reaches the parser, a
+  // dropped port's header is not checked against credit, and in the 970 ps round the header
+  // arrives only as the emulator side's link reset reaches the core side.
+  realtime phy_rise_time;
+
+  always @(posedge phy_clk)
+    phy_rise_time = $realtime;
+
+  task automatic core_reset_sweep();
+    int      widths_ps [4] = '{30, 377, 776, 970};
+    int      offsets_ps [4] = '{10, 130, 380, 640};
+    realtime fall_time;
+    realtime phy_lag;
+
+    foreach (widths_ps[round]) begin
+      stale_data_header();
+      `ALL_HOSTS_ABORT(1)
+      do
+        @(posedge emu_clk);
+      while (($realtime - phy_rise_time < 1.667ns) != (round % 2 == 0));
+      #(offsets_ps[round] * 1ps);
+      if (!stale_header_placed())
+        bench_fail($sformatf("inbound FIFO address 0 overwritten before the %0d ps core reset", widths_ps[round]));
+      fall_time = $realtime;
+      phy_lag = phy_rise_time + 3.333ns - fall_time;
+      core_rst_n = 1'b0;
+      #(widths_ps[round] * 1ps);
+      core_rst_n = 1'b1;
+      step($sformatf("core reset of %0d ps, %0d ps after an emu_clk edge, next phy_clk edge %0.3f ns after the fall",
+                     widths_ps[round], offsets_ps[round], phy_lag / 1ns));
+      model.reset_core();
+      wait_emu_link_up();
+
+      step($sformatf("write and read on every port after the %0d ps core reset", widths_ps[round]));
+      mark_traffic();
+      bring_up();
+      run_traffic(8'hFF, 2, 1, 2, 50, 4);
+      check_traffic_done();
+    end
+  endtask
+
   // Port 3's host starts a write Data FIS offset_ns after the start of a core or emulator reset
   // (before it, for a negative offset) that kills its command, and the link takes the frame once
   // the reset allows. The emulator then takes nothing until the host's next write on the port has
@@ -3367,6 +3490,102 @@ module tavua_ssa_tb;
     expect_device_fis(port, data);
   endtask
 
+  // NON-QUEUED DATA-OUT
+  // The emulator answers WRITE SECTORS with a PIO Setup and WRITE DMA with a DMA Activate, both as
+  // DEV_FIS, and the host then sends its Data FIS. No WRITE_SETUP opens a chunk for it, and the
+  // payload must still reach the emulator as WRITE_DATA and WRITE_END.
+  localparam logic [7:0] CMD_WRITE_SECTORS = 8'h30;
+  localparam logic [7:0] CMD_WRITE_DMA     = 8'hCA;
+  localparam int         PIO_OUT_PORT      = 4;
+  localparam int         DMA_OUT_PORT      = 5;
+
+  function automatic void host_log_activate(int port);
+    case (port)
+      0: g_host[0].u_host.activates_logged++;
+      1: g_host[1].u_host.activates_logged++;
+      2: g_host[2].u_host.activates_logged++;
+      3: g_host[3].u_host.activates_logged++;
+      4: g_host[4].u_host.activates_logged++;
+      5: g_host[5].u_host.activates_logged++;
+      6: g_host[6].u_host.activates_logged++;
+      default: g_host[7].u_host.activates_logged++;
+    endcase
+  endfunction
+
+  task automatic data_out(int port, logic [7:0] command, longint lba, int dwords);
+    dwords_t       command_fis;
+    dwords_t       answer;
+    dwords_t       payload;
+    dwords_t       data;
+    dwords_t       ending;
+    frame_result_t result;
+    string         what;
+    int            seen;
+    int            ends;
+    int            beats;
+
+    what = $sformatf("port %0d: WRITE SECTORS Data FIS of %0d dwords", port, dwords);
+    if (command == CMD_WRITE_DMA)
+      what = $sformatf("port %0d: WRITE DMA Data FIS of %0d dwords", port, dwords);
+    command_fis = '{{8'h00, command, 8'h80, FIS_REG_H2D}, {8'h40, 24'(lba)}, {8'h00, 24'(lba >> 24)},
+                    32'((dwords + SECTOR_DWORDS - 1) / SECTOR_DWORDS), 32'h0};
+    if (command == CMD_WRITE_DMA) begin
+      answer = '{{24'h0, FIS_DMA_ACTIVATE}};
+      ending = '{{8'h00, 8'h50, 8'h40, FIS_REG_D2H}, 32'h0, 32'h0, 32'h0, 32'h0};
+      host_log_activate(port);
+    end else
+      answer = '{{8'h00, 8'h58, 8'h40, FIS_PIO_SETUP}, 32'h0, 32'h0, 32'h5000_0000, 32'(4 * dwords)};
+    for (int index = 0; index < dwords; index++)
+      payload.push_back(pattern_dword(lba, index));
+    data = payload;
+    data.push_front({24'h0, FIS_DATA});
+
+    seen = u_emu.host_fis_seen[port];
+    ends = u_emu.data_out_ends[port];
+    beats = u_emu.write_beats_taken[port];
+    u_emu.expect_data_out(port, answer, payload, ending);
+    host_send_fis(port, command_fis, result);
+    expect_result(result, FRAME_R_OK, $sformatf("port %0d: command 0x%02h", port, command));
+    model.host_frame(port, command_fis[0], command_fis.size(), 1, 0);
+    wait_host_fis(port, seen + 1, command_fis);
+    expect_device_fis(port, answer);
+
+    host_send_fis(port, data, result);
+    expect_result(result, FRAME_R_OK, what);
+    model.host_frame(port, data[0], data.size(), 1, 0);
+    for (int cycle = 0; cycle < 4000 && u_emu.data_out_ends[port] == ends; cycle++)
+      @(posedge emu_clk);
+    if (u_emu.data_out_ends[port] == ends)
+      bench_fail($sformatf("%s answered R_OK, and no WRITE_END reached the emulator within 20 us (%0d beats of WRITE_DATA)",
+                           what, u_emu.write_beats_taken[port] - beats));
+    if (ending.size() > 0)
+      expect_device_fis(port, ending);
+  endtask
+
+  // PIO data-out on a port with no WRITE_SETUP since power-up, in Data FIS of 128 and 7 dwords, a
+  // WRITE DMA of 2048 dwords on another such port, and PIO data-out after a queued write and after
+  // a software reset.
+  task automatic data_out_without_setup();
+    step($sformatf("PIO data-out of 128 and 7 dwords on port %0d, with no WRITE_SETUP since power-up", PIO_OUT_PORT));
+    data_out(PIO_OUT_PORT, CMD_WRITE_SECTORS, traffic_lba[PIO_OUT_PORT], SECTOR_DWORDS);
+    data_out(PIO_OUT_PORT, CMD_WRITE_SECTORS, traffic_lba[PIO_OUT_PORT] + 8, 7);
+
+    step($sformatf("WRITE DMA answered with a DMA Activate, one Data FIS of 2048 dwords on port %0d", DMA_OUT_PORT));
+    data_out(DMA_OUT_PORT, CMD_WRITE_DMA, traffic_lba[DMA_OUT_PORT], CHUNK_MAX_DWORDS);
+
+    step($sformatf("PIO data-out on port %0d after a queued write", PIO_OUT_PORT));
+    g_host[PIO_OUT_PORT].u_host.ncq_write(3, traffic_lba[PIO_OUT_PORT] + 16, 512);
+    issued[PIO_OUT_PORT]++;
+    data_out(PIO_OUT_PORT, CMD_WRITE_SECTORS, traffic_lba[PIO_OUT_PORT] + 24, SECTOR_DWORDS);
+
+    step($sformatf("PIO data-out of 1 dword on port %0d after a software reset", PIO_OUT_PORT));
+    g_host[PIO_OUT_PORT].u_host.software_reset(1);
+    model.software_reset(PIO_OUT_PORT);
+    data_out(PIO_OUT_PORT, CMD_WRITE_SECTORS, traffic_lba[PIO_OUT_PORT] + 32, 1);
+    traffic_lba[PIO_OUT_PORT] += 64;
+    traffic_lba[DMA_OUT_PORT] += 64;
+  endtask
+
   // Issues reads and writes on every port while the emulator holds, and returns once all are accepted.
   task automatic run_issue_only(int sectors);
     int seen_before [PORTS];
@@ -3485,6 +3704,7 @@ module tavua_ssa_tb;
       test_reset("core");
       stale_write_round("core", 0, 10);
       short_core_reset();
+      core_reset_sweep();
       finish_test();
     end
   end
