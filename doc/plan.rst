@@ -342,6 +342,8 @@ The RTL is frozen at commit f7faf4f. From then on an RTL change needs a reason f
 
 Pass 25 changes the RTL for faults seen at the ports, each with a bench step that failed on pass 24's RTL (commits 7c56578, fc8b56f, abf050f and f1e6e08, with the steps in c652fe0 and 2bf376e). In ``fis_seq``: a non-data host FIS no longer waits for a Register D2H owed behind a waiting Data FIS, the Set Device Bits job keeps an error that arrives in its own cycle, messages after ABORT_ACK to a port that stays down keep their credits, and two chunk credit returns of one cycle are sent one after the other. In ``emu_if``: a write frame of a command that died with an abort is dropped, and owed chunk credits are counted. ``port_tx`` flips its abort toggle as it loads the abort word, so a full transmit queue cannot hold the flip back, and ``stage_ctrl`` keeps a down port's transmit ring after its abort. In ``sata_link``: a Data FIS ended after its type dword still reaches the core, the CONT state clears while the link is down, no frame starts until the host's last non-data FIS is released, the abort count's assertion allows the register's range, and a core reset reaches the links through a reset synchronizer of their own on phy_clk (``u_rst_core_link``), so that a pulse of any length is seen. The flops change little (17,110 scan flops against 17,092) and the outline shrinks by 0.4 um.
 
+Pass 26 (commit a319914, with the bench steps in 3a9f98c) mends two more faults at the ports, each with a bench step that failed on pass 25's RTL. ``emu_if`` takes a DEV_FIS of a port, as well as a WRITE_SETUP, as the emulator's request for host data, so a PIO data-out or non-queued DMA write after a reset or an abort is forwarded. After a core reset, ``emu_if``'s core side comes up only once it has seen the emulator side down, and ``port_rx`` stays flushed until it has seen its link's flush request, because a reset shorter than the other side's clock period could end before that side had reacted. This adds nine flops (17,119 scan flops), and the outline is unchanged.
+
 The floorplan step derives the outline from the synthesized netlist at 52% utilization and 1.4 to 1, so it follows the RTL. The outline of the freeze came from pass 14 (flow commit 66ef9a6). Pass 22, with 4,400 fewer flops, and pass 23, with 4,200 fewer again, give smaller ones:
 
 .. list-table::

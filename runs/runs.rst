@@ -488,9 +488,29 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 0
      - 25,592
      - 65,754 cells synthesized, 87,154 in the final netlist, SLVT 4.2%; core_clk 250.2 to 282.8 ps, phy_clk 196.7 to 213.2 ps; the same DEF as a trial build of the same tree; whole sign-off run at 5e9dc48 (04:13 to 04:46): SIGNOFF PASS, 29 checks, setup +48.1 ps, hold +9.9 ps. See the record "Pass 25: faults at the ports mended, new layout and whole sign-off"
+   * - pass 26, trial, 2026-12-23 06:13 to 06:18
+     - a319914 (uncommitted then), flow 5995c8f, empty build folder
+     - synthesis to GDS
+     - +20.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 25,714
+     - sign-off's slack and electrical checks on its DEF: both pass (setup +29.9 ps, hold +8.5 ps); the DEF of the pass 26 row below, byte for byte, on which DRC draws 2 to 9 ran
+   * - pass 26, 2026-12-23 07:27 to 07:32
+     - a319914, flow 5995c8f, committed tree 26d72fb from an empty build folder
+     - synthesis to GDS
+     - +20.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 25,714
+     - 65,355 cells synthesized, 88,374 in the final netlist, SLVT 5.1%; core_clk 244.8 to 279.5 ps, phy_clk 233.2 to 249.5 ps; whole sign-off run at 3a9f98c (08:10 to 08:54): SIGNOFF PASS, 29 checks, setup +29.9 ps, hold +8.5 ps. See the record "Pass 26: non-queued data-out and short core resets mended, new layout and whole sign-off"
 
 The routed, ECO and final rows of pass 23 share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
 
-Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 25, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
+Rows from pass 3 on come from ``build/tavua_ssa/runs.txt``, where the flow writes one line per stage. Slacks there are the flow's own, with extracted wires after routing. ``runs/layout.png`` is the picture of pass 26, drawn by ``flow/picture.tcl`` from the final DEF and scaled by ``make readme-picture``.
 
 From pass 12 on, the overflow column counts gcells over the derated layer capacity that the routability check found free tracks for; detailed routing then went on, and its violation count is the gate. The second session's runs started from a clean build on another machine and a clean checkout of each commit named.
