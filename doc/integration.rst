@@ -3,18 +3,18 @@ Tavua-SSA integration notes
 
 Tavua-SSA is one flat ASAP7 block, ``tavua_ssa``, that sits between the eight SATA PHY lanes on its west edge, the emulator link and APB on its east edge, and the pass-through bus that runs north to south across it. These notes give what the chip's top level needs from the block: outline, pins, supplies, clocks, resets, port budgets, test access, constraints and hand-off views. Port behaviour and registers are in the Tavua-SSA interface specification, and the floorplan and clocking are derived in the Tavua-SSA plan.
 
-These notes describe pass 25, laid out on 2026-12-23 from an empty build folder in ``build/tavua_ssa`` of a clean checkout of commit 2bf376e (``make all FLOW_THREADS=8``, 03:15 to 03:19: floorplan at 03:15, placement by 03:16, clock tree at 03:17, routing and ECO at 03:18, views and GDS at 03:18 and 03:19). Its RTL mends faults that were seen at the ports of pass 24 (commits 7c56578, fc8b56f, abf050f and f1e6e08, described in the Tavua-SSA plan, RTL freeze). Among them, the links now take ``core_rst_n`` through a reset synchronizer of their own (see Resets). The outline, which the floorplan step derives from the netlist, is 0.38 um narrower and 0.27 um lower than that of pass 24.
+These notes describe pass 26, laid out on 2026-12-23 from an empty build folder (``build/tavua_ssa``) on the committed tree of commit 26d72fb (``make all FLOW_THREADS=8``, 07:27 to 07:32: floorplan and placement at 07:27, clock tree at 07:29, routing at 07:30, ECO and views at 07:31, GDS and picture at 07:32). Its RTL (commit a319914) mends faults that were seen at the ports of pass 25, as described in the Tavua-SSA plan, RTL freeze. The outline, which the floorplan step derives from the netlist, is the same as that of pass 25.
 
-The flow differs from that of pass 24 in one step (commit 5995c8f). Setup repair after placement can take out the buffer at a port, and sign-off requires one between every port and its logic, so the placement stage now puts a buffer back at every port that lost it. In pass 25 that was 13 ports (``apb_pwrite``, ``phy_rst_n`` and eleven bits of ``pass_in``, ``build/tavua_ssa/place_repair/place_repair.log``). The ECO stage still pads hold to a margin of 14 ps, which took 1,390 hold buffers (``build/tavua_ssa/eco/eco.log``).
+Setup repair after placement can take out the buffer at a port, and sign-off requires one between every port and its logic, so the placement stage puts a buffer back at every port that lost it (flow commit 5995c8f). In pass 26 that was two ports (``pass_in[178]`` and ``pass_in[179]``, ``build/tavua_ssa/place_repair/place_repair.log``). The ECO stage pads hold to a margin of 14 ps, which took 1,736 hold buffers (``build/tavua_ssa/eco/eco.log``).
 
-The whole sign-off run of pass 25 (``signoff run signoff/tavua_ssa.toml -j 12 --record``) ran from 04:13 to 04:46 in the same checkout, moved to commit 5e9dc48, which changes only the bench, and ended in SIGNOFF PASS, 29 checks passed, with func, shift and capture timed at SS, TT and FF. Its worst setup slack is +48.1 ps (func and capture at SS, from ``g_port[2].u_port_rx.frame_dwords`` to ``u_emu_if.out_write_data``) and its worst hold slack +9.9 ps (shift at FF, from ``scan_in[11]`` to the scan input of a flop in the link of port 6). Its logs are under ``build/signoff/tavua_ssa`` of that checkout, and ``report.json`` there holds every item.
+The whole sign-off run of pass 26 (``signoff run signoff/tavua_ssa.toml -j 10 --record``) ran from 08:10 to 08:54 in the same checkout, moved to commit 3a9f98c, which changes only the bench, and ended in SIGNOFF PASS, 29 checks passed, with func, shift and capture timed at SS, TT and FF. Its worst setup slack is +29.9 ps (func and capture at SS, from ``g_port[2].u_port_rx.frame_dwords`` to ``u_emu_if.out_write_data``) and its worst hold slack +8.5 ps (func, shift and capture at FF, from ``u_apb_regs.u_sync_link_up.sync_stage1[6]`` to the scan input of ``sync_stage2[6]``). Its logs are under ``build/signoff/tavua_ssa`` of that checkout, and ``report.json`` there holds every item.
 
 Every figure below names the report and the run it comes from. Figures that rest on the SRAM and register-file models are estimates, because those models have typical timing only and no layout.
 
 Outline and pins
 ----------------
 
-The floorplan step of pass 25 (``build/tavua_ssa/floorplan/outline.rpt``, 03:15) derives the outline from the synthesized netlist at 52% utilization with a width-to-height ratio of 1.4. The routed database in ``build/tavua_ssa/final`` (03:18) and the abstract have the same die.
+The floorplan step of pass 26 (``build/tavua_ssa/floorplan/outline.rpt``, 07:27) derives the outline from the synthesized netlist at 52% utilization with a width-to-height ratio of 1.4. The routed database in ``build/tavua_ssa/final`` (07:31) and the abstract have the same die.
 
 .. list-table::
    :header-rows: 1
@@ -26,13 +26,13 @@ The floorplan step of pass 25 (``build/tavua_ssa/floorplan/outline.rpt``, 03:15)
    * - Core
      - 258.17 x 184.41 um, inset 2.16 um on every side
    * - Utilization at floorplan
-     - 0.518 (10,042 um2 of cells, 1,248 um2 of scan growth for 17,120 flops, 159 um2 of taps, 13,226 um2 of macros)
+     - 0.518 (10,021 um2 of cells, 1,249 um2 of scan growth for 17,129 flops, 159 um2 of taps, 13,226 um2 of macros)
    * - Routing layers used by the block
      - M2 to M7 for signals (M1 only inside the cells), M4 to M7 for clocks, M8 and M9 for the supply pins
 
 The abstract blocks every layer from M1 to M9 over the whole outline, so the top routes nothing across the block.
 
-Signal pins are 24 nm wide, on M4 on the west and east edges and on M5 on the north and south edges. Positions are from ``build/tavua_ssa/final/final.def`` (03:18), and the abstract ``build/tavua_ssa/views/tavua_ssa.lef`` places every pin at the same spot. Ranges give the pin centres along the edge, measured from the die origin and rounded to 10 nm.
+Signal pins are 24 nm wide, on M4 on the west and east edges and on M5 on the north and south edges. Positions are from ``build/tavua_ssa/final/final.def`` (07:31), and the abstract ``build/tavua_ssa/views/tavua_ssa.lef`` places every pin at the same spot. Ranges give the pin centres along the edge, measured from the die origin and rounded to 10 nm.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ Because ``pass_in[i]`` and ``pass_out[i]`` share one x, the host controller and 
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal (sign-off at SS, 0.63 V). The supply pins below are those of ``build/tavua_ssa/views/tavua_ssa.lef`` (03:18). The grid inside is M1 rails with M2 followers, M5 and M6 straps over the rows, M5 straps across each macro's M4 supply pins, M7 straps, and M8 and M9 straps that are the block's supply pins.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal (sign-off at SS, 0.63 V). The supply pins below are those of ``build/tavua_ssa/views/tavua_ssa.lef`` (07:31). The grid inside is M1 rails with M2 followers, M5 and M6 straps over the rows, M5 straps across each macro's M4 supply pins, M7 straps, and M8 and M9 straps that are the block's supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ The top's grid must join every M9 strap of both nets, by M9 straps of its own ov
 
 The static IR drop limit is 3% per rail. Block sign-off places ideal supplies on the 12 M9 pin shapes of each net and counts the whole 3% from there, so any drop in the top's grid comes on top of it and has not been budgeted yet.
 
-The whole sign-off run of pass 25 measured the drop at SS, 0.63 V, for 49.31 mW of block power (34.05 mW of it in the macros), with the activity of the bench's ``workload`` run and the macros at the powers given under Macros (``build/signoff/tavua_ssa/ir/VDD.log`` and ``VSS.log`` of that run):
+The whole sign-off run of pass 26 measured the drop at SS, 0.63 V, for 49.83 mW of block power (34.06 mW of it in the macros), with the activity of the bench's ``workload`` run and the macros at the powers given under Macros (``build/signoff/tavua_ssa/ir/VDD.log`` and ``VSS.log`` of that run):
 
 .. list-table::
    :header-rows: 1
@@ -116,11 +116,11 @@ The whole sign-off run of pass 25 measured the drop at SS, 0.63 V, for 49.31 mW 
      - Worst static drop
      - Share of 0.63 V
    * - VDD
-     - 9.52 mV
-     - 1.51%
+     - 11.31 mV
+     - 1.79%
    * - VSS
-     - 5.39 mV
-     - 0.86%
+     - 7.96 mV
+     - 1.26%
 
 These figures are estimates, because the memory views are typical only and the activity comes from a simulation without cell delays.
 
@@ -163,7 +163,7 @@ Every functional clock is asynchronous to the others, and none is divided inside
      - south, x 184.76
      - feeds all four roots, test modes only
 
-The block consumes up to 350 ps of insertion delay from its pin to its registers on core_clk and phy_clk at SS, OCC included, with at most 80 ps of skew. Before the tree is built the constraints give every clock this 350 ps as ideal latency (400 ps for scan_clk). The figures below are those of the final database of pass 25, measured by the ECO stage on the flow's extraction of the routed wires (``build/tavua_ssa/eco/clocks.rpt``, 03:18). Insertion counts from the clock pin to every register and macro clock pin of the tree, the OCC included but not its own flops, with the 5% late derate.
+The block consumes up to 350 ps of insertion delay from its pin to its registers on core_clk and phy_clk at SS, OCC included, with at most 80 ps of skew. Before the tree is built the constraints give every clock this 350 ps as ideal latency (400 ps for scan_clk). The figures below are those of the final database of pass 26, measured by the ECO stage on the flow's extraction of the routed wires (``build/tavua_ssa/eco/clocks.rpt``, 07:31). Insertion counts from the clock pin to every register and macro clock pin of the tree, the OCC included but not its own flops, with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -174,29 +174,29 @@ The block consumes up to 350 ps of insertion delay from its pin to its registers
      - Insertion at FF (ps)
      - Skew at FF (ps)
    * - ``core_clk``
-     - 250.2 to 282.8
-     - 32.6
-     - 164.5 to 188.3
-     - 23.8
+     - 244.8 to 279.5
+     - 34.7
+     - 159.9 to 184.4
+     - 24.5
    * - ``phy_clk``
-     - 196.7 to 213.2
-     - 16.5
-     - 125.0 to 138.3
-     - 13.4
+     - 233.2 to 249.5
+     - 16.3
+     - 146.9 to 164.1
+     - 17.2
    * - ``emu_clk``
-     - 142.5 to 156.0
-     - 13.5
-     - 93.9 to 104.2
-     - 10.2
+     - 131.8 to 139.7
+     - 7.9
+     - 83.8 to 89.3
+     - 5.5
    * - ``apb_clk``
-     - 193.2 to 206.0
-     - 12.8
-     - 126.5 to 135.3
-     - 8.8
+     - 157.9 to 171.4
+     - 13.5
+     - 102.1 to 111.1
+     - 9.1
 
-At the tree stage, on placement estimates of the wires, the same measure read core_clk 274.7 to 308.2 ps (skew 33.5 ps) and phy_clk 209.3 to 225.9 ps (skew 16.6 ps) at SS (``build/tavua_ssa/cts/clocks.rpt``, 03:17). Sign-off does not measure insertion delay.
+At the tree stage, on placement estimates of the wires, the same measure read core_clk 275.9 to 302.4 ps (skew 26.5 ps) and phy_clk 262.5 to 278.6 ps (skew 16.1 ps) at SS (``build/tavua_ssa/cts/clocks.rpt``, 07:29). Sign-off does not measure insertion delay.
 
-In shift mode the four trees run from scan_clk. The tree stage adds delay cells on the scan_clk branches of the faster trees (7 in pass 25) until each tree's mean latency is within 20 ps of the slowest tree's at SS or at FF. That left the means at 297.3 to 319.0 ps at SS and 190.3 to 210.1 ps at FF (``build/tavua_ssa/cts/scan_balance.rpt``, 03:16, placement estimates).
+In shift mode the four trees run from scan_clk. The tree stage adds delay cells on the scan_clk branches of the faster trees (16 in pass 26) until each tree's mean latency is within 20 ps of the slowest tree's at SS or at FF. That left the means at 317.0 to 333.0 ps at SS and 195.5 to 215.5 ps at FF (``build/tavua_ssa/cts/scan_balance.rpt``, 07:28, placement estimates).
 
 Each OCC contains a clock gate on the functional clock and an AO22 mux that selects scan_clk while ``test_mode`` and ``scan_en`` are both high. The two test clock muxes select scan_clk whenever ``test_mode`` is high. The SRAM and register-file clock pins hang on the register trees, so they are clocked with the registers around them.
 
@@ -234,7 +234,7 @@ While ``test_mode`` is high each of the five pin synchronizers is bypassed and t
 Port budgets
 ------------
 
-External delays count from the mean clock arrival at the block's own port registers, not from the clock pin, at every corner. The constraints express this with ``at_mean_arrival``, which adds a reference pin once the tree is built. A top that times the block's Liberty view must place its own launch and capture clocks on the same basis. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 4 fF. Every ``-min`` delay is 0. With these budgets the least hold slack at a port in the whole sign-off run of pass 25 is +9.9 ps (``scan_in[11]`` in shift at FF), which is also the run's worst hold slack.
+External delays count from the mean clock arrival at the block's own port registers, not from the clock pin, at every corner. The constraints express this with ``at_mean_arrival``, which adds a reference pin once the tree is built. A top that times the block's Liberty view must place its own launch and capture clocks on the same basis. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 4 fF. Every ``-min`` delay is 0. With these budgets the least hold slack at a port in the whole sign-off run of pass 26 is +11.9 ps (``pass_in[252]`` in shift at FF, ``timing/shift/FF/sta.tsv`` of that run). The run's worst hold slack, +8.5 ps, lies inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +311,7 @@ Test interface
      - scan_clk
      - ``constraints/capture.sdc``
 
-The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain, stitched by location. Pass 25 has 17,110 scan flops (``build/tavua_ssa/scan_swap/scan_swap.log``). The 22 flops of the two OCCs and the six reset synchronizers are not scanned (``build/tavua_ssa/scan_swap/unscanned.rpt``). The chain lengths are those of ``build/tavua_ssa/scan_stitch/chains.rpt`` (03:15):
+The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain, stitched by location. Pass 26 has 17,119 scan flops (``build/tavua_ssa/scan_swap/scan_swap.log``). The 22 flops of the two OCCs and the six reset synchronizers are not scanned (``build/tavua_ssa/scan_swap/unscanned.rpt``). The chain lengths are those of ``build/tavua_ssa/scan_stitch/chains.rpt`` (07:27):
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +321,7 @@ The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one
      - Flops per chain
    * - 0 to 9
      - core_clk
-     - 1,182
+     - 1,183, except 1,182 on chain 5
    * - 10 to 13
      - phy_clk
      - 1,158 or 1,159
@@ -332,7 +332,7 @@ The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each within one
      - emu_clk
      - 274
 
-Scan flops have only an inverted output, so the stitch puts an inverter before ``scan_out`` on every chain of odd length (chains 10, 11, 13 and 14). Every chain then shifts its input out unchanged, but inside a chain every second flop holds its value inverted. The pattern generator must take each flop's position and polarity from ``build/tavua_ssa/scan_stitch/chains.tsv`` or from the hand-off netlist. The scan shift simulation of the final netlist of pass 25 (``make checks``, ``build/checks/scan_sim/final/scan_sim.log``, 03:19) shifted a pattern through every chain and saw it leave after exactly the chain's length.
+Scan flops have only an inverted output, so the stitch puts an inverter before ``scan_out`` on every chain of odd length (every chain but 5, 12 and 15). Every chain then shifts its input out unchanged, but inside a chain every second flop holds its value inverted. The pattern generator must take each flop's position and polarity from ``build/tavua_ssa/scan_stitch/chains.tsv`` or from the hand-off netlist. The scan shift simulation of the final netlist of pass 26 (``make checks``, ``build/checks/scan_sim/final/scan_sim.log``, 08:10) shifted a pattern through every chain and saw it leave after exactly the chain's length.
 
 The capture protocol is as follows:
 
@@ -376,33 +376,33 @@ Hand-off views
 
    * - View
      - Path
-     - State of pass 25 (2026-12-23)
+     - State of pass 26 (2026-12-23)
    * - GDS
      - ``build/tavua_ssa/final/final.gds``
-     - built 03:19. The 19 memories are black boxes without layout
+     - built 07:32. The 19 memories are black boxes without layout
    * - LEF abstract
      - ``build/tavua_ssa/views/tavua_ssa.lef``
-     - built 03:18
+     - built 07:31
    * - Liberty, SS and FF
      - ``build/tavua_ssa/views/tavua_ssa_SS.lib``, ``tavua_ssa_FF.lib``
-     - built 03:18 and 03:19, func mode only. No typical corner
+     - built 07:31, func mode only. No typical corner
    * - Netlist
      - ``build/tavua_ssa/views/tavua_ssa.v``
-     - built 03:18, identical to the final netlist ``build/tavua_ssa/final/final.v``
+     - built 07:31, identical to the final netlist ``build/tavua_ssa/final/final.v``
    * - SPEF, SS and FF
      - ``build/tavua_ssa/views/tavua_ssa_SS.spef``, ``tavua_ssa_FF.spef``
-     - built 03:18. ASAP7 has one set of extraction rules, so both are extracted with the same rules and differ in 15 of their 4.1 million lines
+     - built 07:31. ASAP7 has one set of extraction rules, so both are extracted with the same rules and differ in about 860 of their 4.3 million lines
    * - SDC
      - ``build/tavua_ssa/views/func.sdc``, ``shift.sdc``, ``capture.sdc`` and the three ``.tcl`` files
-     - identical to ``constraints/`` of commit 2bf376e
+     - identical to ``constraints/`` of commit 26d72fb
    * - Layout picture
      - ``build/tavua_ssa/final/layout.png``
-     - built 03:19
+     - built 07:32
 
 Note the following about the present views:
 
-- They come from the routed database of pass 25, the same one that the whole sign-off run of pass 25 reads.
-- In the view sessions, with coupling capacitance in the extraction, func mode has +40.17 ps of setup and +30.74 ps of hold at SS and +6.92 ps of hold at FF (``build/tavua_ssa/views/views_SS.log`` and ``views_FF.log``). The ECO stage read +40.2 ps of setup and +13.9 ps of hold on the same database (``build/tavua_ssa/runs.txt``), but on an extraction without coupling capacitance (``build/tavua_ssa/eco/eco.log``). Hold at FF in the view session is about 7 ps below the ECO's figure.
+- They come from the routed database of pass 26, the same one that the whole sign-off run of pass 26 reads.
+- In the view sessions, with coupling capacitance in the extraction, func mode has +19.99 ps of setup and +28.64 ps of hold at SS and +8.58 ps of hold at FF (``build/tavua_ssa/views/views_SS.log`` and ``views_FF.log``). The ECO stage read +20.0 ps of setup and +8.6 ps of hold on the same database (``build/tavua_ssa/runs.txt``), but on an extraction without coupling capacitance (``build/tavua_ssa/eco/eco.log``). The two agree to within 0.1 ps.
 - The timing model leaves out exceptions given with ``-through`` or ``-to``, so it may be tighter than the block.
 - No view for shift or capture exists yet. Test-mode timing at the top must use the netlist and SPEF.
 
@@ -456,8 +456,8 @@ What integration must not do
 Open items
 ----------
 
-- DRC of pass 25 covers part of the die only. The deck of the whole sign-off run of pass 25 checks 103 of the die's 513 windows, and the other windows are not checked. The seeded draws on pass 24 do not count for pass 25, because its layout was built anew from synthesis.
+- DRC of pass 26 covers part of the die only. The deck of the whole sign-off run checks 103 of the die's 513 windows. Twelve more draws with seeds 2 to 13 (``signoff run signoff/tavua_ssa.toml --only drc --seed N``) on the same layout passed, and together with the whole run they checked 365 distinct windows (``flow/drc_windows.py``). The other 148 windows are not checked.
 - Memory layouts, and timing views of the memories beyond the typical one. The GDS holds the 19 memories as black boxes, and every timing, power and IR figure through them is an estimate.
 - Timing views for shift and capture (see Hand-off views).
-- Insertion delay is measured by the flow only, and sign-off does not check it. Pass 25 meets 350 ps on core_clk by 67 ps after the ECO (``build/tavua_ssa/eco/clocks.rpt``).
+- Insertion delay is measured by the flow only, and sign-off does not check it. Pass 26 meets 350 ps on core_clk by 70.5 ps after the ECO (``build/tavua_ssa/eco/clocks.rpt``).
 - The block has 19 memories where the specification counts 21, because the staging field has six banks (Tavua-SSA plan, Size).

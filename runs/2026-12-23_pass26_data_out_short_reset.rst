@@ -1,7 +1,7 @@
 Pass 26: non-queued data-out and short core resets mended, new layout and whole sign-off
 ==========================================================================================
 
-Pass 26 is the RTL of pass 25 with two faults at the ports mended. The first came with pass 25's mend of the stale write payload and lost host data: a PIO data-out or non-queued DMA write Data FIS was answered R_OK and never forwarded when its port had had no WRITE_SETUP since reset or its last abort. The second was the cause, in the emulator interface, of pass 25's short core reset fault: after a core reset shorter than about an emu_clk period, the core side ran for a few cycles against the emulator side's FIFO pointers from before the reset. Each got a bench step that fails on pass 25's RTL (45bec24) and passes on pass 26. The layout was built again from synthesis, and a whole sign-off run judged it.
+Pass 26 is the RTL of pass 25 with two faults at the ports mended. The first came with pass 25's mend of the stale write payload and lost host data: a PIO data-out or non-queued DMA write Data FIS was answered R_OK and never forwarded when its port had had no WRITE_SETUP since reset or its last abort. The second was the cause, in the emulator interface, of pass 25's short core reset fault: after a core reset shorter than about an emu_clk period, the core side ran for a few cycles against the emulator side's FIFO pointers from before the reset. Each got a bench step that fails on pass 25's RTL (45bec24) and passes on pass 26. The layout was built again from synthesis, a whole sign-off run judged it and recorded its figures, and a release run from an empty build folder passed with the release bars.
 
 Causes and mends
 ----------------
@@ -164,10 +164,55 @@ Figures of the run against those of pass 25 (``runs/signoff.csv`` holds the new 
 
 The surviving mutants are the three of pass 25: ``align_second_q`` of the link, which ``make mutant-proof`` proves equivalent, the ``closing`` mutant of ``port_rx`` (M8), which ``make mutant-xstate`` kills in a four-state run, and the FIS slot write taken at once (M10, ``stage_ctrl.sv:183``). None of the new lines was drawn. Both rails' worst drop is at the clock buffer of staging bank 1 near the north edge (VDD 11.3 mV); it is within the 3% limit and was not looked into. The record check compared nothing in this run, since ``--record`` writes the figures.
 
+Release run
+-----------
+
+``make release SIGNOFF_JOBS=12 FLOW_THREADS=8`` ran from 08:56 to 09:41 in a clean checkout of 36ab36a (the commit that records the figures) with an empty build folder, beside two DRC draws at low priority. ``make all`` gave the same final DEF, byte for byte, as the two builds above. Every own check passed (``checks``, ``checks-selftest``, ``check-layout``, ``check-layout-selftest``, ``check-floorplan``), and the whole sign-off run with the release bars (09:01 to 09:40) passed, its record check included:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 36 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  grid         7 of 7 items passed, 61 s
+   PASS  structure    6 of 6 items passed, 61 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  lvs          7 of 7 items passed, 281 s
+   PASS  equiv        6 of 6 items passed, 378 s
+   PASS  parasitics   3 of 3 items passed, 469 s
+   PASS  electrical   19 of 19 items passed, 469 s
+   PASS  corners      14 of 14 items passed, 472 s
+   PASS  slack        66 of 66 items passed, 473 s
+   PASS  crossings    12 of 12 items passed, 837 s
+   PASS  routing      5 of 5 items passed, 987 s
+   PASS  bench        18 of 18 items passed, 990 s
+   PASS  rtl          6 of 6 items passed, 1016 s
+   PASS  coverage     3 of 3 items passed, 1169 s
+   PASS  power        6 of 6 items passed, 1181 s
+   PASS  gatesim      24 of 24 items passed, 1240 s
+   PASS  macros       19 of 19 items passed, 1306 s
+   PASS  ir           2 of 2 items passed, 1308 s
+   PASS  drc          3 of 3 items passed, 1363 s
+   PASS  mutants      2 of 2 items passed, 1478 s
+   PASS  exceptions   3 of 3 items passed, 1927 s
+   PASS  constrained  26 of 26 items passed, 1928 s
+   PASS  clocks       30 of 30 items passed, 1928 s
+   PASS  sdc          35 of 35 items passed, 1929 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 440 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tavua_ssa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every recorded figure came out equal to its value in ``runs/signoff.csv`` (setup +29.9 ps, hold +8.5 ps, power 49.83 mW, 65,336 synthesized cells, 799,349 um of wire). The twelve bench runs took 17.9 s of simulation in this run. The DRC draw is the same 103 windows as in the first run, whose DEF it shares.
+
 DRC draws
 ---------
 
-The deck samples 103 of the die's 513 windows in each run. Eight more draws on the same DEF (built identically in a second worktree), ``signoff run signoff/tavua_ssa.toml --only drc --seed N -j 2`` for seeds 2 to 9 (06:56 to 08:21, three or two at a time, 25 to 31 minutes each), passed on 103 windows each, with 64,384 to 70,990 markers in rules that stock blocks break too. With the whole run they checked 335 distinct windows of the 513 (``flow/drc_windows.py``). The other 178 windows were not checked.
+The deck samples 103 of the die's 513 windows in each run. Twelve more draws on the same DEF (built identically in a second worktree), ``signoff run signoff/tavua_ssa.toml --only drc --seed N -j 2`` for seeds 2 to 13 (06:56 to 09:30, two or three at a time beside other work, 25 to 35 minutes each), passed on 103 windows each, with 64,384 to 70,990 markers in rules that stock blocks break too. With the whole run they checked 365 distinct windows of the 513 (``flow/drc_windows.py``). The other 148 windows were not checked.
 
 CI
 --

@@ -497,7 +497,7 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 0
      - 0
      - 25,714
-     - sign-off's slack and electrical checks on its DEF: both pass (setup +29.9 ps, hold +8.5 ps); the DEF of the pass 26 row below, byte for byte, on which DRC draws 2 to 9 ran
+     - sign-off's slack and electrical checks on its DEF: both pass (setup +29.9 ps, hold +8.5 ps); the DEF of the pass 26 row below, byte for byte, on which DRC draws 2 to 13 ran
    * - pass 26, 2026-12-23 07:27 to 07:32
      - a319914, flow 5995c8f, committed tree 26d72fb from an empty build folder
      - synthesis to GDS
@@ -508,6 +508,16 @@ The RTL column names the last commit that touched ``rtl/``. Runs before 06:32 ca
      - 0
      - 25,714
      - 65,355 cells synthesized, 88,374 in the final netlist, SLVT 5.1%; core_clk 244.8 to 279.5 ps, phy_clk 233.2 to 249.5 ps; whole sign-off run at 3a9f98c (08:10 to 08:54): SIGNOFF PASS, 29 checks, setup +29.9 ps, hold +8.5 ps. See the record "Pass 26: non-queued data-out and short core resets mended, new layout and whole sign-off"
+   * - pass 26, release, 2026-12-23 08:56 to 08:59
+     - a319914, flow 5995c8f, clean checkout of 36ab36a from an empty build folder
+     - synthesis to GDS
+     - +20.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 25,714
+     - the same DEF as the 07:27 build, byte for byte; ``make release``: own checks pass, and the whole sign-off run with the release bars gives SIGNOFF PASS (30 checks, the record check included). See the record of pass 26, Release run
 
 The routed, ECO and final rows of pass 23 share one clock tree database, built from the placement that existed at 06:09. The placement stages of 06:32 to 06:36 read a netlist identical to the one that the synthesis of 06:35 wrote (the floorplan stamp holds its hash), and that placement has not been taken further than placement repair.
 
