@@ -46,7 +46,7 @@ What the steps do not show:
 - Without the probes only the 30 ps round trips the assertion (and the 377 ps round in Verilator). In the other rounds the flush requests have dropped every port by the cycle in which the stale header reaches the parser, and a dropped port's header is not checked against credit; at 970 ps the header arrives only as ``link_clear`` rises. A change of latency in the block could leave the fault visible through the probes alone.
 - The bench's emu_clk and core_clk edges are locked, so the four offsets are four core_clk phases; the phy_clk lag after each fall follows from the earlier steps and ranged from 0.2 to 3.3 ns.
 - Data-out after COMRESET, a port disable or an emulator link reset, and a transfer over several PIO Setups or Data FIS, are not run. The tag of WRITE_DATA and WRITE_END is not checked for non-queued data.
-- At ``STAGE_BANKS`` = 8 (a scratch copy of the top and model, since neither simulator overrides a parameter below the top) the new steps pass in the four-state simulator, but two older runs fail there with the bench of pass 25 too: ``long_frames`` ("8 KB write Data FIS met no HOLD") and ``seq_events`` ("no chunk credit back after a READ_SETUP for tag 10"). They were not looked into.
+- At ``STAGE_BANKS`` = 8 (a scratch copy of the top and model, since neither simulator overrides a parameter below the top) the new steps pass in the four-state simulator, but two older runs fail there with the bench of pass 25 too: ``long_frames`` ("8 KB write Data FIS met no HOLD") and ``seq_events`` ("no chunk credit back after a READ_SETUP for tag 10"). A later diagnosis in a scratch copy traced both to six-bank figures of the bench (the emulator's drain rate and the HOLD-point sizes of ``long_frames``, the first read chunk of the ``seq_events`` step), not to the RTL; with them derived from the region size both passed at eight and six banks. The bench was not changed.
 
 Layout
 ------
